@@ -92,12 +92,16 @@ module prach_lane_control
       tag_valid <= '0;
       tag_key <= '0;
       tag_long <= '0;
-    end else if (alloc) begin
-      tag_valid[command_tag] <= 1'b1;
-      tag_key[command_tag*KEY_BITS +: KEY_BITS] <= command_key;
-      tag_long[command_tag] <= command_long;
-    end else if (release_command) begin
-      tag_valid[command_tag] <= 1'b0;
+    end else begin
+      for (int tag = 0; tag < 8; tag++) begin
+        if (alloc && command_tag == TAG_BITS'(tag)) begin
+          tag_valid[tag] <= 1'b1;
+          tag_key[tag*KEY_BITS +: KEY_BITS] <= command_key;
+          tag_long[tag] <= command_long;
+        end else if (release_command && command_tag == TAG_BITS'(tag)) begin
+          tag_valid[tag] <= 1'b0;
+        end
+      end
     end
   end
 
