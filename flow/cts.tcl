@@ -103,7 +103,8 @@ proc tree_taps {root_net} {
 # Hang each SRAM on the tap of its clock's tree, and the size of a buffer of its own beside
 # the pin, that bring its clock pin nearest its planned offset from the mean register
 # arrival. The buffer keeps the tap's wire short and the pin's slew sharp. Each choice is
-# timed: the nearest taps by their own arrival are tried in turn, each with every size.
+# timed: the taps whose arrival, plus the buffer and the wire to it, comes nearest are tried
+# in turn, each with every size.
 # Make each SRAM's branch: buffer, net and the SRAM's clock pin, first on the tree's root net,
 # which is left out of the taps because its driver is the root multiplexer or the port
 set hung [dict create sram {}]
@@ -145,9 +146,12 @@ for {set pass 1} {$pass <= $sram_passes} {incr pass} {
     set inst [$block findInst $name]
     set buffer [$buffer_inst getName]
     set target [expr {[dict get $means $clock_name] + $offset}]
+    set pin [centre [[$inst findITerm clk] getBBox]]
     set ranked {}
     foreach {tap arrival location} [dict get $hung taps $clock_name] {
-      lappend ranked [list $tap [expr {abs($arrival + $sram_buffer_delay - $target)}]]
+      set distance [expr {(abs([lindex $location 0] - [lindex $pin 0]) + abs([lindex $location 1] - [lindex $pin 1])) / double($dbu)}]
+      set guess [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
+      lappend ranked [list $tap [expr {abs($guess - $target)}]]
     }
     set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_tap_trials - 1}]]
     puts [format "cts: pass %d, SRAM %s aims at %.1f ps, register mean %.1f ps, first tap %s" $pass $name \
@@ -191,7 +195,7 @@ dict for {name entry} [dict get $hung sram] {
 
 # Read the constraints again on the built tree, so the port budgets follow it
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -17,7 +17,30 @@ foreach region [$block getRegions] {
 # Buffer the ports and repair slew, load and setup on placement wires
 estimate_parasitics -placement
 buffer_ports
-repair_design -max_wire_length $max_wire_length
+
+# Port buffering leaves out some inputs, such as a reset that reaches only asynchronous
+# clears and the test-mode select that the constraints hold constant. Give each input other
+# than a clock a buffer of its own unless its only load is one.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk* [$bterm getName]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name ${name}_port_buffer -net_name ${name}_buffered
+  set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set box [$bterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  puts "place: buffered input port [$bterm getName]"
+}
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 repair_timing -setup
 global_connect
 

@@ -46,7 +46,7 @@ foreach branch [sram_branches $level] {
     lappend resized [$buffer getName] [lindex $best 0]
   }
 }
-read_sdc $sdc_file
+read_constraints
 set_propagated_clock [all_clocks]
 if {[llength $resized]} {
   remove_fillers

@@ -192,9 +192,12 @@ dict for {root chains} $chains_of {
   }
 }
 
-# Check that every endpoint is constrained, scan inputs included
+# Check that every endpoint is constrained, scan inputs included, with the scan enable held
+# as the constraints hold it, since the flow frees it only for repair
+set_case_analysis 0 [get_ports scan_en]
 sta::with_output_to_variable unconstrained \
   {check_setup -verbose -unconstrained_endpoints -no_clock}
+unset_case_analysis [get_ports scan_en]
 puts $unconstrained
 if {[regexp -line {^Warning: There (is|are) \d+ unconstrained endpoints?} $unconstrained] ||
     [regexp -line {no clock} $unconstrained]} {

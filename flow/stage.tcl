@@ -41,6 +41,16 @@ foreach macro $macro_masters {
 }
 lappend lefs {*}$block_lefs
 
+# Read the functional constraints for the flow. Both modes hold scan_en constant, and the
+# timer computes no slew on a constant net, so design repair would leave the enable's wide
+# net unbuffered while sign-off reads its slew. The flow frees it: the shift paths are then
+# timed in functional mode too, which only adds hold repair that shift mode needs anyway.
+proc read_constraints {} {
+  global sdc_file
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Open the previous stage's database with its timing set-up. Given several corners, each gets
 # its own libraries, and repairs see them all.
 proc open_stage {name {corners {}}} {
@@ -65,7 +75,7 @@ proc open_stage {name {corners {}}} {
   if {$built} {
     set ::clock_tree_built 1
   }
-  read_sdc $sdc_file
+  read_constraints
   if {$built} {
     set_propagated_clock [all_clocks]
   }

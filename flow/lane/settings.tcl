@@ -56,18 +56,25 @@ set clock_layers M4-M6
 set place_density 0.60
 set max_wire_length 100
 
+# Ports that port buffering leaves out get this buffer, and design repair keeps 10% of the
+# slew limit in hand for the routed wires
+set port_buffer BUFx4_ASAP7_75t_R
+set slew_margin 10
+
 # Clock tree: LVT buffers, skew aimed at 25 ps against the 80 ps limit
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_skew 25
 
-# SRAM clock branches: a buffer beside each clock pin, of one of these sizes, on one of the
-# taps whose arrival lies nearest the target less about 50 ps for the buffer, which drives
-# the SRAM clock pin's 25 fF
+# SRAM clock branches: a buffer beside each clock pin, of one of these sizes, on one of
+# the taps whose arrival lies nearest the target less about 50 ps for the buffer, which
+# drives the SRAM clock pin's 25 fF, and about 0.8 ps for each micron from the tap's driver
+# (run 04, where taps nearest by arrival alone left every SRAM 10 to 35 ps late)
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_buffer_delay 50.0
+set sram_wire_delay 0.8
 set sram_tap_trials 16
 set sram_passes 3
 

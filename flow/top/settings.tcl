@@ -68,6 +68,11 @@ set clock_layers M4-M7
 set place_density 0.60
 set max_wire_length 100
 
+# Ports that port buffering leaves out get this buffer, and design repair keeps 10% of the
+# slew limit in hand for the routed wires
+set port_buffer BUFx4_ASAP7_75t_R
+set slew_margin 10
+
 # Clock tree: LVT buffers with the largest on the trunk, skew aimed at 25 ps across both
 # levels, the lanes' clock pins counted by their timing views' insertion
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -77,10 +82,12 @@ set clock_skew 25
 
 # SRAM clock branches: a buffer beside each bank's clock pin, of one of these sizes, on one of
 # the taps whose arrival lies nearest the target less about 50 ps for the buffer, which
-# drives the clock pin's 25 fF
+# drives the SRAM clock pin's 25 fF, and about 0.8 ps for each micron from the tap's driver
+# (run 04, where taps nearest by arrival alone left every SRAM 10 to 35 ps late)
 set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_buffer_delay 50.0
+set sram_wire_delay 0.8
 set sram_tap_trials 12
 set sram_passes 3
 
