@@ -28,6 +28,10 @@ check-self-test:
 	! python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
 	! python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
 	python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_good.csv
+	! python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_bad.csv \
+	  --lane-ss tests/cases/own_checks/lane_ss_good.csv
+	python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_good.csv \
+	  --lane-ss tests/cases/own_checks/lane_ss_good.csv
 	python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_good.csv
 	tools/fourstate.sh --self-test
 	tools/scan_shift.sh lane --self-test $(FLOW)/lane/6_scan_stitch.v

@@ -29,8 +29,9 @@ input is missing or can't be read, so a check that can't run never passes.
      - 53%, within one point
      - the lane's build folder and flow settings
    * - ``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py``
-     - ``core_clk`` insertion, and skew of every clock over the level's registers
-     - lane 350 ps and 80 ps, top 595 ps and 100 ps
+     - ``core_clk`` insertion, skew of every clock over the level's registers, and at the top
+       the balance of the top's registers to each lane's
+     - lane 350 ps and 80 ps, top 595 ps and 100 ps, balance 25 ps (working target)
      - DEF, SDC and SPEF of each corner
    * - ``scripts/check_offsets.py``
      - Each SRAM clock pin's offset from the mean register arrival, against its plan
@@ -86,6 +87,13 @@ latest register of each clock, and the worst clock is judged. The SRAMs are sche
 are left out of the skew. At the top, each lane's registers enter at the arrival of the lane's
 pin plus their own arrival from the lane's table, so the top's figures are the total insertion
 from the root and the skew across both levels.
+
+The balance is the working target of the clock plan, which balances the top's own registers to
+the lanes' registers. For each clock that reaches a lane port, it is the difference between the
+mean arrival of the top's registers and the mean arrival of the lane's registers behind that
+port, and the worst lane is judged against 25 ps at SS. It is not a skew. The spread across both
+levels holds each lane's own spread as well (over 30 ps in every run so far), so that spread is
+judged only against the 100 ps limit.
 
 ``scripts/check_offsets.py`` takes each SRAM clock pin's arrival minus the mean ``core_clk``
 arrival of its level's registers, and holds it at SS within 15 ps of the offset planned in
@@ -144,12 +152,16 @@ self-test of a simulation:
    python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
    python3 scripts/check_hold_buffers.py --level lane --design tests/cases/own_checks/bad_level.def
    python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
+   python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_bad.csv \
+     --lane-ss tests/cases/own_checks/lane_ss_good.csv
    python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
    tools/fourstate.sh --self-test
    tools/scan_shift.sh lane --self-test
 
 ``bad_level.def`` has half its cells in SLVT, hold buffers over a third of its area and a core
 far from 53%. ``lane_ss_bad.csv`` has one register 95 ps from the others and one SRAM 35 ps from
-its plan, and ``lane_ss_good.csv`` passes both clock checks. The four-state self-test never
+its plan, and ``lane_ss_good.csv`` passes both clock checks. ``top_ss_bad.csv`` places the top's
+``core_clk`` registers 40 ps after the lanes' registers, within the skew limit, so only the
+balance fails, and ``top_ss_good.csv`` passes. The four-state self-test never
 asserts the core reset, and the scan self-test ties one scan input of the netlist to 0. Each
 self-test passes only when its run fails.

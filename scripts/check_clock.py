@@ -12,6 +12,10 @@ import layout_text
 INSERTION_LIMIT_PS = {"lane": 350.0, "top": 595.0}
 SKEW_LIMIT_PS = {"lane": 80.0, "top": 100.0}
 
+# Working target of the floorplan's clock plan: the top's registers of each clock balanced to
+# every lane's registers behind that clock's lane port, mean against mean, within 25 ps at SS
+BALANCE_TARGET_PS = 25.0
+
 # A lane's clock ports and the clock that each carries inside the lane
 LANE_PORTS = ("core_clk", "fh_clk", "ring_clk")
 
@@ -26,6 +30,27 @@ def lane_figures(rows):
             raise layout_text.InputError(f"the lane table has no {clock} register")
         figures[clock] = (min(registers), max(registers), max(sinks))
     return figures
+
+
+def balance_figures(rows, lane_rows):
+    """Largest difference of mean register arrivals between the top and a lane, by clock."""
+    lane_means = {}
+    for clock in LANE_PORTS:
+        registers = clock_sinks.arrivals(lane_rows, "register", clock)
+        lane_means[clock] = clock_sinks.mean(registers)
+    balance = {}
+    for row in rows:
+        if row["kind"] != "lane_port":
+            continue
+        clock = row["clock"]
+        top_mean = clock_sinks.mean(clock_sinks.arrivals(rows, "register", clock))
+        if top_mean is None:
+            continue
+        port = row["pin"].rsplit("/", 1)[1]
+        difference = top_mean - (row["late_ps"] + lane_means[port])
+        if clock not in balance or abs(difference) > abs(balance[clock][0]):
+            balance[clock] = (difference, row["pin"])
+    return balance
 
 
 def level_figures(level, rows, lane_rows):
@@ -73,6 +98,7 @@ def main():
 
     # Read the tables of each corner
     figures = {}
+    balances = {}
     try:
         if args.level == "top" and not (args.lane_ss and (args.lane_ff or not args.ff)):
             raise layout_text.InputError("the top needs the lane's tables of the same corners")
@@ -83,8 +109,10 @@ def main():
             rows = clock_sinks.read_arrivals(path, args.level, corner)
             lane_rows = clock_sinks.read_arrivals(lane_path, "lane", corner) if args.level == "top" else None
             figures[corner] = level_figures(args.level, rows, lane_rows)
+            if args.level == "top":
+                balances[corner] = balance_figures(rows, lane_rows)
     except (layout_text.InputError, OSError) as error:
-        for name in names:
+        for name in names + (("balance_top",) if args.level == "top" else ()):
             layout_text.fail_unread(name, error)
         return 1
 
@@ -99,6 +127,19 @@ def main():
     print(f"clock: worst skew at ss on {skew_clock}")
     failed = layout_text.verdict(names[0], insertion <= insertion_limit, f"{insertion:.1f}", f"{insertion_limit:g}")
     failed |= layout_text.verdict(names[1], skew <= skew_limit, f"{skew:.1f}", f"{skew_limit:g}")
+
+    # Judge the balance between the levels at SS
+    if args.level == "top":
+        for corner, balance in balances.items():
+            for clock, (difference, pin) in sorted(balance.items()):
+                print(f"clock: {corner} {clock:9s} top registers' mean {difference:+6.1f} ps from the lane behind {pin}")
+        balance = balances["ss"]
+        if not balance:
+            failed |= layout_text.fail_unread("balance_top", "no lane port with a clocked top register")
+        else:
+            worst = max(abs(difference) for difference, _ in balance.values())
+            failed |= layout_text.verdict("balance_top", worst <= BALANCE_TARGET_PS, f"{worst:.1f}",
+                                          f"{BALANCE_TARGET_PS:g}")
     return failed
 
 
