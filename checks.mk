@@ -7,7 +7,7 @@ CHECK_TOP_NETLIST ?= $(FLOW)/top/final.v
 # Extracted parasitics of each final layout, by corner (ss, ff)
 check_spef = $(FLOW)/$(1)/final_$(2).spef
 
-.PHONY: check-slvt check-hold-buffers check-clock check-offsets check-flat \
+.PHONY: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-self-test checks checks-ci
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
@@ -33,6 +33,7 @@ check-self-test:
 	python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_good.csv \
 	  --lane-ss tests/cases/own_checks/lane_ss_good.csv
 	python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_good.csv
+	! python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out $(CHECKS)/bad_bumps.toml
 	tools/fourstate.sh --self-test
 	tools/scan_shift.sh lane --self-test $(FLOW)/lane/6_scan_stitch.v
 
@@ -69,6 +70,13 @@ check-hold-buffers: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 	python3 scripts/check_hold_buffers.py --level lane --design $(CHECK_LANE_DEF)
 	python3 scripts/check_hold_buffers.py --level top --design $(CHECK_TOP_DEF)
 
+# The top's bump feed points, which sign-off reads from signoff/prach_top_power.toml, must
+# still lie on the power grid's stripes
+check-bumps: $(FLOW)/top/3_pdn.odb
+	@mkdir -p $(CHECKS)
+	python3 scripts/bump_sources.py $(FLOW)/top/3_pdn.def --out $(CHECKS)/prach_top_power.toml
+	cmp $(CHECKS)/prach_top_power.toml signoff/prach_top_power.toml
+
 # Flat timing runs in OpenROAD, whose Tcl annotates a lane instance by its path
 check-flat: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@mkdir -p $(CHECKS)/flat
@@ -81,4 +89,4 @@ check-flat: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	  grep -E '^(flat|CHECK)' $(CHECKS)/flat/$${mode}_$$corner.log | grep -v 'worst'; \
 	done; done; exit $$status
 
-checks: check-slvt check-hold-buffers check-clock check-offsets check-flat check-fourstate check-scan
+checks: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan

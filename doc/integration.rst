@@ -187,8 +187,10 @@ Power
 The power grid assumes bumps on a 100 um square array over the block, with VDD and VSS
 alternating, landing on M9. A coarser array does not meet the top's 2.0% share (150 um gives
 about 18 mV against 14 mV). The 3% is counted from the bumps, so the package and the bumps
-themselves are outside it. The pass-through's power depends on your data on it and is the least
-certain part.
+themselves are outside it. The top's sign-off feeds each rail only at these bumps, nine a rail
+on the present die, each landed on the nearest M9 stripe of its rail
+(``signoff/prach_top_power.toml``, written by ``scripts/bump_sources.py``). The
+pass-through's power depends on your data on it and is the least certain part.
 
 Hand-off views
 --------------

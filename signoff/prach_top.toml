@@ -1,6 +1,6 @@
 # PRACH top: the implementation's configuration
 
-include = "signoff/prach_top.limits.toml"
+include = ["signoff/prach_top.limits.toml", "signoff/prach_top_power.toml"]
 design = "design.json"
 patience = 4
 
