@@ -8,7 +8,7 @@ CHECK_TOP_NETLIST ?= $(FLOW)/top/final.v
 check_spef = $(FLOW)/$(1)/final_$(2).spef
 
 .PHONY: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps \
-  check-fourstate check-scan check-self-test checks checks-ci
+  check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
 check-slvt:
@@ -89,4 +89,16 @@ check-flat: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	  grep -E '^(flat|CHECK)' $(CHECKS)/flat/$${mode}_$$corner.log | grep -v 'worst'; \
 	done; done; exit $$status
 
-checks: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan
+# Simulations of the final netlists, each followed by its self-test
+check-scan-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	tools/scan_shift.sh lane $(CHECK_LANE_NETLIST)
+	tools/scan_shift.sh lane --self-test $(CHECK_LANE_NETLIST)
+	tools/scan_shift.sh top $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	tools/scan_shift.sh top --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+check-fourstate-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	tools/fourstate.sh netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	tools/fourstate.sh netlist --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+checks: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
+  check-fourstate-final check-scan-final

@@ -8,7 +8,8 @@ import sys
 # Cells that pass a chain on, and whether they invert it
 PASS_CELLS = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_(L|R|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(L|R|SL)$")
-SEARCH_DEPTH = 8
+# Routed netlists put port, repair and hold buffers on the scan paths, nine in a row at the top
+SEARCH_DEPTH = 64
 
 
 class ChainError(Exception):

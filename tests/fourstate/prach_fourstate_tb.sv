@@ -77,8 +77,10 @@ module prach_fourstate_tb;
   always #(RING_HALF) ring_clk = ~ring_clk;
   always #(SCAN_HALF) scan_clk = ~scan_clk;
 
-  // Reset that a self-test never asserts
+  // Reset that a self-test never asserts, output left unchecked, and the name of the verdict
   string unasserted;
+  string unchecked;
+  string check_name;
   bit    core_done;
   bit    fh0_done;
   bit    fh1_done;
@@ -88,8 +90,14 @@ module prach_fourstate_tb;
     $timeformat(-9, 2, " ns", 0);
     if (!$value$plusargs("unasserted=%s", unasserted))
       unasserted = "";
+    if (!$value$plusargs("unchecked=%s", unchecked))
+      unchecked = "";
+    if (!$value$plusargs("check=%s", check_name))
+      check_name = "fourstate";
     if (unasserted != "")
       $display("fourstate: reset %s is never asserted", unasserted);
+    if (unchecked != "")
+      $display("fourstate: %s is not checked", unchecked);
   end
 
   // Hold each reset low for its minimum length, counted on its own clock
@@ -165,16 +173,17 @@ module prach_fourstate_tb;
       expect_known("pt_out_valid", 64'(pt_out_valid));
       expect_known("ring_out_frame", 64'(ring_out_frame));
       expect_known("ring_out_data", 64'(ring_out_data));
-      expect_known("scan_out", 64'(scan_out));
+      if (unchecked != "scan_out")
+        expect_known("scan_out", 64'(scan_out));
       checked++;
       if (checked % 100 == 0)
         $display("fourstate: %0d cycles checked, %0d unknown outputs", checked, failures);
     end
 
     if (failures == 0)
-      $display("CHECK fourstate PASS 0 0");
+      $display("CHECK %s PASS 0 0", check_name);
     else
-      $display("CHECK fourstate FAIL %0d 0", failures);
+      $display("CHECK %s FAIL %0d 0", check_name, failures);
     $finish;
   end
 
