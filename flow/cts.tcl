@@ -57,49 +57,6 @@ estimate_parasitics -placement
 # Time the tree nominally, as the offsets are planned
 nominal_clocks
 
-proc centre {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Collect the nets of a clock's tree from its root net down through the tree's buffers, with
-# each net's driver and the arrival at the driver's output
-proc tree_taps {root_net} {
-  set taps {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
-      set arrival 0.0
-      set location [centre [[lindex [$net getBTerms] 0] getBBox]]
-    } elseif {$driver ne ""} {
-      set inst [$driver getInst]
-      set arrival [pin_arrival $inst [[$driver getMTerm] getName]]
-      set location [centre [$inst getBBox]]
-    } else {
-      continue
-    }
-    lappend taps $net $arrival $location
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  return $taps
-}
-
 # Hang each SRAM on the tap of its clock's tree, and the size of a buffer of its own beside
 # the pin, that bring its clock pin nearest its planned offset from the mean register
 # arrival. The buffer keeps the tap's wire short and the pin's slew sharp. Each choice is

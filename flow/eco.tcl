@@ -16,43 +16,93 @@ report_tns
 
 # Bring each SRAM clock back to its planned offset on extracted wires. The clock tree stage
 # chose the branches on estimated wires, which extraction reads faster on the long branches.
-# A branch more than half the 15 ps window off its plan has its buffer resized to the
-# size that comes nearest, and the fillers make room for it.
+# A branch more than half the 15 ps window off its plan has its buffer resized to the size
+# that comes nearest. One that no size brings inside moves to the tap whose arrival, with the
+# branch's own delay and 0.8 ps a micron of changed wire, comes nearest, and is sized again
+# in the next round. The fillers make room, and each round is routed and extracted again.
 source flow/sram_clock.tcl
 set sram_eco_window 7.5
-nominal_clocks
-set means {}
-set resized {}
-foreach branch [sram_branches $level] {
-  lassign $branch buffer sram clock_name offset
-  if {![dict exists $means $clock_name]} {
-    dict set means $clock_name [mean_register_arrival $clock_name]
-  }
-  set target [expr {[dict get $means $clock_name] + $offset}]
-  set original [[$buffer getMaster] getName]
-  set best [list $original [expr {[pin_arrival $sram clk] - $target}]]
-  if {abs([lindex $best 1]) > $sram_eco_window} {
-    foreach cell $sram_clock_buffers {
-      replace_cell [get_cells [$buffer getName]] $cell
-      set miss [expr {[pin_arrival $sram clk] - $target}]
-      if {abs($miss) < abs([lindex $best 1])} {
-        set best [list $cell $miss]
+set sram_eco_rounds 3
+for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
+  nominal_clocks
+  set means {}
+  set resized {}
+  set moved {}
+  foreach branch [sram_branches $level] {
+    lassign $branch buffer sram clock_name offset
+    if {![dict exists $means $clock_name]} {
+      dict set means $clock_name [mean_register_arrival $clock_name]
+    }
+    set target [expr {[dict get $means $clock_name] + $offset}]
+    set original [[$buffer getMaster] getName]
+    set best [list $original [expr {[pin_arrival $sram clk] - $target}]]
+    if {abs([lindex $best 1]) > $sram_eco_window} {
+      foreach cell $sram_clock_buffers {
+        replace_cell [get_cells [$buffer getName]] $cell
+        set miss [expr {[pin_arrival $sram clk] - $target}]
+        if {abs($miss) < abs([lindex $best 1])} {
+          set best [list $cell $miss]
+        }
+      }
+      replace_cell [get_cells [$buffer getName]] $original
+    }
+    puts [format "eco: round %d, SRAM %s %+.1f ps from plan through %s" $round [$sram getName] \
+      [lindex $best 1] [lindex $best 0]]
+    if {[lindex $best 0] ne $original} {
+      lappend resized [$buffer getName] [lindex $best 0]
+    }
+
+    # Pick another tap for a branch that stays outside the window
+    if {abs([lindex $best 1]) <= $sram_eco_window || $round == $sram_eco_rounds} {
+      continue
+    }
+    set tap [[$buffer findITerm A] getNet]
+    set taps [tree_taps [tree_root $tap]]
+    set pin [centre [[$sram findITerm clk] getBBox]]
+    set delay ""
+    foreach {net arrival location} $taps {
+      if {$net eq $tap} {
+        set delay [expr {[lindex $best 1] + $target - $arrival}]
+        set here [manhattan_um $location $pin]
       }
     }
-    replace_cell [get_cells [$buffer getName]] $original
+    if {$delay eq ""} {
+      puts "eco: SRAM [$sram getName] hangs on [$tap getName], which is not a tap of its tree"
+      continue
+    }
+    set choice [list $tap [expr {[lindex $best 1] + $target}]]
+    foreach {net arrival location} [lrange $taps 3 end] {
+      set guess [expr {$arrival + $delay + $sram_wire_delay * ([manhattan_um $location $pin] - $here)}]
+      if {abs($guess - $target) < abs([lindex $choice 1] - $target)} {
+        set choice [list $net $guess]
+      }
+    }
+    if {[lindex $choice 0] ne $tap} {
+      puts [format "eco: round %d, SRAM %s moves from %s to %s, %+.1f ps from plan by estimate" $round \
+        [$sram getName] [$tap getName] [[lindex $choice 0] getName] [expr {[lindex $choice 1] - $target}]]
+      lappend moved [$buffer getName] $tap [lindex $choice 0]
+    }
   }
-  puts [format "eco: SRAM %s %+.1f ps from plan through %s" [$sram getName] [lindex $best 1] [lindex $best 0]]
-  if {[lindex $best 0] ne $original} {
-    lappend resized [$buffer getName] [lindex $best 0]
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {![llength $resized] && ![llength $moved]} {
+    break
   }
-}
-read_constraints
-set_propagated_clock [all_clocks]
-if {[llength $resized]} {
+
+  # Make the changes and route them
   remove_fillers
   global_route -start_incremental
   foreach {name cell} $resized {
     replace_cell [get_cells $name] $cell
+  }
+  foreach {name old new} $moved {
+    foreach net [list $old $new] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    disconnect_pin [$old getName] $name/A
+    connect_pin [$new getName] $name/A
   }
   detailed_placement
   global_route -end_incremental
@@ -60,7 +110,8 @@ if {[llength $resized]} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  puts "eco: [expr {[llength $resized] / 2}] SRAM clock buffers resized"
+  puts "eco: round $round resized [expr {[llength $resized] / 2}] and moved [expr {[llength $moved] / 3}] SRAM clock buffers"
+  time_extracted_wires $rules
 }
 
 # Repair what is left in rounds of sizing and buffering, each routed and extracted again.

@@ -77,3 +77,72 @@ proc sram_branches {level} {
   }
   return $branches
 }
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Collect the nets of a clock's tree from its root net down through the tree's buffers, with
+# each net's driver and the arrival at the driver's output
+proc tree_taps {root_net} {
+  set taps {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      set arrival 0.0
+      set location [centre [[lindex [$net getBTerms] 0] getBBox]]
+    } elseif {$driver ne ""} {
+      set inst [$driver getInst]
+      set arrival [pin_arrival $inst [[$driver getMTerm] getName]]
+      set location [centre [$inst getBBox]]
+    } else {
+      continue
+    }
+    lappend taps $net $arrival $location
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $taps
+}
+
+# Walk up a clock tree's buffers from one of its nets to the root net, which the root
+# multiplexer or the clock port drives
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+proc manhattan_um {from to} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}
+}
