@@ -17,17 +17,36 @@ report_tns
 # Bring each SRAM clock back to its planned offset on extracted wires. The clock tree stage
 # chose the branches on estimated wires, which extraction reads faster on the long branches.
 # A branch more than half the 15 ps window off its plan has its buffer resized to the size
-# that comes nearest. One that no size brings inside moves to the tap whose arrival, with the
-# branch's own delay and 0.8 ps a micron of changed wire, comes nearest, and is sized again
-# in the next round. The fillers make room, and each round is routed and extracted again.
+# that comes nearest. A branch that is still early through the weakest size gets a delay
+# cell ahead of its buffer, beside it, so that the tap's wire and the SRAM pin's slew stay as
+# they are. The fillers make room, and each round is routed and extracted again.
 source flow/sram_clock.tcl
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set sram_eco_window 7.5
-set sram_eco_rounds 3
+set sram_eco_rounds 2
+set block_clock_pins {core_clk fh_clk ring_clk}
+set sram_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc best_cell {inst cells sink pin target} {
+  set original [[$inst getMaster] getName]
+  set best [list $original [expr {[pin_arrival $sink $pin] - $target}]]
+  foreach cell $cells {
+    replace_cell [get_cells [$inst getName]] $cell
+    set miss [expr {[pin_arrival $sink $pin] - $target}]
+    if {abs($miss) < abs([lindex $best 1])} {
+      set best [list $cell $miss]
+    }
+  }
+  replace_cell [get_cells [$inst getName]] [lindex $best 0]
+  return $best
+}
+
 for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
   nominal_clocks
   set means {}
-  set resized {}
-  set moved {}
+  set changed 0
+  remove_fillers
+  global_route -start_incremental
   foreach branch [sram_branches $level] {
     lassign $branch buffer sram clock_name offset
     if {![dict exists $means $clock_name]} {
@@ -37,87 +56,83 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
     set original [[$buffer getMaster] getName]
     set best [list $original [expr {[pin_arrival $sram clk] - $target}]]
     if {abs([lindex $best 1]) > $sram_eco_window} {
-      foreach cell $sram_clock_buffers {
-        replace_cell [get_cells [$buffer getName]] $cell
-        set miss [expr {[pin_arrival $sram clk] - $target}]
-        if {abs($miss) < abs([lindex $best 1])} {
-          set best [list $cell $miss]
-        }
-      }
-      replace_cell [get_cells [$buffer getName]] $original
+      set best [best_cell $buffer $sram_clock_buffers $sram clk $target]
+    }
+    if {[lindex $best 0] ne $original} {
+      incr changed
+    }
+
+    # Delay a branch that stays early
+    set input [[$buffer findITerm A] getNet]
+    set driver [[lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+    if {[lindex $best 1] < -$sram_eco_window && ![string match HB* [[$driver getMaster] getName]]} {
+      insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell [lindex $sram_delay_cells 0] \
+        -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delayed
+      set input [[$buffer findITerm A] getNet]
+      set delay [[lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      $delay setLocation {*}[$buffer getLocation]
+      $delay setPlacementStatus PLACED
+      set best [best_cell $delay $sram_delay_cells $sram clk $target]
+      lset best 0 "[lindex $best 0] and [[$buffer getMaster] getName]"
+      incr changed
     }
     puts [format "eco: round %d, SRAM %s %+.1f ps from plan through %s" $round [$sram getName] \
       [lindex $best 1] [lindex $best 0]]
-    if {[lindex $best 0] ne $original} {
-      lappend resized [$buffer getName] [lindex $best 0]
-    }
+  }
 
-    # Pick another tap for a branch that stays outside the window
-    if {abs([lindex $best 1]) <= $sram_eco_window || $round == $sram_eco_rounds} {
+  # Bring each lane clock pin that lies more than the window from the median of its clock's
+  # lane pins nearer by resizing the tree buffer that drives it
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} {
       continue
     }
-    set tap [[$buffer findITerm A] getNet]
-    set taps [tree_taps [tree_root $tap]]
-    set pin [centre [[$sram findITerm clk] getBBox]]
-    set delay ""
-    foreach {net arrival location} $taps {
-      if {$net eq $tap} {
-        set delay [expr {[lindex $best 1] + $target - $arrival}]
-        set here [manhattan_um $location $pin]
+    foreach port $block_clock_pins {
+      set clock_name [get_name [lindex [get_property [get_pins [$inst getName]/$port] clocks] 0]]
+      dict lappend groups $clock_name [list $inst $port [pin_arrival $inst $port]]
+    }
+  }
+  dict for {clock_name pins} $groups {
+    set arrivals [lsort -real [lmap entry $pins {lindex $entry 2}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    foreach entry $pins {
+      lassign $entry inst port arrival
+      if {abs($arrival - $median) <= $sram_eco_window} {
+        continue
       }
-    }
-    if {$delay eq ""} {
-      puts "eco: SRAM [$sram getName] hangs on [$tap getName], which is not a tap of its tree"
-      continue
-    }
-    set choice [list $tap [expr {[lindex $best 1] + $target}]]
-    foreach {net arrival location} [lrange $taps 3 end] {
-      set guess [expr {$arrival + $delay + $sram_wire_delay * ([manhattan_um $location $pin] - $here)}]
-      if {abs($guess - $target) < abs([lindex $choice 1] - $target)} {
-        set choice [list $net $guess]
+      set net [[$inst findITerm $port] getNet]
+      set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      set original [[$driver getMaster] getName]
+      set best [best_cell $driver $clock_buffers $inst $port $median]
+      puts [format "eco: round %d, %s/%s on %s %+.1f ps from the lanes' median, %+.1f ps through %s" $round \
+        [$inst getName] $port $clock_name [expr {$arrival - $median}] [lindex $best 1] [lindex $best 0]]
+      if {[lindex $best 0] ne $original} {
+        incr changed
       }
-    }
-    if {[lindex $choice 0] ne $tap} {
-      puts [format "eco: round %d, SRAM %s moves from %s to %s, %+.1f ps from plan by estimate" $round \
-        [$sram getName] [$tap getName] [[lindex $choice 0] getName] [expr {[lindex $choice 1] - $target}]]
-      lappend moved [$buffer getName] $tap [lindex $choice 0]
     }
   }
   read_constraints
   set_propagated_clock [all_clocks]
-  if {![llength $resized] && ![llength $moved]} {
-    break
-  }
 
-  # Make the changes and route them
-  remove_fillers
-  global_route -start_incremental
-  foreach {name cell} $resized {
-    replace_cell [get_cells $name] $cell
-  }
-  foreach {name old new} $moved {
-    foreach net [list $old $new] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    disconnect_pin [$old getName] $name/A
-    connect_pin [$new getName] $name/A
-  }
+  # Route the changes
   detailed_placement
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  if {$changed} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  puts "eco: round $round resized [expr {[llength $resized] / 2}] and moved [expr {[llength $moved] / 3}] SRAM clock buffers"
+  puts "eco: round $round changed $changed clock branches"
+  if {!$changed} {
+    break
+  }
   time_extracted_wires $rules
 }
 
 # Repair what is left in rounds of sizing and buffering, each routed and extracted again.
-# The hold cells are free here too, and hold keeps half its margin in hand for sign-off's
-# own extraction.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+# The hold cells stay free, and hold keeps half its margin in hand for sign-off's own
+# extraction.
 repair_routed $eco_rounds [expr {$setup_margin / 2.0}] [expr {$hold_margin / 2.0}] $rules \
   $bottom_layer $top_layer
 global_connect

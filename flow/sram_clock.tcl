@@ -63,7 +63,7 @@ proc sram_branches {level} {
   set plan [planned_offsets $level]
   set branches {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match sram_clock_buffer_* [$inst getName]]} {
+    if {![regexp {^sram_clock_buffer_\d+$} [$inst getName]]} {
       continue
     }
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -119,30 +119,4 @@ proc tree_taps {root_net} {
     }
   }
   return $taps
-}
-
-# Walk up a clock tree's buffers from one of its nets to the root net, which the root
-# multiplexer or the clock port drives
-proc tree_root {net} {
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set input [[[$driver getInst] findITerm A] getNet]
-    if {$input eq "NULL"} {
-      return $net
-    }
-    set net $input
-  }
-}
-
-proc manhattan_um {from to} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  expr {(abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])) / double($dbu)}
 }
