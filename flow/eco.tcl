@@ -154,6 +154,9 @@ puts [format "eco: %d of %d cells in SLVT, %.1f%%" [llength $slvt] [llength $cel
 if {$share > $slvt_target_pct} {
   set ranked {}
   foreach inst $slvt {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     set worst ""
     foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
       set slack [get_property $pin slack_max]

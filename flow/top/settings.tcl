@@ -68,10 +68,11 @@ set clock_layers M4-M7
 set place_density 0.60
 set max_wire_length 100
 
-# Ports that port buffering leaves out get this buffer, and design repair keeps 10% of the
-# slew limit in hand for the routed wires
+# Ports that port buffering leaves out get this buffer, design repair keeps 10% of the slew
+# limit in hand for the routed wires, and the resets' port buffers are kept from later repair
 set port_buffer BUFx4_ASAP7_75t_R
 set slew_margin 10
+set kept_port_buffers {core_rst_n fh_rst0_n fh_rst1_n ring_rst_n}
 
 # Clock tree: LVT buffers with the largest on the trunk, skew aimed at 25 ps across both
 # levels, the lanes' clock pins counted by their timing views' insertion
