@@ -633,11 +633,15 @@ of every lane). Fronthaul times below are in cycles of the lane's fh_clk.
   checks that it is reported before the core reset.
 - ring_rst_n at core cycle 7,000, while F0's section on lanes 4-7 and H's correlation are in
   flight. No report depends on it.
-- core_rst_n at word 40 of lane 0's section 4, F1's section on lanes 0-3, sent at cycle 4,700
-  (core cycle about 13,420), after F0's report. The reset aborts F1. The descriptor of P has
-  time 13,432, so it waits through the reset and is presented in the first cycle after the
-  release. Lanes 4-7, idle at the reset, get a flush word at cycle 4,850, and lanes 0-3 discard
-  F1's tail. P's sections follow at cycle 5,300 on every lane, and P is checked bit for bit.
+- core_rst_n at word 40 of lane 0's section 5, F1's section on lanes 0-3, sent at cycle 4,700
+  (core cycle about 13,420), after F0's report. The reset aborts F1 and L, a near-full-scale
+  long occasion whose sections are sent on every lane at cycle 4,335 (section 4 of lane 0), so
+  that the reset falls near the middle of L's correlation pass, after every lane has written a
+  value out of range in it. The descriptor of P has time 13,432, so it waits through the reset
+  and is presented in the first cycle after the release. Lanes 4-7 get a flush word at cycle
+  4,850, and lanes 0-3 discard F1's tail. P's sections follow at cycle 5,300 on every lane. P is
+  quiet enough that no lane halves any of its stages, so a range flag left over from L would
+  raise its profile exponent. P is checked bit for bit.
 """)
     f0 = case.occasion(pm.key_of(1, 900, 0, 0), 0, 1, [55], ncs=10, deadline=0x0003)
     f0.plant(0, 55, 3, 2, 0.6)
@@ -655,7 +659,12 @@ of every lane). Fronthaul times below are in cycles of the lane's fh_clk.
                              "by the core reset")
     h = case.occasion(pm.key_of(0, 900, 0, 0), 0, 1, [91], ncs=10, deadline=0x0103)
     h.plant(0, 91, 6, 4, 0.6)
-    for occasion in (f0, g, f1, h):
+    loud = case.occasion(pm.key_of(1, 901, 1, 0), 1, 1, [200], ncs=26, deadline=0x0104,
+                         scale=16000.0)
+    loud.plant(0, 200, 2, 6, 0.6)
+    loud.aborted = True
+    case.absent_notes.append(f"key {loud.key:06x} (L): correlating when the core reset aborts it")
+    for occasion in (f0, g, f1, h, loud):
         case.present(occasion)
 
     long_section = pm.PRBS_LONG
@@ -663,19 +672,22 @@ of every lane). Fronthaul times below are in cycles of the lane's fh_clk.
     g_sections = g.lane_tones(0, case.rng)
     f1_sections = f1.lane_tones(0, case.rng, prbs=long_section)
     h_sections = h.lane_tones(0, case.rng)
+    loud_sections = loud.lane_tones(0, case.rng)
     for lane in range(4):
         case.send(lane, f0_sections[lane], 800)
         case.send(lane, g_sections[lane], 1600)
         case.send(lane, h_sections[lane], 1800)
+        case.send(lane, loud_sections[lane], 4335)
         case.send(lane, f1_sections[lane], 4700)
     for lane in range(4, 8):
         case.send(lane, g_sections[lane], 800)
         case.send(lane, f1_sections[lane], 900)
         case.send(lane, h_sections[lane], 2400)
         case.send(lane, f0_sections[lane], 2500)
+        case.send(lane, loud_sections[lane], 4335)
 
     reset_core_cycle = core_cycles_of(4740)
-    p = case.occasion(pm.key_of(0, 901, 1, 0), 0, 1, [70], ncs=12, deadline=0x0102)
+    p = case.occasion(pm.key_of(0, 901, 1, 0), 0, 1, [70], ncs=12, deadline=0x0102, scale=200.0)
     p.plant(0, 70, 5, 3, 0.6)
     case.present(p, reset_core_cycle + 12)
     for lane in range(4, 8):

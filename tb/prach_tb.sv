@@ -497,7 +497,7 @@ module prach_tb;
   localparam int CUT_TAIL_WORDS = 100;
   localparam int CUT_SECTION0 = 1;
   localparam int CUT_SECTION1 = 2;
-  localparam int CUT_SECTION_CORE = 4;
+  localparam int CUT_SECTION_CORE = 5;
 
   // registers used on the ring, at the same address in every node
   localparam logic [7:0] ID_ADDRESS = 8'h00;
@@ -599,7 +599,8 @@ module prach_tb;
   endfunction
 
   // Register ring: every op on every node, data patterns, busy, bad address, unknown node and a
-  // ring reset that keeps the configuration, then the enable bits and an ingress overflow.
+  // ring reset that keeps the configuration, then the enable bits, an ingress overflow, repeated
+  // sections and two repetitions in the second slot.
   task automatic run_ring();
     longint      release_cycle;
     logic [31:0] data_back;
@@ -717,6 +718,8 @@ module prach_tb;
     run_control(release_cycle);
     run_overflow(release_cycle);
     run_release_cut(release_cycle);
+    run_duplicate(release_cycle);
+    run_second_slot(release_cycle);
     run_deadline_wrap();
   endtask
 
@@ -807,13 +810,14 @@ module prach_tb;
 
   // Queue one section of zero tones on every lane: a header, then 12 PRBs (short) or 70 PRBs
   // (long) of 9-bit mantissas in 42 or 245 body words.
-  task automatic push_zero_section(logic [21:0] key, bit long = 1'b0);
+  task automatic push_zero_section(logic [21:0] key, bit long = 1'b0, int repetition = 0);
     logic [63:0] header;
     int          words;
 
     words = long ? 246 : 43;
     header = '0;
     header[HDR_KEY_LSB +: KEY_BITS] = key;
+    header[HDR_REP_LSB +: REP_BITS] = REP_BITS'(repetition);
     header[HDR_PRB_LSB +: 8] = long ? 8'd70 : 8'd12;
     header[HDR_WIDTH_LSB +: 4] = 4'd9;
     header[HDR_METHOD_LSB +: 4] = 4'd1;
@@ -828,12 +832,14 @@ module prach_tb;
   endtask
 
   function automatic logic [127:0] short_descriptor(logic [21:0] key, logic [9:0] root,
-                                                    logic [15:0] deadline, bit long = 1'b0);
+                                                    logic [15:0] deadline, bit long = 1'b0,
+                                                    int repetitions = 1);
     logic [127:0] descriptor;
 
     descriptor = '0;
     descriptor[DESC_KEY_LSB +: KEY_BITS] = key;
     descriptor[DESC_LONG_BIT] = long;
+    descriptor[DESC_REPS_LSB +: 4] = 4'(repetitions - 1);
     descriptor[DESC_ROOT_LSB +: ROOT_BITS] = root;
     descriptor[DESC_NCS_LSB +: 10] = 10'd13;
     descriptor[DESC_WINDOWS_LSB +: 7] = 7'd4;
@@ -902,6 +908,92 @@ module prach_tb;
     end
     check_idle();
     note("overflow", "overflow done");
+  endtask
+
+  // Send each section of seven short occasions twice, one copy after the other. The occasions
+  // take the seven short regions of slot 0. The first copy claims its region, so the second
+  // finds none armed: every lane drops and counts it, and each summary carries the dropped flag.
+  task automatic run_duplicate(longint release_cycle);
+    localparam int OCCASIONS = 7;
+    logic [21:0]  key;
+    logic [15:0]  unit;
+    logic [63:0]  reports [$];
+    logic [31:0]  good_before [8];
+    logic [31:0]  dropped_before [8];
+    logic [31:0]  good;
+    logic [31:0]  dropped;
+    logic [7:0]   status;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_read(6'(lane + 1), SECTIONS_GOOD_ADDRESS, good_before[lane], status);
+      ring_read(6'(lane + 1), SECTIONS_DROPPED_ADDRESS, dropped_before[lane], status);
+    end
+
+    // Offer the occasions, then send each section twice back to back.
+    unit = 16'((core_cycle - release_cycle) / UNIT_CYCLES);
+    for (int occasion = 0; occasion < OCCASIONS; occasion++) begin
+      key = 22'h3_5c00 | 22'(occasion);
+      u_descriptors.offer(short_descriptor(key, 10'(15 + 4 * occasion), unit + 16'd8));
+    end
+    wait (descriptors_done);
+    core_cycles(ARM_WAIT_CYCLES);
+    for (int occasion = 0; occasion < OCCASIONS; occasion++) begin
+      key = 22'h3_5c00 | 22'(occasion);
+      push_zero_section(key);
+      push_zero_section(key);
+      reports.delete();
+      reports.push_back({RPT_SUMMARY, key, 10'(15 + 4 * occasion), 7'd0, 4'b0001, 19'd0});
+      u_reports.expect_root(reports);
+    end
+    ring_cycles(1);
+    wait (reports_complete && fronthaul_done0 && fronthaul_done1);
+    note("duplicate", "every occasion reported with the dropped flag");
+
+    // Check that each lane took the first copies and dropped the second ones.
+    for (int lane = 0; lane < 8; lane++) begin
+      ring_read(6'(lane + 1), SECTIONS_GOOD_ADDRESS, good, status);
+      ring_read(6'(lane + 1), SECTIONS_DROPPED_ADDRESS, dropped, status);
+      if (good - good_before[lane] !== OCCASIONS || dropped - dropped_before[lane] !== OCCASIONS)
+        fail("duplicate", $sformatf("lane %0d took %0d and dropped %0d of %0d sections", lane,
+                                    good - good_before[lane], dropped - dropped_before[lane],
+                                    2 * OCCASIONS));
+    end
+    check_idle();
+    note("duplicate", "second copies dropped in every lane");
+  endtask
+
+  // Hold slot 0 with a long occasion whose section never comes, so that a short occasion of two
+  // repetitions takes regions 8 and 9 of slot 1. Both sections must be taken, and the short
+  // occasion completes with a clean summary while the long one misses its deadline.
+  task automatic run_second_slot(longint release_cycle);
+    logic [21:0]  holder_key;
+    logic [21:0]  key;
+    logic [15:0]  unit;
+    logic [63:0]  reports [$];
+
+    holder_key = 22'h0_5d5d;
+    key = 22'h1_5d5d;
+    unit = 16'((core_cycle - release_cycle) / UNIT_CYCLES);
+    u_descriptors.offer(short_descriptor(holder_key, 10'd21, unit + 16'd2, 1'b1));
+    u_descriptors.offer(short_descriptor(key, 10'd19, unit + 16'd6, 1'b0, 2));
+    wait (descriptors_done);
+    core_cycles(ARM_WAIT_CYCLES);
+
+    // Send both repetitions, then wait for both summaries.
+    push_zero_section(key, 1'b0, 0);
+    push_zero_section(key, 1'b0, 1);
+    reports.push_back({RPT_SUMMARY, key, 10'd19, 7'd0, 4'b0000, 19'd0});
+    u_reports.expect_root(reports);
+    reports.delete();
+    reports.push_back({RPT_SUMMARY, holder_key, 10'd21, 7'd0, 4'b0010, 19'd0});
+    u_reports.expect_root(reports);
+    ring_cycles(1);
+    wait (reports_complete && fronthaul_done0 && fronthaul_done1);
+    note("second_slot", "two repetitions in slot 1 reported");
+
+    // Give the release of the holder's tag time to end.
+    core_cycles(200);
+    check_idle();
   endtask
 
   // Let an occasion's deadline pass while its long section is still being written. The lanes
@@ -1222,7 +1314,7 @@ module prach_tb;
     case (test_name)
       "multi_root": watchdog_cycles = 300000;
       "workload", "overload", "resets", "reset_lengths": watchdog_cycles = 160000;
-      "ring": watchdog_cycles = 120000;
+      "ring": watchdog_cycles = 160000;
       default: watchdog_cycles = 90000;
     endcase
     note("bench", $sformatf("test %s, seed %0d, core_clk period %f ns", test_name, seed,
