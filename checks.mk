@@ -7,13 +7,17 @@ CHECK_TOP_NETLIST ?= $(FLOW)/top/final.v
 # Extracted parasitics of each final layout, by corner (ss, ff)
 check_spef = $(FLOW)/$(1)/final_$(2).spef
 
-.PHONY: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps \
+.PHONY: check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
 check-slvt:
 	python3 scripts/check_slvt.py --level lane --design $(or $(SLVT_LANE),$(FLOW)/lane/7_detail_place.def)
 	python3 scripts/check_slvt.py --level top --design $(or $(SLVT_TOP),$(FLOW)/top/synth/synth.v)
+
+check-slvt-final: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	python3 scripts/check_slvt.py --level lane --design $(CHECK_LANE_DEF)
+	python3 scripts/check_slvt.py --level top --design $(CHECK_TOP_DEF)
 
 check-fourstate:
 	tools/fourstate.sh
@@ -100,5 +104,5 @@ check-fourstate-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	tools/fourstate.sh netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	tools/fourstate.sh netlist --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
-checks: check-slvt check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
+checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final
