@@ -80,8 +80,10 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
       [lindex $best 1] [lindex $best 0]]
   }
 
-  # Bring each lane clock pin that lies more than the window from the median of its clock's
-  # lane pins nearer by resizing the tree buffer that drives it
+  # Bring each lane clock pin that lies more than the window after the median of its clock's
+  # lane pins nearer by resizing the tree buffer that drives it. Early pins are left alone,
+  # because slowing their buffer also slowed the registers that it drives, by up to 50 ps.
+  # Speeding a late pin speeds registers that were late with it.
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $macro_masters} {
@@ -97,7 +99,7 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     foreach entry $pins {
       lassign $entry inst port arrival
-      if {abs($arrival - $median) <= $sram_eco_window} {
+      if {$arrival - $median <= $sram_eco_window} {
         continue
       }
       set net [[$inst findITerm $port] getNet]
