@@ -372,6 +372,10 @@ gives the required 1.8:1 within 1%. The floorplan script snaps the outline to th
 (0.27 um rows). The outline is fixed at RTL freeze, and the standard-cell figure is replaced by
 the first synthesis.
 
+The RTL was frozen at commit ``af18d65``. In run 04 the lane's die is 138.294 x 111.240 um
+(15,384 um2) around a core of 14,849 um2, and placement starts at 52.7% utilization. The top's
+die is 595.188 x 334.530 um (1.78:1).
+
 Inside the lane (R0, inner edge south), the four SRAMs stand upright against the outer (north)
 edge with their M4 pin edges toward the logic. The tone slots stand at the west and east edges.
 The two scratch banks face each other in the middle of the outer half, and the IFFT datapath sits
@@ -536,16 +540,19 @@ depends on the neighbor's data and is the least certain figure.
 Bumps
 ~~~~~
 
-The bumps are assumed on a 100 um square array over the die, with VDD and VSS alternating, so each
-supply has a bump every 141 um (a) on the diagonal and each VDD bump feeds about 20,000 um2. A
-bump then carries about 23 mA (I). With each supply's straps on 40% of M8 and M9 (about 0.35 ohm a
-square from the kit's extraction rules), the mesh acts as a sheet of about 0.9 ohm a square (Rs).
-For a bump contact of about 10 um radius (r), the largest drop between bumps is about
+The bumps are assumed on a 70 um square array over the die, with VDD and VSS alternating, so each
+supply has a bump every 99 um (a) on the diagonal and each VDD bump feeds about 9,800 um2. At the
+die's measured 287 mW (run 04, 410 mA at 0.7 V) a bump then carries about 20 mA (I). Each supply's
+straps cover a quarter of M8 and of M9 (1.8 um wide, just under the kit's 2 um limit, every
+7.2 um, with VDD and VSS alternating), which at about 0.4 ohm a square makes a sheet of about
+0.8 ohm a square (Rs). Each 16 um bump pad lands on its rail's M9 straps beneath it, a contact of
+about 8 um radius (r), so the largest drop between bumps is about
 
-``I Rs / (2 pi) ln(a / (sqrt(pi) r)) = 23 mA x 0.9 / 6.28 x ln(141 / 17.7) = 7 mV``
+``I Rs / (2 pi) ln(a / (sqrt(pi) r)) = 20 mA x 0.8 / 6.28 x ln(99 / 14.2) = 5 mV``
 
-which leaves about 7 mV of the top's 14 mV for the via stacks, M7 and the spine's lower grid. A
-150 um pitch would give about 18 mV and fail. The integration notes state the same pitch.
+which leaves about 9 mV of the top's 14 mV for the via stacks, M7 and the spine's lower grid. The
+first estimate took a 100 um array and 154 mW, and the first layout put straps of 1.6 um every
+32.4 um (5% of each layer). Sign-off then read a drop of 46% from the bumps (run 04).
 
 Clock structure
 ---------------

@@ -37,8 +37,11 @@ set strap6_width 0.288
 set strap6_pitch 5.4
 set strap7_width 0.544
 set strap7_pitch 21.6
-set strap89_width 1.6
-set strap89_pitch 32.4
+# The M8/M9 mesh carries the whole die's current from the bumps, so each rail covers a quarter
+# of both layers (straps just under the kit's 2 um width limit, VDD and VSS alternating every
+# 3.6 um). At 1.6 um every 32.4 um the top's drop from the bumps read 46% (run 04).
+set strap89_width 1.8
+set strap89_pitch 7.2
 set supply_pin_layer M9
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
