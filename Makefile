@@ -88,7 +88,7 @@ $(FLOW)/%/final.def $(FLOW)/%/final.v: $(FLOW)/%/11_eco.odb
 	@test -f $@
 
 # Hand-off views of each corner from the routed database, each corner in a session of its
-# own: parasitics of both levels, and the lane's timing views and abstract
+# own: parasitics, timing view and abstract of both levels
 CORNERS := ss tt ff
 corner_name = $(shell echo $(1) | tr a-z A-Z)
 

@@ -10,7 +10,7 @@ signed off.
 Outline and pins
 ----------------
 
-The outline is about 586 x 328 um (1.79:1, estimate), fixed at RTL freeze. The block routes
+The outline is 595.188 x 334.530 um (1.78:1), fixed at RTL freeze. The block routes
 signals on M1 to M7. M8 and M9 carry its power mesh, so you can't route over it on those layers.
 
 .. list-table::
@@ -173,23 +173,20 @@ Power
    :widths: 60 40
 
    * - Item
-     - Estimate
-   * - Each lane, at 0.7 V and full workload
-     - about 15 mW; the lane's sign-off run measured 26.7 mW on the workload run, 20.3 mW of it
-       the SRAMs' stated figures (run 02), so the block figures below are low
-   * - The top's own logic and banks
-     - about 34 mW
-   * - Block
-     - about 154 mW, 220 mA
+     - Sign-off figure (run 04, typical corner, workload run)
+   * - Each lane
+     - 26.75 mW, 20.3 mW of it the SRAMs' stated figures
+   * - Block, the eight lanes included
+     - 287 mW, 410 mA at 0.7 V
    * - Static IR drop from the bumps
      - at most 3% (2.0% at the top and 1.0% in a lane)
 
-The power grid assumes bumps on a 100 um square array over the block, with VDD and VSS
-alternating, landing on M9. A coarser array does not meet the top's 2.0% share (150 um gives
-about 18 mV against 14 mV). The 3% is counted from the bumps, so the package and the bumps
-themselves are outside it. The top's sign-off feeds each rail only at these bumps, nine a rail
-on the present die, each landed on the nearest M9 stripe of its rail
-(``signoff/prach_top_power.toml``, written by ``scripts/bump_sources.py``). The
+The power grid assumes bumps on a 70 um square array over the block, with VDD and VSS
+alternating, each a 16 um pad landing on its rail's M9 straps. The 3% is counted from the bumps,
+so the package and the bumps themselves are outside it. The top's sign-off feeds each rail only
+at these pads, three points along each of its rail's M9 straps beneath a pad
+(``signoff/prach_top_power.toml``, written by ``scripts/bump_sources.py``). A coarser array
+needs a proportionally wider M9 and M8 mesh than the kit's 2 um strap limit allows. The
 pass-through's power depends on your data on it and is the least certain part.
 
 Hand-off views
@@ -206,8 +203,8 @@ Hand-off views
    * - LEF
      - Abstracts of the lane and the top
    * - Liberty
-     - Lane and top, at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF, 0.77 V,
-       0 C)
+     - Lane and top, at the slow corner (SS, 0.63 V, 100 C), the typical corner and the fast
+       corner (FF, 0.77 V, 0 C)
    * - Netlist
      - Lane and top after routing, with scan
    * - SPEF
@@ -218,11 +215,31 @@ Hand-off views
      - Each scheduled clock sink (the 40 SRAM clock pins) with its path, its reason, its planned
        offset and its arrival at both corners
 
-The Makefile builds every view from the checkout.
+``make handoff-lane handoff-top`` builds every view from the checkout, each corner's timing
+view and parasitics in a session of its own, into ``build/flow/lane`` and ``build/flow/top``:
 
-Not yet delivered
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-Routing, GDS, extracted parasitics, the Liberty views and sign-off come later, and none of the
-views above exists yet. Until then the outline, pin positions, power, IR drop and timing figures
-on this page are estimates.
+   * - View
+     - Files
+   * - GDS
+     - ``final.gds``
+   * - LEF
+     - ``prach_lane.lef``, ``prach_top.lef``
+   * - Liberty
+     - ``prach_lane_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the same for ``prach_top``
+   * - Netlist
+     - ``final.v``
+   * - SPEF
+     - ``final_ss.spef``, ``final_tt.spef``, ``final_ff.spef``
+   * - SDC
+     - ``prach_lane_func.sdc``, ``prach_lane_shift.sdc`` and the same for ``prach_top``
+   * - Scheduled offsets
+     - ``build/checks/scheduled_offsets.rst`` from ``make check-offsets``, committed as the
+       table of scheduled offsets
+
+The timing views are written from the constraints without their outside driving cells, so
+that no arc holds the driver of the clock port. The figures on this page that depend on the
+layout come from run 04. Read the README for what is signed off and what is open.

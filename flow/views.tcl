@@ -1,4 +1,4 @@
-# Hand-off views of one corner: parasitics, and for the lane its timing view and abstract
+# Hand-off views of one corner: parasitics, timing view and abstract
 
 source flow/stage.tcl
 
@@ -25,13 +25,11 @@ write_spef $spef
 read_spef $spef
 puts "views: wrote $spef"
 
-# Write the lane's timing view of this corner, and its abstract once
-if {$level eq "lane"} {
-  set view prach_lane_[string tolower $corner]
-  write_timing_model -library_name $view -cell_name prach_lane $build/$view.lib
-  puts "views: wrote $build/$view.lib"
-  if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $build/prach_lane.lef
-    puts "views: wrote $build/prach_lane.lef"
-  }
+# Write the level's timing view of this corner, and its abstract once
+set view prach_${level}_[string tolower $corner]
+write_timing_model -library_name $view -cell_name prach_$level $build/$view.lib
+puts "views: wrote $build/$view.lib"
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build/prach_$level.lef
+  puts "views: wrote $build/prach_$level.lef"
 }
