@@ -44,7 +44,6 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_verilog $lane_netlist
 read_verilog $top_netlist
 link_design -hier prach_top
-read_sdc $sdc_file
 
 # Annotate the top, then each lane instance with the lane's own parasitics. Linking keeps
 # the hierarchy and gives each lane instance a module name of its own.
@@ -70,10 +69,59 @@ if {$lane_spef eq "none"} {
 }
 report_parasitic_annotation
 
-# Propagate the clocks through the built trees, or keep them ideal in a trial without them
+# Read the constraints once the wires are annotated. On the built trees the port budgets
+# follow the mean register arrival, as they do in sign-off, so the clocks are propagated
+# first; a trial without parasitics keeps them ideal.
+if {$top_spef ne "none" && $lane_spef ne "none"} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc_file
 if {$top_spef ne "none" && $lane_spef ne "none"} {
   set_propagated_clock [all_clocks]
 }
+
+# Bound the lanes' own crossings as the lane's constraints do, on the top's clocks. The top's
+# constraints hold none between the fronthaul clocks and core_clk, because only the lanes'
+# ingress FIFOs cross there.
+if {$mode eq "func"} {
+  foreach fh_clock {fh_clk0 fh_clk1} {
+    set_max_delay 904.22 -ignore_clock_latency -from [get_clocks $fh_clock] -to [get_clocks core_clk]
+    set_max_delay 904.22 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $fh_clock]
+    set_false_path -hold -from [get_clocks $fh_clock] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $fh_clock]
+  }
+}
+
+# In shift mode scan_clk reaches a lane's core and fronthaul sides through different trees of
+# the top, so a reset crossing into a lane's reset synchronizer is timed for removal as if it
+# were synchronous. The synchronizers are outside the chains, and shift mode selects none of
+# what they drive, so their removal checks are dropped here. That rests on the fan-out of
+# their outputs, which is checked first: every endpoint must be a scan flop's data input, a
+# clock gate's enable or another synchronizer.
+if {$mode eq "shift"} {
+  set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+  set outputs [get_pins -of_objects $synchronizers -filter "direction == output"]
+  set strays 0
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set pin_name [get_property $pin lib_pin_name]
+    if {!([string match SDFH* $cell] && $pin_name eq "D") && !([string match ICG* $cell] && $pin_name eq "ENA")
+        && ![string match DFFASRHQN* $cell]} {
+      puts "$name: a reset synchronizer reaches [get_full_name $pin] ($cell)"
+      incr strays
+    }
+  }
+  puts "$name: [llength $synchronizers] reset synchronizer flops, $strays endpoints beyond scan data and gate enables"
+  if {$strays} {
+    puts "CHECK $name FAIL unread -"
+    exit 1
+  }
+  set_false_path -hold -to [get_pins -of_objects $synchronizers -filter "lib_pin_name == RESETN || lib_pin_name == SETN"]
+}
+
+# Report the worst paths of the whole design
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
 
 # Report the whole design
 report_tns
