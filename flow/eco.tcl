@@ -19,12 +19,15 @@ report_tns
 # A branch more than half the 15 ps window off its plan has its buffer resized to the size
 # that comes nearest. A branch that is still early through the weakest size gets a delay
 # cell ahead of its buffer, beside it, so that the tap's wire and the SRAM pin's slew stay as
-# they are. The fillers make room, and each round is routed and extracted again.
+# they are. The same rounds balance the lanes' clock pins and the registers on the top's port
+# paths, which must lie within 5% of the period (45.2 ps) of their mean, with 3 ps in hand.
+# The fillers make room, and each round is routed and extracted again.
 source flow/sram_clock.tcl
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set sram_eco_window 7.5
 set sram_eco_rounds 2
 set block_clock_pins {core_clk fh_clk ring_clk}
+set port_register_window 42.0
 set sram_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc best_cell {inst cells sink pin target} {
@@ -39,6 +42,54 @@ proc best_cell {inst cells sink pin target} {
   }
   replace_cell [get_cells [$inst getName]] [lindex $best 0]
   return $best
+}
+
+# Registers on the level's port paths, by clock: the first after an input and the last
+# before an output, clocks and resets left out
+set port_registers [dict create]
+set inputs [lmap port [all_inputs] {
+  expr {[string match *clk* [get_name $port]] || [string match *rst* [get_name $port]] ? [continue] : $port}
+}]
+set port_pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+  [get_fanin -to [all_outputs] -startpoints_only -flat]]
+foreach pin $port_pins {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || ![[$inst getMaster] isSequential]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK] clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set clock_name [get_name [lindex $clocks 0]]
+  if {![dict exists $port_registers $clock_name] || $inst ni [dict get $port_registers $clock_name]} {
+    dict lappend port_registers $clock_name $inst
+  }
+}
+dict for {clock_name registers} $port_registers {
+  puts "eco: [llength $registers] registers on port paths of $clock_name"
+}
+
+# Port registers outside the window of their mean, and how far beyond it they lie in all
+proc port_register_outliers {registers window} {
+  set arrivals [lmap register $registers {pin_arrival $register CLK}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set outside {}
+  set excess 0.0
+  foreach register $registers arrival $arrivals {
+    set off [expr {abs($arrival - $mean) - $window}]
+    if {$off > 0} {
+      lappend outside $register
+      set excess [expr {$excess + $off}]
+    }
+  }
+  return [list $outside $excess]
+}
+
+proc port_register_score {registers window} {
+  lassign [port_register_outliers $registers $window] outside excess
+  list [llength $outside] $excess
 }
 
 for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
@@ -111,6 +162,60 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
       if {[lindex $best 0] ne $original} {
         incr changed
       }
+    }
+  }
+
+  # Bring the registers on port paths within the window of their clock's mean over those
+  # registers. The tree buffers that clock the ones outside, and the buffers above them, are
+  # resized one at a time, nearest first, and a size is kept only if it leaves fewer such
+  # registers outside, or the same number less far out.
+  dict for {clock_name registers} $port_registers {
+    set score [port_register_score $registers $port_register_window]
+    puts [format "eco: round %d, %s: %d port registers more than %.0f ps from their mean, %.1f ps beyond it in all" \
+      $round $clock_name [lindex $score 0] $port_register_window [lindex $score 1]]
+    set candidates {}
+    foreach register [lindex [port_register_outliers $registers $port_register_window] 0] {
+      set net [[$register findITerm CLK] getNet]
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set inst [$driver getInst]
+        if {![$inst isDoNotTouch] && ![regexp {^sram_clock_buffer_} [$inst getName]] && $inst ni $candidates} {
+          lappend candidates $inst
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+    foreach inst $candidates {
+      if {[lindex $score 0] == 0} {
+        break
+      }
+      set original [[$inst getMaster] getName]
+      set best [list $original $score]
+      foreach cell $clock_buffers {
+        replace_cell [get_cells [$inst getName]] $cell
+        set trial [port_register_score $registers $port_register_window]
+        if {[lindex $trial 0] < [lindex $best 1 0] ||
+            ([lindex $trial 0] == [lindex $best 1 0] && [lindex $trial 1] < [lindex $best 1 1] - 0.5)} {
+          set best [list $cell $trial]
+        }
+      }
+      replace_cell [get_cells [$inst getName]] [lindex $best 0]
+      if {[lindex $best 0] ne $original} {
+        set score [lindex $best 1]
+        incr changed
+        puts [format "eco: round %d, %s resized to %s: %d port registers outside, %.1f ps beyond" $round \
+          [$inst getName] [lindex $best 0] {*}$score]
+      }
+    }
+    foreach register [lindex [port_register_outliers $registers $port_register_window] 0] {
+      set driver [lindex [lmap iterm [[[$register findITerm CLK] getNet] getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : [continue]}
+      }] 0]
+      puts [format "eco: round %d, port register %s at %.1f ps, behind %s" $round [$register getName] \
+        [pin_arrival $register CLK] [[[$driver getInst] getMaster] getName]]
     }
   }
   read_constraints
