@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by working co
 through it and recomputing its budgets. Each fault found is listed below with its failing case,
 its severity, the fix now in the specification and the run that covers it. Testbench runs are
 named by their plusargs, and ``tests/model`` holds the model's tests. Every testbench run named here
-passes on the RTL. Runs marked planned have not run yet.
+passes on the RTL. The last row was found at sign-off of the layout, not in the review.
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +92,13 @@ passes on the RTL. Runs marked planned have not run yet.
        beyond a 245 ps top share.
      - high
      - Top share 300 ps on M6 and M7 with the largest clock buffers, lane tree 290 ps.
-     - ``scripts/check_clock.py`` at SS on both levels (run 03: 197.8 ps in the lane, 491.5 ps
+     - ``scripts/check_clock.py`` at SS on both levels (run 04: 207.8 ps in the lane, 470.3 ps
        from the top root)
    * - Pass-through band
      - Along the bank row a 12 um band gives 437 M4 and M6 tracks for 513 nets.
      - high
      - Cross the bank row on M6 above the banks, with repeaters and registers outside it.
-     - Global route of the top with no overflow (run 03), congestion map in
+     - Global route of the top with no overflow (runs 03 and 04), congestion map in
        ``doc/images/top_congestion.png``
    * - Boundary hold
      - A lane ``prof_*`` register to a top landing register has +19 ps of hold slack at zero
@@ -107,8 +107,9 @@ passes on the RTL. Runs marked planned have not run yet.
      - medium
      - Working skew target 25 ps at SS for ``core_clk`` and the fronthaul clocks, boundary hold
        checked flat at FF.
-     - Hold-buffer area script at each level (run 03: 1.4% lane, 5.7% top); flat timing script
-       at FF (planned, not run yet)
+     - Hold-buffer area script at each level (run 04: 3.2% lane, 5.0% top), balance of the
+       top's registers to the lanes' in ``scripts/check_clock.py`` (run 04: 23.2 ps), flat timing
+       script at SS and FF in both modes (run 04)
    * - Size bar
      - The targets table said twice the estimate, while the size check allows 1.5 times the
        locked ``cells``, which is set at twice the estimate.
@@ -163,3 +164,12 @@ passes on the RTL. Runs marked planned have not run yet.
        it, flags the occasion and waits for a header.
      - ``+test=resets`` (fronthaul reset in mid-section), ``+test=ingress_order`` (dropped
        section)
+   * - Top power mesh
+     - The estimate took each supply's M8 and M9 straps on 40% of the layers and 154 mW, while
+       the first layout drew 1.6 um straps every 32.4 um (5%) and the die measured 287 mW. Fed
+       from the bumps of a 100 um array, the top's drop read 46.4% on VDD.
+     - high
+     - Straps of 1.8 um every 7.2 um on M8 and M9 (a quarter of each layer for each supply, under
+       the kit's 2 um width limit) and a 70 um bump array, each pad feeding its rail's straps
+       beneath it. The specification's estimate is redone with the measured power.
+     - Sign-off ``ir`` of the top with the bumps as its only sources (run 04)

@@ -45,11 +45,15 @@ input is missing or can't be read, so a check that can't run never passes.
    * - ``tools/fourstate.sh``
      - Control outputs of the top in the four-state simulator after every reset is released
      - none unknown
-     - the RTL
+     - the RTL, or the top's and the lane's final netlists
    * - ``tools/scan_shift.sh``
      - A random pattern shifted through every scan chain of a stitched netlist
      - every bit intact
-     - the lane's, or the top's and the lane's, stitched netlists
+     - the lane's, or the top's and the lane's, stitched or final netlists
+   * - ``scripts/bump_sources.py``
+     - The bump feed points of the top's sign-off, from the power grid's M9 straps
+     - the committed points
+     - the top's DEF after the power grid
 
 Every limit is a target of the specification, and every script reads it as its default, so you
 only give a limit to try a script on purpose against a tighter one.
@@ -106,12 +110,30 @@ Flat timing
 -----------
 
 ``scripts/flat_timing.tcl`` links the lane's netlist into the top's, keeping the hierarchy, reads
-the top's SPEF and then the lane's SPEF once for each lane instance by its path. It runs at one
-corner and in one mode (``func`` or ``shift``), so you run it four times. It reports WNS and TNS
-for setup and hold and the worst paths through the lanes' pins in both directions. Setup is
-judged at SS and hold at both corners. The router's Tcl can't annotate a lane instance by its
-path, so this script runs in OpenROAD. A SPEF named ``none`` leaves that level unannotated and
-keeps the clocks ideal, which is only a trial of the script.
+the top's SPEF and then the lane's SPEF once for each lane instance by its path, and then the
+top's constraints with the clocks propagated, so that the port budgets follow the built trees as
+in sign-off. It runs at one corner and in one mode (``func`` or ``shift``), so you run it four
+times. It reports WNS and TNS for setup and hold, the worst paths of the whole design and the
+worst paths through the lanes' pins in both directions.
+
+The verdict is taken over the paths between registers: the lanes' own paths and those across the
+lanes' pins. Setup is judged at SS and hold at both corners. Paths from and to the top's ports are
+reported but left to the sign-off command, because their budgets follow the mean arrival of the
+top's registers, which a flat view takes over the lanes' registers as well.
+
+Two sets of constraints are added to the top's. In ``func`` the lanes' ingress FIFOs cross
+between ``fh_clk0`` or ``fh_clk1`` and ``core_clk``, which the top's constraints never see, so
+they get the lane's bound of one ``core_clk`` period and no hold check. In ``shift``, where
+``scan_clk`` reaches a lane's two sides through different trees of the top, the removal checks
+of the lanes' reset synchronizers are dropped. The synchronizers are outside the chains, and the
+script first traces their outputs and fails unless every endpoint is a scan flop's data input,
+a clock gate's enable or another synchronizer, none of which shift mode selects.
+
+The router's Tcl can't annotate a lane instance by its path, so this script runs in OpenROAD.
+OpenROAD reports about 1,300 drivers without parasitics and about 1,000 with only part of
+theirs, of some 250,000, which the figures leave as estimated by the timer. A SPEF named
+``none`` leaves that level unannotated and keeps the clocks ideal, which is only a trial of the
+script.
 
 Simulations
 -----------
@@ -121,7 +143,11 @@ period and the inputs idle at known values. Each reset is asserted at once and h
 minimum length (:doc:`top_resets`), then released. Six ``ring_clk`` cycles later, every falling
 ``core_clk`` edge for 400 cycles must show known values on ``desc_ready``, ``rpt_valid``,
 ``pt_out_valid``, ``ring_out_data``, ``ring_out_frame`` and ``scan_out``, and on ``rpt_data``
-whenever ``rpt_valid`` is high.
+whenever ``rpt_valid`` is high. The same testbench runs on the top's final netlist with the
+lane's final netlist in every lane instance, from unknown values and with the kit's cell models.
+There ``scan_out`` is not checked, because in ``func`` it shows the last flop of each chain and
+four of those (a decompressor header bit and a command data bit in lanes 3 and 7) have no reset
+value. It is only read in shift mode.
 
 The scan shift testbench (``tests/scan/``) runs a stitched netlist with the kit's cell models.
 ``scripts/scan_chains.py`` first traces each chain from ``scan_in`` to ``scan_out`` through the
@@ -132,7 +158,13 @@ A chain passes when every bit leaves it exactly its length later, in the traced 
 lane gets ``scan_clk`` on all three clock ports. At the top only ``scan_clk`` runs, so the test
 also shows that every root multiplexer selects it. The kit's models cover the RVT cells only, so
 the script simulates a copy of the netlist with each cell in its RVT twin, which has the same
-function.
+function, and without the fill, tap and decap cells. On the final netlists it also checks that the
+flops on the chains add up to the scan flops of the netlists (run 04: 5,222 in the lane, 49,747
+at the top through all eight lanes).
+
+``make check-bumps`` writes the top's bump feed points again from the power grid and compares
+them with ``signoff/prach_top_power.toml``, which the sign-off command reads, so a changed grid
+can't leave the sign-off fed at points off its straps.
 
 Running the checks
 ------------------
@@ -142,7 +174,8 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
 .. code-block:: sh
 
    make check-slvt check-fourstate check-scan check-floorplan
-   make check-clock check-offsets check-flat check-hold-buffers
+   make check-slvt-final check-clock check-offsets check-flat check-hold-buffers check-bumps
+   make check-fourstate-final check-scan-final
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
 self-test of a simulation:
@@ -155,13 +188,17 @@ self-test of a simulation:
    python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_bad.csv \
      --lane-ss tests/cases/own_checks/lane_ss_good.csv
    python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
+   python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out /tmp/bumps.toml
    tools/fourstate.sh --self-test
+   tools/fourstate.sh netlist --self-test
    tools/scan_shift.sh lane --self-test
+   tools/scan_shift.sh top --self-test
 
 ``bad_level.def`` has half its cells in SLVT, hold buffers over a third of its area and a core
 far from 53%. ``lane_ss_bad.csv`` has one register 95 ps from the others and one SRAM 35 ps from
 its plan, and ``lane_ss_good.csv`` passes both clock checks. ``top_ss_bad.csv`` places the top's
 ``core_clk`` registers 40 ps after the lanes' registers, within the skew limit, so only the
-balance fails, and ``top_ss_good.csv`` passes. The four-state self-test never
-asserts the core reset, and the scan self-test ties one scan input of the netlist to 0. Each
+balance fails, and ``top_ss_good.csv`` passes. ``bad_level.def`` has no M9 straps, so the bump
+generator finds no place for a bump. The four-state self-tests never assert the core reset, and
+the scan self-tests tie one scan input of the netlist to 0. Each
 self-test passes only when its run fails.

@@ -141,10 +141,29 @@ foreach delay {max min} {
   report_checks -path_delay $delay -through $lane_pins -fields {fanout cap slew}
 }
 
-# Judge setup at SS, hold at every corner
-set worst [sta::time_sta_ui $hold]
+# Judge the paths between registers, the lanes' own and those across their pins: setup at SS,
+# hold at every corner. The port budgets follow the mean arrival of the top's registers, which
+# a flat view takes over the lanes' registers too, so paths from and to the top's ports are
+# left to the sign-off command, which reads them with the top's registers alone.
+proc register_slack {delay} {
+  set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return ""
+  }
+  get_property [lindex $ends 0] slack
+}
+set register_setup [register_slack max]
+set register_hold [register_slack min]
+if {$register_setup eq "" || $register_hold eq ""} {
+  puts "$name: no path between registers"
+  puts "CHECK $name FAIL unread -"
+  exit 1
+}
+puts [format "%s: between registers, setup WNS %.1f ps, hold WNS %.1f ps" $name $register_setup $register_hold]
+set worst $register_hold
 if {$corner eq "ss"} {
-  set worst [expr {min($worst, [sta::time_sta_ui $setup])}]
+  set worst [expr {min($worst, $register_setup)}]
 }
 set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
 puts [format "CHECK %s %s %.1f 0" $name $verdict $worst]
