@@ -19,7 +19,7 @@ report_tns
 # A branch more than half the 15 ps window off its plan has its buffer resized to the size
 # that comes nearest. A branch that is still early through the weakest size gets a delay
 # cell ahead of its buffer, beside it, so that the tap's wire and the SRAM pin's slew stay as
-# they are. The same rounds balance the lanes' clock pins and the registers on the top's port
+# they are, with the pair of sizes that comes nearest, unless that misses by more. The same rounds balance the lanes' clock pins and the registers on the top's port
 # paths, which must lie within 5% of the period (45.2 ps) of their mean, with 3 ps in hand.
 # The fillers make room, and each round is routed and extracted again.
 source flow/sram_clock.tcl
@@ -87,6 +87,18 @@ proc port_register_outliers {registers window} {
   return [list $outside $excess]
 }
 
+# Each SRAM branch's miss against its plan, so that balancing the port registers spoils none
+proc sram_misses {level} {
+  set means {}
+  lmap branch [sram_branches $level] {
+    lassign $branch buffer sram clock_name offset
+    if {![dict exists $means $clock_name]} {
+      dict set means $clock_name [mean_register_arrival $clock_name]
+    }
+    expr {[pin_arrival $sram clk] - [dict get $means $clock_name] - $offset}
+  }
+}
+
 proc port_register_score {registers window} {
   lassign [port_register_outliers $registers $window] outside excess
   list [llength $outside] $excess
@@ -123,8 +135,25 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
       set delay [[lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
       $delay setLocation {*}[$buffer getLocation]
       $delay setPlacementStatus PLACED
-      set best [best_cell $delay $sram_delay_cells $sram clk $target]
-      lset best 0 "[lindex $best 0] and [[$buffer getMaster] getName]"
+      set without $best
+      set best ""
+      foreach delay_cell $sram_delay_cells {
+        replace_cell [get_cells [$delay getName]] $delay_cell
+        lassign [best_cell $buffer $sram_clock_buffers $sram clk $target] cell miss
+        if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
+          set best [list $delay_cell $cell $miss]
+        }
+      }
+      lassign $best delay_cell cell miss
+      if {abs($miss) < abs([lindex $without 1])} {
+        replace_cell [get_cells [$delay getName]] $delay_cell
+        replace_cell [get_cells [$buffer getName]] $cell
+        set best [list "$delay_cell and $cell" $miss]
+      } else {
+        remove_buffers [get_cells [$delay getName]]
+        replace_cell [get_cells [$buffer getName]] [lindex $without 0]
+        set best $without
+      }
       incr changed
     }
     puts [format "eco: round %d, SRAM %s %+.1f ps from plan through %s" $round [$sram getName] \
@@ -168,7 +197,9 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
   # Bring the registers on port paths within the window of their clock's mean over those
   # registers. The tree buffers that clock the ones outside, and the buffers above them, are
   # resized one at a time, nearest first, and a size is kept only if it leaves fewer such
-  # registers outside, or the same number less far out.
+  # registers outside, or the same number less far out, and moves no SRAM branch further out
+  # of its window: an earlier rebuild slowed a bank's tap so that no branch size could reach
+  # its plan (+18.1 ps, run 04).
   dict for {clock_name registers} $port_registers {
     set score [port_register_score $registers $port_register_window]
     puts [format "eco: round %d, %s: %d port registers more than %.0f ps from their mean, %.1f ps beyond it in all" \
@@ -194,12 +225,21 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
       }
       set original [[$inst getMaster] getName]
       set best [list $original $score]
+      set sram_before [sram_misses $level]
       foreach cell $clock_buffers {
         replace_cell [get_cells [$inst getName]] $cell
         set trial [port_register_score $registers $port_register_window]
         if {[lindex $trial 0] < [lindex $best 1 0] ||
             ([lindex $trial 0] == [lindex $best 1 0] && [lindex $trial 1] < [lindex $best 1 1] - 0.5)} {
-          set best [list $cell $trial]
+          set spoiled 0
+          foreach before $sram_before after [sram_misses $level] {
+            if {abs($after) > $sram_eco_window && abs($after) > abs($before)} {
+              set spoiled 1
+            }
+          }
+          if {!$spoiled} {
+            set best [list $cell $trial]
+          }
         }
       }
       replace_cell [get_cells [$inst getName]] [lindex $best 0]
