@@ -89,3 +89,23 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - see sign-off
      - :doc:`03_top_routed`
+   * - 04a
+     - lane
+     - sign-off
+     - +40.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,847
+     - :doc:`04_freeze`
+   * - 04b
+     - top
+     - sign-off (first whole run)
+     - +5.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 8,687
+     - :doc:`04_freeze`

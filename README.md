@@ -10,45 +10,66 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top after routing: eight lanes in two rows around the spine of accumulation banks](doc/images/top_layout.png)
 
-**Status: not signed off.** Both levels are routed to GDS with no router violations and have had
-a whole sign-off run. The lane's run is open only on the mutant check, which the tools misread
-(see below). The top's run passed slack in both modes at every corner, DRC and LVS, failed on
-electrical limits, and was stopped before its last checks. Figures come from commit `25d7cf5`
-and the runs in [runs/](runs/README.rst).
+**Status: not signed off.** Both levels are routed to GDS from the frozen RTL with no router
+violations, and each has had a whole sign-off run with extracted parasitics in both modes at the
+slow, typical and fast corners. The lane's run is SIGNOFF PASS. The top's run passed 28 checks
+and failed `ir` only, with a static drop of 3.35% on VDD and 2.85% on VSS against the top's 2.0%.
+The top's figures come from its layout at commit `58d0795`, the lane's from commit `d660341`
+(the same layout), both in run 04 of [runs/](runs/README.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit `af18d65`, the rewrite of the lane control's tag table that let the
+mutant check run. At 53% utilization at placement start (52.7% in run 04) the lane's die is
+138.294 x 111.240 um around a core of 14,849 um2, and the top's die is 595.188 x 334.530 um
+(1.78:1). From here an RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.
 
 ## Targets
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, both modes | no negative slack | +38.0 ps | pass | sign-off `slack` |
-| Hold at SS and FF, both modes | no negative slack | +9.7 ps | pass | sign-off `slack` |
-| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | | bench `+test=workload` |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,859 | sign-off `size`, run 03 |
-| Static IR drop | 1.0% / 2.0% | 0.53% | not reached | sign-off `ir` |
+| Setup at SS, both modes | no negative slack | +40.0 ps | +5.9 ps | sign-off `slack` |
+| Hold at SS and FF, both modes | no negative slack | +7.0 ps | +9.3 ps | sign-off `slack` |
+| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size` |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | **3.35% VDD, 2.85% VSS** | sign-off `ir` |
+| Power, typical corner, workload run | | 26.75 mW | 287 mW, lanes included | sign-off `power` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | **53 pins over 0.32 ns; `core_rst_n` unbuffered** | sign-off `electrical` |
-| `core_clk` insertion | 350 ps / 595 ps | 197.8 ps | 491.5 ps | `scripts/check_clock.py` |
-| Skew | 80 ps / 100 ps | 33.8 ps | 52.0 ps | `scripts/check_clock.py` |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 5.9 ps | 8.3 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
-| SLVT share of cells | 25% | 3.9% | 22.0% | `scripts/check_slvt.py` |
-| Hold buffers, share of cell area | 10% | 1.4% | 5.7% | `scripts/check_hold_buffers.py` |
-| Lane utilization at placement start | 53% | 52.7% | | `scripts/check_floorplan.py` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical` |
+| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.9% / 99.5% | 99.3% / 98.6% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | open (tool) | open (tool) | sign-off `mutants` |
-| Flat timing across the hierarchy | no negative slack | not run | | `scripts/flat_timing.tcl` |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 444.8 ps | `scripts/check_clock.py` |
+| Skew at SS | 80 ps / 100 ps | 42.4 ps | 51.4 ps | `scripts/check_clock.py` |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py` |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | **18.1 ps**; 7.6 ps at `d660341` | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
+| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py` |
+| Hold buffers, share of cell area | 10% | 3.2% | 4.3% | `scripts/check_hold_buffers.py` |
+| Lane utilization at placement start | 53% | 52.7% | | `scripts/check_floorplan.py` |
+| Flat timing across the hierarchy, paths between registers | no negative slack | pass: setup +8.9 ps at SS, hold +7.9 ps (shift FF) and more in every other run | | `scripts/flat_timing.tcl` |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh` |
+| Control outputs known after reset | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
 
-Open items, each with its figure, are in `signoff/pending`:
+Open items:
 
-- The mutant check reads one part-select of the lane's tag table (`prach_lane_control`) in a
-  form that the simulator runs wrongly, so the bench fails with no mutant on and no mutant is
-  drawn. With that module kept as written, a run of our own caught 25 of 30 top mutants (26
-  needed; the survivors are listed in the pending row) and 27 of 30 lane mutants.
-- The top's electrical limits: `scan_en` has no buffer tree yet and `core_rst_n` no port
-  buffer.
-- The top's whole run was stopped before ir, routing, clocks, sdc, constrained, exceptions,
-  macros, levels and record reported; its equivalence and RTL checks failed on the stitched scan
-  inputs of the lanes, which the configuration now holds, and passed on their own since.
-- Flat timing and the scan shift and four-state runs on the final netlists have not been run.
+- The top's static IR drop, in `signoff/pending`. Sign-off draws each lane's whole 38 mA at one
+  node at the lane's centre, where the drop peaks at 23.5 mV. The top's own cells see at most
+  12.7 mV (1.8%). The specification splits the 3% between the levels at the lanes' M6 pins, over
+  which a lane's current spreads, and no own check of that split has been written, so the
+  item stays open.
+- In this layout one accumulation bank's clock (bank 6) lies 18.1 ps from its planned offset,
+  over the 15 ps window. The routed ECO now chooses the delay cell and the branch buffer
+  together, which brought every bank within 7.6 ps on the same database; the whole run of that
+  layout is the next record.
+- The 25 ps working target of the clock plan is met as a balance of mean arrivals (18.3 ps). The
+  spread across both levels is 51.4 ps: three attempts ([run 04](runs/04_freeze.rst)) did not
+  bring it to 25 ps, and a lane alone spans 42.4 ps.
+- The mutant check leaves one lane mutant that is not equivalent and not caught (the FIFO's
+  synchronized read-pointer bit 0 stuck at 0), within the bar; it shows only above the
+  admissible arrival rate at one phase of the two clocks.
+- The netlist four-state run leaves `scan_out` unchecked, because four chain-end flops have no
+  reset value; it is only read in shift mode.
 
 ## Building and testing
 
@@ -63,11 +84,13 @@ The test command, which CI runs, is:
 It runs the model's tests, the unit benches, the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the lane's flow through stitched placement with its
 equivalence check, early sign-off of both levels, the floorplan check, and the quick project
-checks (SLVT share, the four-state reset run, the scan shift run through every lane chain). `make signoff` rebuilds every level
-from a clean checkout and runs the whole sign-off. Build output goes to `build/`.
+checks (SLVT share, the four-state reset run, the scan shift run through every lane chain, and
+each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
+to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
+Build output goes to `build/`.
 
 ## Documents
 
 The specification, interface, scheduling rules, registers, resets, integration notes and the
-design review table are in [doc/](doc/index.rst). Open misses are listed in `signoff/pending`.
-The RTL is not frozen yet, so the outlines may still change.
+design review table are in [doc/](doc/index.rst). The runs that decided the flow are recorded in
+[runs/](runs/README.rst), and open misses are listed in `signoff/pending`.
