@@ -109,3 +109,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,687
      - :doc:`04_freeze`
+   * - 04c
+     - top
+     - sign-off
+     - +8.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,133
+     - :doc:`04_freeze`

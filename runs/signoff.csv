@@ -14,7 +14,7 @@ prach_lane,synth_cells,20143
 prach_lane,timed_endpoints,22186
 prach_lane,wire_length_um,141809
 prach_top,bench_corr_cycles,6103
-prach_top,cell_area_um2,8133.03
+prach_top,cell_area_um2,8132.97
 prach_top,core_area_um2,197105
 prach_top,die_area_um2,199108
 prach_top,excepted_endpoints,188
@@ -23,7 +23,7 @@ prach_top,hold_slack_ns,0.008634
 prach_top,max_delays_ns,0.90422
 prach_top,period_ns,0.90422
 prach_top,power_mw,286.009
-prach_top,setup_slack_ns,0.008838
+prach_top,setup_slack_ns,0.008918
 prach_top,synth_cells,34843
 prach_top,timed_endpoints,38030
 prach_top,wire_length_um,1.08507e+06

@@ -12,10 +12,10 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 **Status: not signed off.** Both levels are routed to GDS from the frozen RTL with no router
 violations, and each has had a whole sign-off run with extracted parasitics in both modes at the
-slow, typical and fast corners. The lane's run is SIGNOFF PASS. The top's run passed 28 checks
-and failed `ir` only, with a static drop of 3.35% on VDD and 2.85% on VSS against the top's 2.0%.
-The top's figures come from its layout at commit `58d0795`, the lane's from commit `d660341`
-(the same layout), both in run 04 of [runs/](runs/README.rst).
+slow, typical and fast corners. The lane's run is SIGNOFF PASS. The top's run is SIGNOFF OPEN:
+28 checks pass, and `ir` is open in `signoff/pending` with a static drop of 3.35% on VDD and
+2.85% on VSS against the top's 2.0%. Figures come from the layouts built at commit `d660341`,
+run 04 in [runs/](runs/README.rst).
 
 ## RTL freeze
 
@@ -29,12 +29,12 @@ test, named in its commit.
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, both modes | no negative slack | +40.0 ps | +5.9 ps | sign-off `slack` |
-| Hold at SS and FF, both modes | no negative slack | +7.0 ps | +9.3 ps | sign-off `slack` |
+| Setup at SS, both modes | no negative slack | +40.0 ps | +8.9 ps | sign-off `slack` |
+| Hold at SS and FF, both modes | no negative slack | +7.0 ps | +8.6 ps | sign-off `slack` |
 | Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
 | Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size` |
 | Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | **3.35% VDD, 2.85% VSS** | sign-off `ir` |
-| Power, typical corner, workload run | | 26.75 mW | 287 mW, lanes included | sign-off `power` |
+| Power, typical corner, workload run | | 26.75 mW | 286 mW, lanes included | sign-off `power` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
 | Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical` |
 | Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks` |
@@ -43,11 +43,11 @@ test, named in its commit.
 | `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 444.8 ps | `scripts/check_clock.py` |
 | Skew at SS | 80 ps / 100 ps | 42.4 ps | 51.4 ps | `scripts/check_clock.py` |
 | Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py` |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | **18.1 ps**; 7.6 ps at `d660341` | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.6 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
 | SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py` |
 | Hold buffers, share of cell area | 10% | 3.2% | 4.3% | `scripts/check_hold_buffers.py` |
 | Lane utilization at placement start | 53% | 52.7% | | `scripts/check_floorplan.py` |
-| Flat timing across the hierarchy, paths between registers | no negative slack | pass: setup +8.9 ps at SS, hold +7.9 ps (shift FF) and more in every other run | | `scripts/flat_timing.tcl` |
+| Flat timing across the hierarchy, paths between registers | no negative slack | pass: setup +14.9 ps at SS, hold +7.9 ps at worst (shift FF) | | `scripts/flat_timing.tcl` |
 | Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh` |
 | Control outputs known after reset | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
 
@@ -58,10 +58,6 @@ Open items:
   12.7 mV (1.8%). The specification splits the 3% between the levels at the lanes' M6 pins, over
   which a lane's current spreads, and no own check of that split has been written, so the
   item stays open.
-- In this layout one accumulation bank's clock (bank 6) lies 18.1 ps from its planned offset,
-  over the 15 ps window. The routed ECO now chooses the delay cell and the branch buffer
-  together, which brought every bank within 7.6 ps on the same database; the whole run of that
-  layout is the next record.
 - The 25 ps working target of the clock plan is met as a balance of mean arrivals (18.3 ps). The
   spread across both levels is 51.4 ps: three attempts ([run 04](runs/04_freeze.rst)) did not
   bring it to 25 ps, and a lane alone spans 42.4 ps.
