@@ -42,3 +42,14 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: 138.294 x 111.240 um, sized at 53% utilization at placement start
+[[goal]]
+figure = "die_area_um2"
+min = 15383
+max = 15385
+
+[[goal]]
+figure = "die_width_um"
+min = 138.29
+max = 138.30

@@ -109,3 +109,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_corr_cycles"
 max = 6400
+
+# Outline fixed at RTL freeze: 595.188 x 334.530 um (1.78:1), two rows of four lanes around the spine
+[[goal]]
+figure = "die_area_um2"
+min = 199107
+max = 199110
+
+[[goal]]
+figure = "die_width_um"
+min = 595.18
+max = 595.19
