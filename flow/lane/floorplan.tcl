@@ -35,20 +35,13 @@ set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set row_height 0.27
 set site_width 0.054
 
-# Size a near-square core at the planned utilization
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area / $aspect)}]
-  set core_height [expr {$core_width * $aspect}]
-  set taps [expr {($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
-}
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+# Take the frozen outline and report the utilization at placement start that it gives
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set taps [expr {round($core_height / $row_height) * ($core_width / $tap_distance + 2)}]
+set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

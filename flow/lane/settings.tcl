@@ -7,9 +7,10 @@ proc block_views {corner} {
 }
 set block_lefs {}
 
-# Floorplan
-set utilization 0.53
-set aspect 0.80
+# Floorplan. The outline is frozen at RTL freeze (commit af18d65), where the core was sized
+# for 53% utilization at placement start at an aspect of 0.8; it no longer follows the netlist.
+set die_width 138.294
+set die_height 111.240
 set core_margin 1.08
 # Rows stop this far from each SRAM: 4 um across its pin edge (x), 2 um above and below
 set macro_halo_x 4.0

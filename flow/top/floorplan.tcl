@@ -14,17 +14,21 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
-# Size the die from the lane, the channels, the spine and the edge strips
+# Check the frozen outline against the plan of lanes, channels, spine and edge strips
 set lane_master [$db findMaster prach_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set row_height 0.27
 set site_width 0.054
-set die_width [expr {2 * $edge_strip + 4 * $lane_width + 3 * $lane_channel}]
-set die_height [expr {2 * $edge_strip + 2 * $lane_height + $spine_height}]
-set die_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width + 2 * $core_margin}]
-set die_height [expr {ceil(($die_height - 2 * $core_margin) / $row_height) * $row_height + 2 * $core_margin}]
-puts [format "floorplan: die %.2f x %.2f um (%.2f:1), lanes %.2f x %.2f um" \
+set plan_width [expr {2 * $edge_strip + 4 * $lane_width + 3 * $lane_channel}]
+set plan_height [expr {2 * $edge_strip + 2 * $lane_height + $spine_height}]
+set plan_width [expr {ceil(($plan_width - 2 * $core_margin) / $site_width) * $site_width + 2 * $core_margin}]
+set plan_height [expr {ceil(($plan_height - 2 * $core_margin) / $row_height) * $row_height + 2 * $core_margin}]
+if {abs($plan_width - $die_width) > 0.001 || abs($plan_height - $die_height) > 0.001} {
+  error [format "floorplan: the plan gives %.3f x %.3f um, not the frozen %.3f x %.3f um" \
+    $plan_width $plan_height $die_width $die_height]
+}
+puts [format "floorplan: die %.3f x %.3f um (%.2f:1), lanes %.3f x %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $lane_width $lane_height]
 
 initialize_floorplan -site asap7sc7p5t \

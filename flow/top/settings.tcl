@@ -7,7 +7,10 @@ proc block_views {corner} {
 }
 set block_lefs [list $build/../lane/prach_lane.lef]
 
-# Floorplan: two rows of four lanes around the spine
+# Floorplan: two rows of four lanes around the spine. The outline is frozen at RTL freeze
+# (commit af18d65); the floorplan checks that the lanes, channels and strips below still fill it.
+set die_width 595.188
+set die_height 334.530
 set core_margin 1.08
 set edge_strip 6.0
 set lane_channel 10.0
@@ -37,6 +40,9 @@ set strap6_width 0.288
 set strap6_pitch 5.4
 set strap7_width 0.544
 set strap7_pitch 21.6
+set lane_strap7_width 0.544
+set lane_strap7_pitch 5.4
+set lane_strap7_offset 0.297
 # The M8/M9 mesh carries the whole die's current from the bumps, so each rail covers a quarter
 # of both layers (straps just under the kit's 2 um width limit, VDD and VSS alternating every
 # 3.6 um). At 1.6 um every 32.4 um the top's drop from the bumps read 46% (run 04).
