@@ -9,14 +9,20 @@ if [ "${1:-}" = netlist ]; then
   source=netlist
   shift
 fi
-self_test=0
-if [ "${1:-}" = "--self-test" ]; then
-  self_test=1
-  shift
-fi
-if [ $source = rtl ] && [ $# -gt 0 ]; then
+self_test=
+case ${1:-} in
+  --self-test)
+    self_test=reset
+    shift
+    ;;
+  --flush-self-test)
+    self_test=flush
+    shift
+    ;;
+esac
+if { [ $source = rtl ] && { [ $# -gt 0 ] || [ "$self_test" = flush ]; }; } || [ $# -gt 2 ]; then
   echo "usage: tools/fourstate.sh [--self-test]"
-  echo "       tools/fourstate.sh netlist [--self-test] [TOP_NETLIST [LANE_NETLIST]]"
+  echo "       tools/fourstate.sh netlist [--self-test|--flush-self-test] [TOP_NETLIST [LANE_NETLIST]]"
   exit 2
 fi
 if [ $source = rtl ]; then
@@ -24,7 +30,8 @@ if [ $source = rtl ]; then
   build=${CHECK_BUILD:-build/checks}/fourstate
 else
   name=fourstate_netlist
-  build=${CHECK_BUILD:-build/checks}/fourstate_netlist/$([ $self_test -eq 1 ] && echo self_test || echo reset)
+  build=${CHECK_BUILD:-build/checks}/fourstate_netlist/${self_test:-reset}
+  [ -n "$self_test" ] && build=${build}_self_test
 fi
 mkdir -p "$build"
 threads=${CHECK_THREADS:-4}
@@ -57,6 +64,7 @@ if [ $source = netlist ]; then
   files=("$stdcell"/asap7sc7p5t_*_RVT_TT_*.v)
   [ -f "${files[0]}" ] || fail "fourstate: no cell models in $stdcell" unread
   files+=(tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v)
+  copies=()
   for index in 0 1; do
     netlist=${netlists[$index]}
     [ -f "$netlist" ] || fail "fourstate: no netlist $netlist" unread
@@ -64,30 +72,81 @@ if [ $source = netlist ]; then
     grep -v -E '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)\s+\S+\s*\(\);\s*$' "$netlist" \
       | sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL) /\1R /' > "$copy"
     echo "fourstate: $copy, $(($(wc -l < "$netlist") - $(wc -l < "$copy"))) physical cells dropped"
-    files+=("$copy")
+    copies+=("$copy")
   done
+  files+=("${copies[@]}")
   grep -q -E '^\s*prach_lane ' "$build/prach_top.v" \
     || fail "fourstate: no lane instance in ${netlists[0]}" unread
   files+=(tests/fourstate/prach_fourstate_tb.sv)
   options=(-nospecify)
 fi
 
-# Leave scan_out unchecked in a netlist, where it shows the last register of each chain in
-# functional mode, and that can be a data register that no reset clears
+# Trace the scan chains of the netlists, whose lengths the flush needs
+if [ $source = netlist ] && [ "$self_test" != reset ]; then
+  echo "fourstate: tracing the scan chains of prach_top"
+  rm -f "$build/chains.f"
+  python3 scripts/scan_chains.py --top prach_top --plusargs "$build/chains.f" "${netlists[@]}" > "$build/chains.log"
+  traced=$?
+  sed 's/^/fourstate: /' "$build/chains.log"
+  [ $traced -eq 0 ] || fail "fourstate: scan chains not traced" untraced
+  grep -q '^+chains=[1-9]' "$build/chains.f" || fail "fourstate: no scan chains in ${netlists[*]}" untraced
+fi
+
+# Tie the scan input of the last flop of the lane's chain 0 to X for the flush self-test
+if [ "$self_test" = flush ]; then
+  python3 - "${copies[1]}" <<'EOF' || fail "fourstate: flush self-test, no chain end cut" unread
+import re
+import sys
+
+sys.path.insert(0, "scripts")
+import scan_chains
+
+path = sys.argv[1]
+module = scan_chains.read_netlists([path])["prach_lane"]
+tracer = scan_chains.Tracer({"prach_lane": module})
+net = "scan_in[0]"
+last = None
+while True:
+    kind, name, _, _ = tracer.next_stop(module, net, "scan_out[0]")
+    if kind == "end":
+        break
+    last = name
+    net = module.instances[name][1]["QN"]
+if last is None:
+    sys.exit("chain 0 of prach_lane holds no flop")
+
+lines = open(path).read().split("\n")
+start = next(number for number, line in enumerate(lines) if re.match(rf"^\s*\w+\s+{re.escape(last)}\s*\(", line))
+for number in range(start, len(lines)):
+    if ".SI(" in lines[number]:
+        lines[number] = re.sub(r"\.SI\([^)]*\)", ".SI(1'bx)", lines[number])
+        break
+else:
+    sys.exit(f"{last} has no SI pin")
+open(path, "w").write("\n".join(lines))
+print(f"fourstate: flush self-test, scan input of {last}, the last flop of the lane's chain 0, tied to X")
+EOF
+fi
+
+# Leave scan_out unchecked after the first reset in a netlist, where in functional mode it shows
+# the last register of each chain, and that can be a data register that no reset clears. The
+# flush then checks it in shift mode, and again after a second reset.
 plusargs=("+check=$name")
 [ $source = netlist ] && plusargs+=(+unchecked=scan_out)
-[ $self_test -eq 1 ] && plusargs+=(+unasserted=core)
+[ "$self_test" = reset ] && plusargs+=(+unasserted=core)
 printf '%s\n' "${files[@]}" > "$build/files.f"
+[ -f "$build/chains.f" ] && [ "$self_test" != reset ] && cat "$build/chains.f" >> "$build/files.f"
 
 # Simulate, with the bench's progress shown as it runs
-log=$build/$([ $self_test -eq 1 ] && echo self_test || echo reset).log
+log=$build/$([ -n "$self_test" ] && echo self_test || echo reset).log
 echo "fourstate: simulating the $source, log in $log"
 timeout "$limit" poppy sim -f "$build/files.f" --top prach_fourstate_tb --seed 1 --threads "$threads" \
   "${options[@]}" "${plusargs[@]}" 2>&1 | tee "$log" | grep --line-buffered -E '^(fourstate:|ERROR)'
 status=${PIPESTATUS[0]}
 [ "$status" -eq 124 ] && echo "fourstate: simulation stopped after $limit s"
 verdict=$(grep -E "^CHECK $name " "$log" | tail -1)
-if [ -z "$verdict" ]; then
+summary=$(grep -E "^fourstate: summary" "$log" | tail -1)
+if [ -z "$verdict" ] || [ -z "$summary" ]; then
   tail -20 "$log"
   verdict="CHECK $name FAIL no-verdict 0"
 fi
@@ -95,8 +154,16 @@ echo "fourstate: finished in $((SECONDS - started)) s"
 passed=0
 [ "$status" -eq 0 ] && [[ $verdict == *" PASS "* ]] && passed=1
 
-# A self-test passes only on the bench's own failure, never on a crash or a time-out
-if [ $self_test -eq 1 ]; then
+# A netlist run without its flush checked less than it must
+if [ $source = netlist ] && [ "$self_test" != reset ] && [[ $summary == *"flush not run"* ]]; then
+  echo "fourstate: the chains were not flushed"
+  verdict="CHECK $name FAIL unflushed 0"
+  passed=0
+fi
+
+# A self-test passes only on the bench's own failure in the part that it breaks, never on a
+# crash or a time-out
+if [ "$self_test" = reset ]; then
   echo "fourstate: self-test run without the core reset ended ${verdict#CHECK $name }"
   if [ $passed -eq 1 ] || [[ $verdict != *" FAIL "[1-9]* ]]; then
     echo "CHECK ${name}_self_test FAIL 1 0"
@@ -104,6 +171,27 @@ if [ $self_test -eq 1 ]; then
   fi
   echo "CHECK ${name}_self_test PASS 0 0"
   exit 0
+fi
+if [ "$self_test" = flush ]; then
+  echo "fourstate: flush self-test run ended ${verdict#CHECK $name }, ${summary#fourstate: summary, }"
+  if [ $passed -eq 1 ] || [[ $verdict != *" FAIL "[1-9]* ]] \
+    || [[ $summary != *"after reset 0 unknown, flush "[1-9]* ]]; then
+    echo "CHECK ${name}_flush_self_test FAIL 1 0"
+    exit 1
+  fi
+  echo "CHECK ${name}_flush_self_test PASS 0 0"
+  exit 0
+fi
+
+# Say what was checked
+outputs="desc_ready, rpt_valid, rpt_data while valid, pt_out_valid, ring_out_data, ring_out_frame"
+if [ -z "$summary" ]; then
+  echo "fourstate: the bench gave no verdict, so nothing counts as checked"
+elif [ $source = rtl ]; then
+  echo "fourstate: checked $outputs and scan_out after reset"
+else
+  echo "fourstate: checked $outputs after reset; scan_out in shift mode through all" \
+    "$(grep -c '^+length' "$build/chains.f") chains, then all of them with scan_out after a second reset"
 fi
 echo "$verdict"
 [ $passed -eq 1 ]
