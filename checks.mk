@@ -4,11 +4,15 @@ CHECK_LANE_DEF ?= $(FLOW)/lane/final.def
 CHECK_TOP_DEF ?= $(FLOW)/top/final.def
 CHECK_LANE_NETLIST ?= $(FLOW)/lane/final.v
 CHECK_TOP_NETLIST ?= $(FLOW)/top/final.v
+CHECK_LANE_DB ?= $(FLOW)/lane/11_eco.odb
+CHECK_TOP_DB ?= $(FLOW)/top/11_eco.odb
 # Extracted parasitics of each final layout, by corner (ss, ff)
 check_spef = $(FLOW)/$(1)/final_$(2).spef
 
 .PHONY: check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
-  check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci
+  check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
+  check-floorplan-top check-floorplan-final offset-table \
+  unit-sizes check-unit-sizes
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
 check-slvt:
@@ -25,6 +29,12 @@ check-fourstate:
 check-scan: $(FLOW)/lane/6_scan_stitch.odb
 	tools/scan_shift.sh lane $(FLOW)/lane/6_scan_stitch.v
 
+# Run the floorplan check on one of its cases, which must fail with the fault named
+FLOORPLAN_CASES := $(CHECKS)/floorplan_cases
+floorplan_case = python3 scripts/check_floorplan.py --level $(1) --build $(FLOORPLAN_CASES)/$(2) \
+  --settings flow/$(1)/settings.tcl $(if $(filter top,$(1)),--design $(FLOORPLAN_CASES)/$(2)/final.def --routed) \
+  > $(FLOORPLAN_CASES)/$(2).log; test $$? -eq 1 && grep -F '$(3)' $(FLOORPLAN_CASES)/$(2).log
+
 # Each check must fail on its bad input
 check-self-test:
 	! python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
@@ -37,9 +47,40 @@ check-self-test:
 	python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_good.csv \
 	  --lane-ss tests/cases/own_checks/lane_ss_good.csv
 	python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_good.csv
+	@mkdir -p $(CHECKS)
+	rm -f $(CHECKS)/offsets_bad.rst
+	python3 scripts/check_offsets.py --level top --ss tests/cases/own_checks/top_offsets_ss.csv \
+	  --ff tests/cases/own_checks/top_offsets_ff.csv --lane-ss tests/cases/own_checks/lane_ss_good.csv \
+	  --lane-ff tests/cases/own_checks/lane_offsets_ff.csv --slack tests/cases/own_checks/offset_slack.csv \
+	  --table $(CHECKS)/offsets_good.rst
+	! python3 scripts/check_offsets.py --level top --ss tests/cases/own_checks/top_offsets_ss.csv \
+	  --ff tests/cases/own_checks/top_offsets_ff.csv --lane-ss tests/cases/own_checks/lane_ss_bad.csv \
+	  --lane-ff tests/cases/own_checks/lane_offsets_ff.csv --slack tests/cases/own_checks/offset_slack.csv \
+	  --table $(CHECKS)/offsets_bad.rst
+	test ! -e $(CHECKS)/offsets_bad.rst
 	! python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out $(CHECKS)/bad_bumps.toml
 	tools/fourstate.sh --self-test
 	tools/scan_shift.sh lane --self-test $(FLOW)/lane/6_scan_stitch.v
+	python3 tests/cases/own_checks/floorplan_cases.py --lane-build $(FLOW)/lane --out $(FLOORPLAN_CASES)
+	python3 scripts/check_floorplan.py --level top --build $(FLOORPLAN_CASES)/top_good --settings flow/top/settings.tcl \
+	  --design $(FLOORPLAN_CASES)/top_good/final.def --routed > $(FLOORPLAN_CASES)/top_good.log
+	tail -1 $(FLOORPLAN_CASES)/top_good.log
+	$(call floorplan_case,top,top_outline,is not the frozen outline)
+	$(call floorplan_case,top,top_outline,outline 1.488:1 is not within)
+	$(call floorplan_case,top,top_lane_orientation,lane 5 is N)
+	$(call floorplan_case,top,top_bank_pair,banks 2 and 3 do not face each other)
+	$(call floorplan_case,top,top_channel,channel between lanes 2 and 3 is 13.314 um)
+	$(call floorplan_case,top,top_fence,fence pass_west reaches 120.0 um)
+	$(call floorplan_case,top,top_stage_flop,1 west stage flops beyond)
+	$(call floorplan_case,top,top_pin_side,port pt_in_data[0] is not on the west edge)
+	$(call floorplan_case,top,top_signal_layer,signal wiring above M7 on M8)
+	$(call floorplan_case,top,top_supply_layer,no supply wiring on M9)
+	$(call floorplan_case,lane,lane_utilization,is outside 50% to 56%)
+	$(call floorplan_case,lane,lane_outline,is not the frozen outline)
+	$(call floorplan_case,lane,lane_sram_turned,is turned (FS))
+	$(call floorplan_case,lane,lane_pin_side,signal pins off the inner (south) edge)
+	$(call floorplan_case,lane,lane_signal_layer,signal wiring above M6 on M7)
+	$(call floorplan_case,lane,lane_unread,CHECK floorplan_lane FAIL unread)
 
 checks-ci: check-slvt check-fourstate check-scan check-self-test
 
@@ -64,11 +105,38 @@ check-clock: $(CLOCK_TABLES)
 	python3 scripts/check_clock.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
 	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv
 
-check-offsets: $(CLOCK_TABLES) signoff/offsets.toml
+# Slack at the scheduled sinks, on the routed databases, one corner a session. At the top the
+# lane is its timing view.
+$(CHECKS)/offsets/lane_%.csv: $(CHECK_LANE_DB) $(call check_spef,lane,%) constraints/prach_lane_func.sdc \
+  constraints/prach_lane_shift.sdc scripts/offset_slack.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=lane CHECK_CORNER=$* CHECK_DB=$(CHECK_LANE_DB) CHECK_SPEF=$(call check_spef,lane,$*) CHECK_OUT=$@ \
+	  $(PNR_RUN) scripts/offset_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
+
+$(CHECKS)/offsets/top_%.csv: $(CHECK_TOP_DB) $(call check_spef,top,%) constraints/prach_top_func.sdc \
+  constraints/prach_top_shift.sdc $(FLOW)/lane/prach_lane_%.lib scripts/offset_slack.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=top CHECK_CORNER=$* CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(call check_spef,top,$*) CHECK_OUT=$@ \
+	  CHECK_BLOCK_LIB=$(FLOW)/lane/prach_lane_$*.lib \
+	  $(PNR_RUN) scripts/offset_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
+
+OFFSET_SLACK := $(foreach level,lane top,$(foreach corner,ss ff,$(CHECKS)/offsets/$(level)_$(corner).csv))
+
+# Table of scheduled offsets, committed as doc/scheduled_offsets.rst. It fails when any sink of
+# either level misses its plan.
+$(CHECKS)/scheduled_offsets.rst: $(CLOCK_TABLES) $(OFFSET_SLACK) signoff/offsets.toml scripts/check_offsets.py
+	python3 scripts/check_offsets.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
+	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv --slack $(OFFSET_SLACK) --table $@
+
+offset-table: $(CHECKS)/scheduled_offsets.rst
+
+check-offsets: $(CLOCK_TABLES) signoff/offsets.toml $(CHECKS)/scheduled_offsets.rst
 	python3 scripts/check_offsets.py --level lane --ss $(CHECKS)/clock/lane_ss.csv --ff $(CHECKS)/clock/lane_ff.csv
 	python3 scripts/check_offsets.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
-	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv \
-	  --table $(CHECKS)/scheduled_offsets.rst
+	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv
+	@diff -u doc/scheduled_offsets.rst $(CHECKS)/scheduled_offsets.rst \
+	  || (echo "offsets: doc/scheduled_offsets.rst differs from $(CHECKS)/scheduled_offsets.rst"; exit 1)
+	@echo "offsets: doc/scheduled_offsets.rst matches the final layouts"
 
 check-hold-buffers: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 	python3 scripts/check_hold_buffers.py --level lane --design $(CHECK_LANE_DEF)
@@ -100,9 +168,36 @@ check-scan-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	tools/scan_shift.sh top $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	tools/scan_shift.sh top --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 
+# Floorplan of the placed top, and of both final layouts
+check-floorplan-top: $(FLOW)/top/7_detail_place.odb
+	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top --settings flow/top/settings.tcl
+
+check-floorplan-final: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane --settings flow/lane/settings.tcl \
+	  --design $(CHECK_LANE_DEF) --routed
+	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top --settings flow/top/settings.tcl \
+	  --design $(CHECK_TOP_DEF) --routed
+
 check-fourstate-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
 	tools/fourstate.sh netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	tools/fourstate.sh netlist --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+	tools/fourstate.sh netlist --flush-self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+# Size of each unit after synthesis, whose tables the specification holds
+UNIT_LANE_NETLIST ?= $(FLOW)/lane/synth/synth.v
+UNIT_TOP_NETLIST ?= $(FLOW)/top/synth/synth.v
+
+unit-sizes: $(UNIT_LANE_NETLIST) $(UNIT_TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/unit_cells.py --lane $(UNIT_LANE_NETLIST) --top $(UNIT_TOP_NETLIST) --out $(CHECKS)/unit_sizes.rst
+
+# The stale copy differs from the netlists in one count, so its comparison must fail
+check-unit-sizes: unit-sizes
+	python3 scripts/unit_cells.py --table $(CHECKS)/unit_sizes.rst --compare doc/specification.rst
+	! python3 scripts/unit_cells.py --table $(CHECKS)/unit_sizes.rst \
+	  --compare tests/cases/own_checks/unit_sizes_stale.rst > $(CHECKS)/unit_sizes_stale.log
+	cat $(CHECKS)/unit_sizes_stale.log
+	grep -q '^CHECK unit_sizes FAIL [1-9]' $(CHECKS)/unit_sizes_stale.log
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
-  check-fourstate-final check-scan-final
+  check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes

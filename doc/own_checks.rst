@@ -24,10 +24,10 @@ input is missing or can't be read, so a check that can't run never passes.
      - 10%
      - DEF or netlist after hold repair
    * - ``scripts/check_floorplan.py``
-     - Lane utilization at placement start (standard cells, taps and SRAMs over the core), with
-       the other floorplan and scan targets
-     - 53%, within one point
-     - the lane's build folder and flow settings
+     - Outline, lane utilization at placement start (standard cells, taps and SRAMs over the
+       core), and the floorplan, pin, layer and scan targets of each level
+     - frozen outlines, utilization 50% to 56%, channels 12 um
+     - a level's placed or final DEF, its earlier stages and its flow settings
    * - ``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py``
      - ``core_clk`` insertion, skew of every clock over the level's registers, and at the top
        the balance of the top's registers to each lane's
@@ -43,8 +43,9 @@ input is missing or can't be read, so a check that can't run never passes.
      - no negative slack (setup at SS, hold at SS and FF)
      - both levels' netlists and SPEF, the top's SDC of one mode
    * - ``tools/fourstate.sh``
-     - Control outputs of the top in the four-state simulator after every reset is released
-     - none unknown
+     - Control outputs of the top in the four-state simulator after every reset is released, and
+       in a netlist ``scan_out`` while every chain is flushed and after a second reset
+     - none unknown, every flushed bit as shifted in
      - the RTL, or the top's and the lane's final netlists
    * - ``tools/scan_shift.sh``
      - A random pattern shifted through every scan chain of a stitched netlist
@@ -71,8 +72,66 @@ of the block. The hold-buffer check takes those instances, and fails if one of t
 buffer or delay cell, because that would mean the naming has changed. Areas come from the kit's
 LEF.
 
-Utilization is taken at the scan-swapped database, the first with every final cell before
-global placement. The core is the box around the placement rows.
+Floorplan
+---------
+
+``scripts/check_floorplan.py`` holds a level's layout to the Floorplan section of
+:doc:`specification`. It judges the DEF that you give it (by default the level's detailed
+placement) and the earlier stages in the level's build folder, not the flow scripts. Of the flow
+settings it reads only the keep-outs, the lane's pin order and chains, and it holds the outline
+and the signal layers that they name to the same targets.
+
+Both dies must equal the outlines frozen at RTL freeze to the database unit: 138.294 x 111.240 um
+for the lane and 595.188 x 334.530 um for the top.
+
+Utilization at placement start is taken at the scan-swapped database, the first with every final
+cell before global placement: the area of every standard cell, tap and SRAM over the core, which
+is the box around the placement rows. The floorplan script logs an estimate of the same figure
+from the netlist, with the taps counted from the row length, and only the check's figure is
+judged. The specification's 53% is held within 50% to 56%. With the outline frozen the figure
+moves only with the netlist, and three points either way is about 12% of the lane's standard-cell
+area, because the SRAMs fill a fixed 28% of the core. A netlist that moves further no longer fits
+the outline that it was frozen for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Lane
+     - Top
+   * - Macros
+     - four SRAMs fixed, upright and flush with the outer (north) edge, pins toward the middle
+     - lanes 0-3 west to east in the north row in R0 (``N`` in the DEF), lanes 4-7 below them in
+       MX (``FS``), channels in a row over 0 and at most 12 um, outline 1.75 to 1.85:1; eight
+       banks in one row in the spine, pairs 0-1 to 6-7 facing across a shared column at their
+       lane's column
+   * - Keep-outs
+     - no row piece or cell in an SRAM's halo
+     - no row piece over a lane or in a bank's halo
+   * - Pass-through
+     -
+     - each stage's 513 flops in one fence that reaches at most 100 um from its edge, inside the
+       spine and off the bank row, and as placed within 100 um of their edge on no lane or bank
+   * - Ports
+     - every signal pin on the inner (south) edge on M5, in the order of the settings, with
+       ``core_clk`` at the centre; supply pins on M6
+     - by edge as in the specification's port table, north and south on M7, west and east on a
+       horizontal layer up to M7, each lane's tone ports over its column, ``core_clk`` and the
+       fronthaul clocks at the central channel; supply pins on M9
+   * - Layers
+     - signal and supply wiring up to M6
+     - signal wiring up to M7, supply wiring on M8 and M9
+   * - Scan chains
+     - traced on the stitched placement, each from its port through single scan flops on its
+       clock root to its port, every scan flop in one chain
+     - traced by the scan shift run
+
+Detailed placement drops the pass-through fences, so the fences are read from the stitched
+placement when the DEF has none. Hold repair later puts buffers into the lane's chains, so the
+chains are always traced on the stitched placement, and the final netlist's chains are judged by
+the scan shift run. A placed DEF has no signal wiring, and then only the settings hold the signal
+layers. On a final DEF you give ``--routed``, so that a DEF without signal wiring fails.
 
 Clock tree
 ----------
@@ -143,11 +202,18 @@ period and the inputs idle at known values. Each reset is asserted at once and h
 minimum length (:doc:`top_resets`), then released. Six ``ring_clk`` cycles later, every falling
 ``core_clk`` edge for 400 cycles must show known values on ``desc_ready``, ``rpt_valid``,
 ``pt_out_valid``, ``ring_out_data``, ``ring_out_frame`` and ``scan_out``, and on ``rpt_data``
-whenever ``rpt_valid`` is high. The same testbench runs on the top's final netlist with the
-lane's final netlist in every lane instance, from unknown values and with the kit's cell models.
-There ``scan_out`` is not checked, because in ``func`` it shows the last flop of each chain and
-four of those (a decompressor header bit and a command data bit in lanes 3 and 7) have no reset
-value. It is only read in shift mode.
+whenever ``rpt_valid`` is high. The RTL has no scan chains and ties ``scan_out`` to 0.
+
+The same testbench runs on the top's final netlist with the lane's final netlist in every lane
+instance, from unknown values and with the kit's cell models. In ``func`` each bit of ``scan_out``
+shows the last flop of a chain, and some of those flops hold data that no reset clears, so
+``scan_out`` is left out of the first 400 cycles and checked in shift mode instead. The testbench
+raises ``test_mode`` and ``scan_en`` while ``scan_clk`` is low and shifts a random pattern through
+all twelve chains for the longest chain's length plus 64 cycles. From exactly its length on, each
+chain's ``scan_out`` must carry the pattern in the chain's polarity, which
+``scripts/scan_chains.py`` first traces from the netlists. The testbench then returns to ``func``,
+asserts every reset again for its minimum length and checks all the outputs above, ``scan_out``
+included, for another 400 cycles. The script ends by naming the outputs that the run checked.
 
 The scan shift testbench (``tests/scan/``) runs a stitched netlist with the kit's cell models.
 ``scripts/scan_chains.py`` first traces each chain from ``scan_in`` to ``scan_out`` through the
@@ -175,6 +241,7 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
 
    make check-slvt check-fourstate check-scan check-floorplan
    make check-slvt-final check-clock check-offsets check-flat check-hold-buffers check-bumps
+   make check-floorplan-top check-floorplan-final
    make check-fourstate-final check-scan-final
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
@@ -191,6 +258,7 @@ self-test of a simulation:
    python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out /tmp/bumps.toml
    tools/fourstate.sh --self-test
    tools/fourstate.sh netlist --self-test
+   tools/fourstate.sh netlist --flush-self-test
    tools/scan_shift.sh lane --self-test
    tools/scan_shift.sh top --self-test
 
@@ -199,6 +267,13 @@ far from 53%. ``lane_ss_bad.csv`` has one register 95 ps from the others and one
 its plan, and ``lane_ss_good.csv`` passes both clock checks. ``top_ss_bad.csv`` places the top's
 ``core_clk`` registers 40 ps after the lanes' registers, within the skew limit, so only the
 balance fails, and ``top_ss_good.csv`` passes. ``bad_level.def`` has no M9 straps, so the bump
-generator finds no place for a bump. The four-state self-tests never assert the core reset, and
-the scan self-tests tie one scan input of the netlist to 0. Each
-self-test passes only when its run fails.
+generator finds no place for a bump. The four-state self-tests never assert the core reset. The
+flush self-test ties the scan input of the last flop of the lane's chain 0 to an unknown value,
+so the flush must fail on the top's two chains through that lane chain, while the first 400
+cycles pass. The scan self-tests tie one scan input of the netlist to 0. Each self-test passes
+only when its run fails.
+
+``make check-self-test`` also writes the floorplan check's cases with
+``tests/cases/own_checks/floorplan_cases.py``: a small top that passes, nine tops with one fault
+each, and six lane cases made from the placed lane, each with one stage changed or left out.
+Every bad case must fail with the fault line that the target names.

@@ -18,6 +18,9 @@ module prach_fourstate_tb;
   localparam int SETTLE_CYCLES = 6;
   localparam int RUN_CYCLES    = 400;
 
+  // Extra shift cycles after the longest chain, so every chain shows a run of the pattern
+  localparam int FLUSH_TAIL = 64;
+
   logic         core_clk = 1'b0;
   logic         fh_clk0 = 1'b0;
   logic         fh_clk1 = 1'b0;
@@ -27,6 +30,9 @@ module prach_fourstate_tb;
   logic         fh_rst0_n = 1'b1;
   logic         fh_rst1_n = 1'b1;
   logic         ring_rst_n = 1'b1;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
   logic [511:0] pt_out_data;
   logic         pt_out_valid;
@@ -46,9 +52,9 @@ module prach_fourstate_tb;
     .fh_rst0_n      (fh_rst0_n),
     .fh_rst1_n      (fh_rst1_n),
     .ring_rst_n     (ring_rst_n),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
-    .scan_in        (12'd0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
     .tone_data      ('0),
     .tone_valid     (8'd0),
@@ -77,14 +83,16 @@ module prach_fourstate_tb;
   always #(RING_HALF) ring_clk = ~ring_clk;
   always #(SCAN_HALF) scan_clk = ~scan_clk;
 
-  // Reset that a self-test never asserts, output left unchecked, and the name of the verdict
+  // Reset that a self-test never asserts, output left unchecked after the first reset, and the
+  // name of the verdict
   string unasserted;
   string unchecked;
   string check_name;
-  bit    core_done;
-  bit    fh0_done;
-  bit    fh1_done;
-  bit    ring_done;
+
+  // Scan chains of a netlist, traced from it: count, length and polarity of each
+  int chains;
+  int length [12];
+  int invert [12];
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
@@ -94,57 +102,72 @@ module prach_fourstate_tb;
       unchecked = "";
     if (!$value$plusargs("check=%s", check_name))
       check_name = "fourstate";
+    if (!$value$plusargs("chains=%d", chains))
+      chains = 0;
+    if (chains > 12) begin
+      $display("CHECK %s FAIL unread 0", check_name);
+      $fatal(1, "fourstate: %0d scan chains given, the top has 12", chains);
+    end
+    for (int chain = 0; chain < chains; chain++)
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) ||
+          !$value$plusargs($sformatf("invert%0d=%%d", chain), invert[chain])) begin
+        $display("CHECK %s FAIL unread 0", check_name);
+        $fatal(1, "fourstate: no length or polarity for scan chain %0d", chain);
+      end
     if (unasserted != "")
       $display("fourstate: reset %s is never asserted", unasserted);
     if (unchecked != "")
-      $display("fourstate: %s is not checked", unchecked);
+      $display("fourstate: %s is not checked after the first reset", unchecked);
   end
 
-  // Hold each reset low for its minimum length, counted on its own clock
-  initial begin
-    #1;
+  // Hold one reset low for its minimum length, counted on its own clock
+  task automatic hold_core_reset();
     if (unasserted != "core") begin
       core_rst_n = 1'b0;
       repeat (CORE_RESET_CYCLES) @(posedge core_clk);
       #1 core_rst_n = 1'b1;
     end
-    core_done = 1'b1;
-  end
+  endtask
 
-  initial begin
-    #1;
+  task automatic hold_fh0_reset();
     if (unasserted != "fh0") begin
       fh_rst0_n = 1'b0;
       repeat (FH_RESET_CYCLES) @(posedge fh_clk0);
       #1 fh_rst0_n = 1'b1;
     end
-    fh0_done = 1'b1;
-  end
+  endtask
 
-  initial begin
-    #1;
+  task automatic hold_fh1_reset();
     if (unasserted != "fh1") begin
       fh_rst1_n = 1'b0;
       repeat (FH_RESET_CYCLES) @(posedge fh_clk1);
       #1 fh_rst1_n = 1'b1;
     end
-    fh1_done = 1'b1;
-  end
+  endtask
 
-  initial begin
-    #1;
+  task automatic hold_ring_reset();
     if (unasserted != "ring") begin
       ring_rst_n = 1'b0;
       repeat (RING_RESET_CYCLES) @(posedge ring_clk);
       #1 ring_rst_n = 1'b1;
     end
-    ring_done = 1'b1;
-  end
+  endtask
 
-  int failures;
-  int checked;
+  // Assert every reset at once, release each after its minimum length, then let them settle
+  task automatic reset_all();
+    fork
+      hold_core_reset();
+      hold_fh0_reset();
+      hold_fh1_reset();
+      hold_ring_reset();
+    join
+    $display("fourstate: resets released at %t", $realtime);
+    repeat (SETTLE_CYCLES) @(posedge ring_clk);
+  endtask
 
   // Report one output that is not 0 or 1
+  int failures;
+
   task automatic expect_known(input string name, input logic [63:0] value);
     if ($isunknown(value)) begin
       failures++;
@@ -153,18 +176,14 @@ module prach_fourstate_tb;
     end
   endtask
 
-  // Release, settle, then check every control output on each falling core_clk edge
-  initial begin
-    failures = 0;
-    checked = 0;
-    wait (core_done && fh0_done && fh1_done && ring_done);
-    $display("fourstate: resets released at %t", $realtime);
-    repeat (SETTLE_CYCLES) @(posedge ring_clk);
-    $display("fourstate: checking %0d core_clk cycles from %t", RUN_CYCLES, $realtime);
+  // Check every control output on each falling core_clk edge, and return the unknown ones
+  task automatic check_outputs(input string phase, input bit with_scan_out, output int unknown);
+    int earlier;
+    earlier = failures;
+    $display("fourstate: %s, checking %0d core_clk cycles from %t", phase, RUN_CYCLES, $realtime);
     $display("fourstate: desc_ready %b, rpt_valid %b, ring_out_frame %b, scan_out %b", desc_ready, rpt_valid,
              ring_out_frame, scan_out);
-
-    repeat (RUN_CYCLES) begin
+    for (int cycle = 1; cycle <= RUN_CYCLES; cycle++) begin
       @(negedge core_clk);
       expect_known("desc_ready", 64'(desc_ready));
       expect_known("rpt_valid", 64'(rpt_valid));
@@ -173,17 +192,110 @@ module prach_fourstate_tb;
       expect_known("pt_out_valid", 64'(pt_out_valid));
       expect_known("ring_out_frame", 64'(ring_out_frame));
       expect_known("ring_out_data", 64'(ring_out_data));
-      if (unchecked != "scan_out")
+      if (with_scan_out)
         expect_known("scan_out", 64'(scan_out));
-      checked++;
-      if (checked % 100 == 0)
-        $display("fourstate: %0d cycles checked, %0d unknown outputs", checked, failures);
+      if (cycle % 100 == 0)
+        $display("fourstate: %0d cycles checked, %0d unknown outputs", cycle, failures - earlier);
+    end
+    unknown = failures - earlier;
+    $display("fourstate: %s, %0d unknown outputs in %0d cycles%s", phase, unknown, RUN_CYCLES,
+             with_scan_out ? "" : ", scan_out not checked");
+  endtask
+
+  // Shift a random pattern through every chain in shift mode, from the state after reset. Each
+  // chain's scan_out must show the pattern, in the chain's polarity, from exactly its length on.
+  task automatic flush_chains(output int failed);
+    int longest;
+    int total;
+    int unknown [12];
+    int wrong [12];
+    bit pattern [12][$];
+    logic expected;
+
+    longest = 0;
+    for (int chain = 0; chain < chains; chain++) begin
+      longest = (length[chain] > longest) ? length[chain] : longest;
+      unknown[chain] = 0;
+      wrong[chain] = 0;
+    end
+    total = longest + FLUSH_TAIL;
+    for (int chain = 0; chain < chains; chain++)
+      for (int cycle = 0; cycle < total; cycle++)
+        pattern[chain].push_back($urandom_range(0, 1));
+
+    // Enter shift mode while scan_clk is low, so no root sees a false rising edge
+    @(negedge scan_clk);
+    $display("fourstate: flush, %0d chains in shift mode, %0d scan_clk cycles from %t", chains, total,
+             $realtime);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int cycle = 0; cycle < total; cycle++) begin
+      if (cycle > 0)
+        @(negedge scan_clk);
+      for (int chain = 0; chain < chains; chain++) begin
+        if (cycle >= length[chain]) begin
+          expected = pattern[chain][cycle - length[chain]] ^ invert[chain][0];
+          if ($isunknown(scan_out[chain]))
+            unknown[chain]++;
+          else if (scan_out[chain] !== expected)
+            wrong[chain]++;
+          if (scan_out[chain] !== expected && unknown[chain] + wrong[chain] <= 3)
+            $error("fourstate: flush, chain %0d, cycle %0d: scan_out is %b, expected %b", chain, cycle,
+                   scan_out[chain], expected);
+        end
+        scan_in[chain] = pattern[chain][cycle];
+      end
+      if (cycle > 0 && cycle % 1000 == 0)
+        $display("fourstate: flush, %0d cycles shifted", cycle);
     end
 
-    if (failures == 0)
+    failed = 0;
+    for (int chain = 0; chain < chains; chain++) begin
+      $display("fourstate: flush, chain %0d, %0d flops, %0d bits compared, %0d unknown, %0d wrong", chain,
+               length[chain], total - length[chain], unknown[chain], wrong[chain]);
+      failed += (unknown[chain] + wrong[chain] != 0);
+    end
+    $display("fourstate: flush, %0d of %0d chains failed", failed, chains);
+
+    // Return to functional mode, scan_en first, each while scan_clk is low
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge scan_clk);
+    test_mode = 1'b0;
+    $display("fourstate: flush, functional mode again at %t", $realtime);
+  endtask
+
+  // Reset and check, then flush the chains, return to functional mode, reset and check again
+  initial begin
+    int first;
+    int flushed;
+    int second;
+
+    failures = 0;
+    #1;
+    reset_all();
+    check_outputs("after reset", unchecked != "scan_out", first);
+
+    flushed = 0;
+    second = 0;
+    if (chains == 0) begin
+      $display("fourstate: no scan chains given, so no flush");
+    end else begin
+      flush_chains(flushed);
+      reset_all();
+      check_outputs("after the flush and a second reset", 1'b1, second);
+    end
+
+    if (chains == 0)
+      $display("fourstate: summary, after reset %0d unknown, flush not run", first);
+    else
+      $display("fourstate: summary, after reset %0d unknown, flush %0d chains failed, after the flush %0d unknown",
+               first, flushed, second);
+    if (first + flushed + second == 0)
       $display("CHECK %s PASS 0 0", check_name);
     else
-      $display("CHECK %s FAIL %0d 0", check_name, failures);
+      $display("CHECK %s FAIL %0d 0", check_name, first + flushed + second);
     $finish;
   end
 
