@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE signoff early-top-netlist synth-lane synth-top place-lane place-top views-lane views-top handoff-lane handoff-top images early early-lane \
+.PHONY: FORCE signoff early-top-netlist synth-lane synth-top place-lane place-top views-lane views-top handoff handoff-lane handoff-top view-agreement view-agreement-self-test images early early-lane \
   early-top equiv-lane check-floorplan ci-flow \
   $(foreach level,lane top,$(foreach stage,$(STAGES),$(stage)-$(level)))
 
@@ -115,10 +115,12 @@ views-top: $(TOP_VIEWS)
 
 # Constraints of both modes, written on the routed database
 define sdc_rule
-$(FLOW)/$(1)/prach_$(1)_$(2).sdc: $(FLOW)/$(1)/11_eco.odb constraints/prach_$(1)_$(2).sdc flow/sdc.tcl
+$(FLOW)/$(1)/prach_$(1)_$(2).sdc: $(FLOW)/$(1)/11_eco.odb constraints/prach_$(1)_$(2).sdc flow/write_sdc.tcl \
+  flow/stage.tcl flow/$(1)/settings.tcl $(LEVEL_INPUTS_$(1))
 	@echo "flow: $(1) constraints of mode $(2)"
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$(2) \
-	  $$(PNR_RUN) flow/sdc.tcl > $(FLOW)/$(1)/sdc_$(2).log 2>&1 || (tail -20 $(FLOW)/$(1)/sdc_$(2).log; exit 1)
+	  $$(PNR_RUN) flow/write_sdc.tcl > $(FLOW)/$(1)/sdc_$(2).log 2>&1 || (tail -20 $(FLOW)/$(1)/sdc_$(2).log; exit 1)
+	$$(STAGE_LOG_CHECK) $(FLOW)/$(1)/sdc_$(2).log
 endef
 $(foreach level,lane top,$(foreach mode,func shift,$(eval $(call sdc_rule,$(level),$(mode)))))
 
@@ -137,10 +139,82 @@ $(FLOW)/top/final.gds: $(FLOW)/top/final.def flow/gds.py $(FLOW)/lane/final.gds 
 	  GDS_BLOCK_GDS=$(FLOW)/lane/final.gds $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW)/top/gds.log 2>&1 \
 	  || (tail -20 $(FLOW)/top/gds.log; exit 1)
 
-# Everything a level hands over
+# Everything a level hands over, gathered under the level's name in its handoff folder with a
+# list of checksums. The kit's extraction has a single RC model, so the SPEF of every corner
+# holds the same parasitics.
 handoff = $(FLOW)/$(1)/final.gds $(FLOW)/$(1)/final.v $(FLOW)/$(1)/prach_$(1)_func.sdc $(FLOW)/$(1)/prach_$(1)_shift.sdc
-handoff-lane: $(call handoff,lane) $(LANE_VIEWS)
-handoff-top: $(call handoff,top) $(TOP_VIEWS)
+handoff_names = prach_$(1).gds prach_$(1).v prach_$(1).lef $(foreach corner,$(CORNERS),prach_$(1)_$(corner).lib \
+  prach_$(1)_$(corner).spef) prach_$(1)_func.sdc prach_$(1)_shift.sdc
+
+define handoff_rule
+$(FLOW)/$(1)/handoff/files.sha256: $(call handoff,$(1)) $(2)
+	@echo "flow: hand-off files of prach_$(1)"
+	rm -rf $(FLOW)/$(1)/handoff
+	mkdir -p $(FLOW)/$(1)/handoff
+	cp $(FLOW)/$(1)/final.gds $(FLOW)/$(1)/handoff/prach_$(1).gds
+	cp $(FLOW)/$(1)/final.v $(FLOW)/$(1)/handoff/prach_$(1).v
+	cp $(FLOW)/$(1)/prach_$(1).lef $(FLOW)/$(1)/prach_$(1)_func.sdc $(FLOW)/$(1)/prach_$(1)_shift.sdc \
+	  $(foreach corner,$(CORNERS),$(FLOW)/$(1)/prach_$(1)_$(corner).lib) $(FLOW)/$(1)/handoff/
+	$(foreach corner,$(CORNERS),cp $(FLOW)/$(1)/final_$(corner).spef $(FLOW)/$(1)/handoff/prach_$(1)_$(corner).spef;)
+	cd $(FLOW)/$(1)/handoff && sha256sum $(call handoff_names,$(1)) > files.sha256.new && mv files.sha256.new files.sha256
+endef
+$(eval $(call handoff_rule,lane,$(LANE_VIEWS)))
+$(eval $(call handoff_rule,top,$(TOP_VIEWS)))
+
+handoff-lane: $(FLOW)/lane/handoff/files.sha256
+handoff-top: $(FLOW)/top/handoff/files.sha256
+handoff: handoff-lane handoff-top
+
+# Agreement of the lane's timing views with its layout: the top timed at SS and FF in both
+# modes, flat with the lane's netlist and parasitics under each lane, and on the lane's view.
+# The sessions run in the open timer, because the router's Tcl can't annotate a lane instance
+# by its path. They read copies of the hand-off files, with four threads and about 5.6 GB for a
+# flat session.
+STA ?= sta
+AGREEMENT := build/view_agreement
+AGREEMENT_THREADS := 4
+AGREEMENT_RUNS := $(foreach style,flat view,$(foreach mode,func shift,$(foreach corner,ss ff,$(style)_$(mode)_$(corner))))
+AGREEMENT_LANE := prach_lane.v prach_lane_ss.spef prach_lane_ff.spef prach_lane_ss.lib prach_lane_ff.lib
+AGREEMENT_TOP := prach_top.v prach_top_ss.spef prach_top_ff.spef
+
+$(AGREEMENT)/inputs/copied: $(FLOW)/lane/handoff/files.sha256 $(FLOW)/top/handoff/files.sha256
+	@echo "view agreement: copying the hand-off files"
+	rm -rf $(AGREEMENT)/inputs
+	mkdir -p $(AGREEMENT)/inputs/lane $(AGREEMENT)/inputs/top
+	cp $(addprefix $(FLOW)/lane/handoff/,$(AGREEMENT_LANE)) $(AGREEMENT)/inputs/lane/
+	cp $(addprefix $(FLOW)/top/handoff/,$(AGREEMENT_TOP)) $(AGREEMENT)/inputs/top/
+	cd $(AGREEMENT)/inputs/lane && grep -E ' ($(subst $(eval) ,|,$(AGREEMENT_LANE)))$$' $(abspath $(FLOW))/lane/handoff/files.sha256 \
+	  | sha256sum --check --quiet
+	cd $(AGREEMENT)/inputs/top && grep -E ' ($(subst $(eval) ,|,$(AGREEMENT_TOP)))$$' $(abspath $(FLOW))/top/handoff/files.sha256 \
+	  | sha256sum --check --quiet
+	@touch $@
+
+$(AGREEMENT)/%.csv: $(AGREEMENT)/inputs/copied scripts/view_agreement.tcl constraints/prach_top_func.sdc \
+  constraints/prach_top_shift.sdc
+	@echo "view agreement: $*"
+	VIEW_STYLE=$(word 1,$(subst _, ,$*)) VIEW_MODE=$(word 2,$(subst _, ,$*)) VIEW_CORNER=$(word 3,$(subst _, ,$*)) \
+	  VIEW_INPUTS=$(AGREEMENT)/inputs VIEW_OUT=$@ \
+	  $(STA) -no_splash -exit -threads $(AGREEMENT_THREADS) scripts/view_agreement.tcl > $(AGREEMENT)/$*.log 2>&1 \
+	  || (tail -20 $(AGREEMENT)/$*.log; exit 1)
+
+view-agreement: $(foreach run,$(AGREEMENT_RUNS),$(AGREEMENT)/$(run).csv)
+	VIEW_STYLE=compare VIEW_RESULTS=$(AGREEMENT) VIEW_OUT=$(AGREEMENT)/agreement.csv tclsh scripts/view_agreement.tcl
+
+# The comparison must fail on tables in which the view reads a boundary path too well, and on
+# a missing table
+view-agreement-self-test:
+	@mkdir -p $(AGREEMENT)/self_test
+	VIEW_STYLE=compare VIEW_RESULTS=tests/cases/own_checks/view_agreement_good VIEW_OUT=$(AGREEMENT)/self_test/good.csv \
+	  tclsh scripts/view_agreement.tcl
+	rm -rf $(AGREEMENT)/self_test/optimistic $(AGREEMENT)/self_test/missing
+	cp -r tests/cases/own_checks/view_agreement_good $(AGREEMENT)/self_test/optimistic
+	cp tests/cases/own_checks/view_agreement_optimistic.csv $(AGREEMENT)/self_test/optimistic/view_func_ff.csv
+	! VIEW_STYLE=compare VIEW_RESULTS=$(AGREEMENT)/self_test/optimistic VIEW_OUT=$(AGREEMENT)/self_test/optimistic.csv \
+	  tclsh scripts/view_agreement.tcl
+	cp -r tests/cases/own_checks/view_agreement_good $(AGREEMENT)/self_test/missing
+	rm $(AGREEMENT)/self_test/missing/flat_shift_ss.csv
+	! VIEW_STYLE=compare VIEW_RESULTS=$(AGREEMENT)/self_test/missing VIEW_OUT=$(AGREEMENT)/self_test/missing.csv \
+	  tclsh scripts/view_agreement.tcl
 
 # Pictures of each level: the placement, the congestion at global route and the final layout.
 # The picture tool runs with its window offscreen, which its heat maps need.
@@ -158,7 +232,23 @@ $(FLOW)/%.png: flow/image.tcl
 $(foreach level,lane top,$(foreach picture,placed congestion final,\
   $(eval $(FLOW)/$(level)/$(picture).png: $(FLOW)/$(level)/$(IMAGE_STAGE_$(picture)).odb)))
 
-images: $(foreach level,lane top,$(foreach picture,placed congestion final,$(FLOW)/$(level)/$(picture).png))
+# Floorplan pictures of the final layouts for the documents. The top's fences are dropped after
+# global placement, so they are read from its floorplan.
+doc/images/prach_top_floorplan.png: $(FLOW)/top/final.def $(FLOW)/top/1_floorplan.def $(FLOW)/lane/prach_lane.lef \
+  scripts/draw_floorplan.py
+	@echo "flow: floorplan picture of prach_top"
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py --level top --design $(FLOW)/top/final.def \
+	  --regions $(FLOW)/top/1_floorplan.def --lef $(FLOW)/lane/prach_lane.lef --out $@
+
+doc/images/prach_lane_floorplan.png: $(FLOW)/lane/final.def scripts/draw_floorplan.py
+	@echo "flow: floorplan picture of prach_lane"
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py --level lane --design $(FLOW)/lane/final.def --width 900 --out $@
+
+$(FLOW)/top/1_floorplan.def: $(FLOW)/top/1_floorplan.odb
+	@test -f $@
+
+images: $(foreach level,lane top,$(foreach picture,placed congestion final,$(FLOW)/$(level)/$(picture).png)) \
+  doc/images/prach_top_floorplan.png doc/images/prach_lane_floorplan.png
 
 # Equivalence of the stitched lane netlist with the RTL
 equiv-lane: $(FLOW)/lane/6_scan_stitch.odb

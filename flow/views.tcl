@@ -15,15 +15,20 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $copy
 set sdc_file $view_sdc
+
+# Open the routed database with this corner's libraries alone. The flow's reading of the
+# constraints frees scan_en, so the view keeps the scan arcs and serves both modes.
 open_stage 11_eco
 
-# Extract the routed wires
+# Extract the routed wires. The kit's extraction rules hold a single RC model with no process
+# or temperature corner, so every corner's SPEF carries the same parasitics and differs only in
+# its name.
 set rules $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 set spef $build/final_[string tolower $corner].spef
 write_spef $spef
 read_spef $spef
-puts "views: wrote $spef"
+puts "views: wrote $spef for $corner from the kit's single RC model"
 
 # Write the level's timing view of this corner, and its abstract once
 set view prach_${level}_[string tolower $corner]
