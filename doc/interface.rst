@@ -259,6 +259,53 @@ during it. A dropped section of a live occasion raises an ``EVT_DROP`` event, an
 reported with the dropped flag. Sections discarded while the lane's ingress is disabled raise no
 event and are counted as dropped.
 
+Ingress port
+------------
+
+Each lane takes at most one word a ``fh_clk`` cycle on ``ing_*``, and a word on the top's
+``tone_*`` reaches the lane one cycle later through the top's ingress slice. The lane registers
+the word and writes it, at the next ``fh_clk`` edge, into the ingress FIFO, which holds eight
+words and passes them to ``core_clk``. The fronthaul has no backpressure, so a word that finds
+the FIFO full is lost.
+
+The read side hands the decompressor a word in every ``core_clk`` cycle in which it can take
+one. In a section's body that is about one word a cycle. After a header the decompressor takes
+no word for four cycles, while it looks the header up, and at the end of each section it waits a
+few cycles until the section's last tones are written. At the line rate, one word every 2.83
+``core_clk`` cycles, sections of 43 words or more never overflow the FIFO.
+
+Each side sees the other's pointer through a two-register synchronizer on its own clock. A word
+written at an ``fh_clk`` edge can be taken by the read side from the third ``core_clk`` edge
+after the write. An entry that the read side empties at a ``core_clk`` edge is free for the
+write side from the third ``fh_clk`` edge after it, that is two to three ``fh_clk`` cycles
+later. The write side counts the FIFO full when it has written eight words more than the read
+side has taken as far as the synchronizer shows, so it can refuse a word while the read side has
+already freed an entry.
+
+Words that arrive faster than the read side answers fill the FIFO. A burst that reaches an empty
+FIFO, after the read side has taken every earlier word, has exactly eight words written and its
+ninth refused, at any phase of the two clocks, as long as the ninth word reaches the FIFO no
+later than two ``core_clk`` periods plus two ``fh_clk`` periods after the first. This holds for
+a word every 301 ps or faster (a third of the ``core_clk`` period). In a slower burst the read
+side's first reads are seen in time, and more words are written before the first refusal.
+
+A word that finds the FIFO full is not written. It is counted in the lane's ``FIFO_OVERFLOWS``
+register (:doc:`lane_registers`), and the write side then discards every word up to and
+including the next ``tone_last``, as it does after a reset. If the refused word carries
+``tone_last``, the discard ends with it. Discarded words are not tested against the full FIFO
+and are not counted. The next word written carries an abort mark, and the decompressor abandons
+the partial section before it takes that word:
+
+- The section is counted once in ``SECTIONS_DROPPED``.
+- If the decompressor had taken the section into an armed region of a live occasion, it raises
+  ``EVT_DROP`` with the section's tag and repetition. That repetition is never ready in all
+  lanes, so the occasion is reported at its deadline with the dropped and deadline-missed flags.
+- The marked word is then taken as the next section's header, and that section is kept if it
+  meets no other rule above.
+
+Note that the abort waits for the next word written, so a section cut by an overflow is counted
+and flagged only when the following section arrives, or at the next fronthaul reset.
+
 Command bus
 -----------
 

@@ -2,8 +2,9 @@
 """Testbench cases
 
 Writes tests/cases/NAME/ for every bench run that needs stimulus: sections.hex,
-descriptors.hex, expected.hex, strobes.hex where the run has frame strobes, and
-case.txt. Run from anywhere: python3 model/make_cases.py [NAME ...]
+descriptors.hex, expected.hex, lanes.hex, strobes.hex where the run has frame
+strobes, bursts.hex where it has bursts, and case.txt. Run from anywhere:
+python3 model/make_cases.py [NAME ...]
 """
 
 import math
@@ -34,6 +35,16 @@ FLUSH_TIME = 100
 LONG_SLOT_TIME = 7600
 
 LOOSE_MARK = 1 << 22
+
+# Fronthaul cycles of a burst window before a burst's first word and after its last, which
+# cover the two registers between the port and the FIFO, and the line-rate cycles from the end
+# of the window to the section's next word
+BURST_LEAD = 4
+BURST_TAIL = 6
+BURST_PAUSE = 8
+
+# lanes.hex entry for a counter that the run leaves to timing
+UNCHECKED = 0xFFFFFFFF
 
 ANTENNA_LEVELS = (1.0, 0.7, 0.5, 0.35, 1.4, 0.25, 2.0, 0.8)
 
@@ -178,6 +189,8 @@ class Case:
         self.descriptor_entries = []
         self.occasions = []
         self.strobes = []
+        self.bursts = []
+        self.lane_counts = False
         self.rng = np.random.default_rng(sum(ord(c) for c in name))
         self.flush(FLUSH_TIME)
         self.loose_notes = []
@@ -200,12 +213,79 @@ class Case:
         for desc in occasion.descriptors:
             self.descriptor_entries.append((time, desc.pack()))
 
-    def send(self, lane, words, time):
+    def send(self, lane, words, time, burst=None, last=True):
         start = max(time, self.lane_free[lane])
+        if burst is not None and start != time:
+            raise ValueError(f"lane {lane}: burst at {time} behind words up to {start}")
         for i, word in enumerate(words):
-            self.sections.append((lane, int(i == len(words) - 1), start + i, word))
+            self.sections.append((lane, int(last and i == len(words) - 1), start + i, word, burst))
         self.lane_free[lane] = start + len(words)
         return start + len(words)
+
+    def send_burst(self, lane_words, time, count):
+        """Send the first count words of each lane's section back to back from time on, in a
+        window in which the fronthaul clocks run at the testbench's burst rate, and the rest
+        at the line rate after a pause."""
+        burst = len(self.bursts)
+        self.bursts.append((time - BURST_LEAD, time + count - 1 + BURST_TAIL))
+        rest = time + count + BURST_TAIL + BURST_PAUSE
+        end = rest
+        for lane, words in enumerate(lane_words):
+            self.send(lane, words[:count], time, burst, last=len(words) == count)
+            if len(words) > count:
+                end = max(end, self.send(lane, words[count:], rest))
+        return end
+
+    def ingress(self):
+        """Each lane's sections through the ingress FIFO's model."""
+        results = []
+        for lane in range(8):
+            stream = [(e[3], e[1], e[4]) for e in sorted(self.sections, key=lambda e: e[2]) if e[0] == lane]
+            results.append(pm.ingress(stream))
+        return results
+
+    def apply_ingress(self, results):
+        """Flag every occasion that lost a section to an overflow in any lane: it is never ready
+        in all lanes and is reported at its deadline with the dropped and deadline flags."""
+        for result in results:
+            for fate, words in result.sections:
+                if fate != "cut":
+                    continue
+                header = pm.parse_header(words[0])
+                for occasion in self.occasions:
+                    if occasion.key == header["key"]:
+                        occasion.flags |= pm.FLAG_DROPPED | pm.FLAG_DEADLINE
+                        occasion.skipped = set(range(occasion.repetitions))
+                        occasion.loose = occasion.loose or occasion.repetitions > 1
+
+    def lane_counters(self, results):
+        """SECTIONS_GOOD, SECTIONS_DROPPED and FIFO_OVERFLOWS expected in each lane. Sections
+        are counted only where the case says that they don't depend on timing: a whole section
+        is then good when its key is an occasion's and its header is valid."""
+        counters = []
+        keys = {o.key: o for o in self.occasions}
+        for result in results:
+            good = 0
+            dropped = 0
+            for fate, words in result.sections:
+                if fate == "lost":
+                    continue
+                header = pm.parse_header(words[0])
+                occasion = keys.get(header["key"])
+                valid = fate == "kept" and occasion is not None
+                if valid:
+                    try:
+                        pm.decompress(words, occasion.long)
+                    except pm.SectionError:
+                        valid = False
+                if valid:
+                    good += 1
+                else:
+                    dropped += 1
+            if not self.lane_counts:
+                good = dropped = UNCHECKED
+            counters.append((good, dropped, result.overflows))
+        return counters
 
     def send_repetition(self, occasion, repetition, time, lanes=range(8), scale=None, corrupt=(), prbs=None):
         """Send one repetition's section on every lane at the same fronthaul time; a lane
@@ -229,11 +309,22 @@ class Case:
     def write(self):
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
+        results = self.ingress()
+        self.apply_ingress(results)
         entries = sorted(self.sections, key=lambda e: (e[2], e[0]))
         with open(os.path.join(folder, "sections.hex"), "w") as f:
-            for lane, last, time, word in entries:
+            for lane, last, time, word, _ in entries:
                 f.write(f"{lane:01x}{last:01x}{time:08x}{word:016x}\n")
             f.write("F" * 26 + "\n")
+        with open(os.path.join(folder, "lanes.hex"), "w") as f:
+            for good, dropped, overflows in self.lane_counters(results):
+                f.write(f"{good:08x}{dropped:08x}{overflows:08x}\n")
+            f.write("F" * 24 + "\n")
+        if self.bursts:
+            with open(os.path.join(folder, "bursts.hex"), "w") as f:
+                for first, last in self.bursts:
+                    f.write(f"{first:08x}{last:08x}\n")
+                f.write("F" * 16 + "\n")
         with open(os.path.join(folder, "descriptors.hex"), "w") as f:
             for time, word in self.descriptor_entries:
                 f.write(f"{time:08x}{word:032x}\n")
@@ -527,6 +618,23 @@ Four short occasions X, Y, Z and W (carriers 0 to 3) with one repetition and one
 Lanes 0-3 receive X, Y, Z, W and lanes 4-7 receive Z, W, X, Y. W's section on lane 6 has an
 unlisted mantissa width (10), so that lane drops it. W is never ready in all eight lanes and is
 reported at its deadline (unit 4, core cycle 16,384) with the dropped and deadline flags.
+
+Then two bursts faster than the read side can answer, each reaching an empty FIFO on every
+lane, in windows of bursts.hex in which the fronthaul clocks run at the testbench's burst rate.
+Single zero words ahead of each burst set every lane's FIFO pointer, so that the sixteen bursts
+meet each of the sixteen pointer values once.
+
+- K (key 07d1c3) sends its first 8 words in a burst at pointer L on lane L, and the rest at the
+  line rate. The 8 words fill the FIFO and none is refused, so K is taken whole and checked bit
+  for bit, ahead of its deadline at unit 4.
+- B (key 17d1c3) sends its first 9 words in a burst at pointer L + 8 on lane L. The ninth finds
+  the FIFO full on every lane: FIFO_OVERFLOWS counts it, the rest of B is discarded, and the
+  decompressor abandons B with EVT_DROP when C's header arrives. B is reported at its deadline
+  (unit 4) with the dropped and deadline flags.
+- C (key 27d1c3) follows B at the line rate and is taken whole.
+
+lanes.hex gives each lane's SECTIONS_GOOD, SECTIONS_DROPPED (the zero words included) and
+FIFO_OVERFLOWS.
 """)
     occasions = []
     for carrier, u in enumerate((3, 136, 50, 89)):
@@ -553,6 +661,35 @@ reported at its deadline (unit 4, core cycle 16,384) with the dropped and deadli
             time = FIRST_SECTION
             for index in order:
                 time = case.send(lane, sections[occasions[index].key][lane], time) + 20
+
+    # Three more short occasions for the bursts: K is kept, B is cut by an overflow, and C
+    # follows B at the line rate.
+    kept = case.occasion(pm.key_of(0, 500, 7, 3), 0, 1, [22], ncs=10, deadline=0x0004)
+    kept.plant(0, 22, 1, 6, 0.6)
+    cut = case.occasion(pm.key_of(1, 500, 7, 3), 0, 1, [71], ncs=10, deadline=0x0004)
+    cut.plant(0, 71, 2, 4, 0.6)
+    after = case.occasion(pm.key_of(2, 500, 7, 3), 0, 1, [117], ncs=10, deadline=0x0100)
+    after.plant(0, 117, 3, 5, 0.6)
+    for occasion in (kept, cut, after):
+        case.present(occasion)
+
+    # Bring each lane's FIFO pointer to the value wanted at each burst with single zero words,
+    # one every four cycles so that the FIFO stays nearly empty, then let it drain.
+    def pad(pointer_wanted, time):
+        results = case.ingress()
+        end = time
+        for lane in range(8):
+            written = sum(len(words) for fate, words in results[lane].sections if fate == "kept")
+            for filler in range((pointer_wanted(lane) - written) % 16):
+                end = max(end, case.send(lane, [0], time + 4 * filler))
+        return end + 100
+
+    time = pad(lambda lane: lane, max(case.lane_free) + 100)
+    time = case.send_burst(kept.lane_tones(0, case.rng), time, pm.FIFO_DEPTH)
+    time = pad(lambda lane: lane + 8, time + 100)
+    time = case.send_burst(cut.lane_tones(0, case.rng), time, pm.FIFO_DEPTH + 1)
+    case.send_repetition(after, 0, time + 20)
+    case.lane_counts = True
     case.core_estimate = 4 * 4096 + 1000
     return case
 

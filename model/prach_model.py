@@ -40,6 +40,9 @@ Sections and descriptors
     Descriptor                        -> fields, .pack() and Descriptor.unpack(int)
     key_of(carrier, frame, subframe, slot) -> 22-bit occasion key
 
+Ingress
+    ingress(stream)                   -> each section's fate at the ingress FIFO, overflows
+
 A tone is a pair (I, Q) of signed 16-bit ints. Flags are the summary flag bits
 as a 3-bit value: dropped 1, deadline missed 2, rejected 4.
 """
@@ -585,6 +588,79 @@ def section_words(prbs, width, method):
     sample_width = 16 if method == 0 else width
     prb_bits = 24 * sample_width + (8 if method == 1 else 0)
     return 1 + (prbs * prb_bits + 63) // 64
+
+
+# Ingress
+
+FIFO_DEPTH = 8
+
+
+class IngressResult:
+    """Fates of one lane's sections at the ingress FIFO.
+
+    sections holds one (fate, words) pair for every section of the stream, in order, where
+    fate is "kept" (every word written), "cut" (the header written, a later word refused, so
+    the decompressor abandons the section) or "lost" (no word written) and words are the
+    section's words as sent. pointers gives the FIFO's write pointer (words written, modulo
+    16) at the start of each burst."""
+
+    def __init__(self):
+        self.sections = []
+        self.overflows = 0
+        self.pointers = []
+
+
+def ingress(stream):
+    """Run one lane's words, in arrival order, through the write side of the ingress FIFO.
+
+    stream is a list of (word, last, burst). burst is None for a word at the line rate, which
+    always finds room, or a number shared by the words of one burst. A burst must reach an
+    empty FIFO, and its words must arrive faster than the read side answers (the interface's
+    rule), so its first FIFO_DEPTH writes fill the FIFO and its next word finds it full. That
+    word is refused and counted, and every word up to and including the next last is
+    discarded, as after a reset."""
+    result = IngressResult()
+    discarding = True
+    written = 0
+    burst_id = None
+    burst_fill = 0
+    section = []
+    header_written = False
+    refused = False
+    for word, last, burst in stream:
+        section.append(word)
+        if burst is not None and burst != burst_id:
+            burst_id = burst
+            burst_fill = 0
+            result.pointers.append(written % 16)
+        if burst is None:
+            burst_id = None
+        if discarding:
+            discarding = not last
+        elif burst is not None and burst_fill == FIFO_DEPTH:
+            result.overflows += 1
+            refused = True
+            discarding = not last
+        else:
+            written += 1
+            if burst is not None:
+                burst_fill += 1
+            if len(section) == 1:
+                header_written = True
+        if last:
+            if not header_written:
+                fate = "lost"
+            elif refused:
+                fate = "cut"
+            else:
+                fate = "kept"
+            result.sections.append((fate, section))
+            section = []
+            header_written = False
+            refused = False
+    if section:
+        raise ValueError("stream ends inside a section")
+    return result
 
 
 # Whole root

@@ -26,6 +26,10 @@ module prach_tb;
   localparam real FH_HALF_NS = 1.28;
   localparam real FH_FAST_HALF_NS = 0.2;
 
+  // Half period in a case's burst windows. Nine words at this rate reach the FIFO before the
+  // read side's first read can be seen there at any phase of the clocks, so exactly eight fit.
+  localparam real FH_BURST_HALF_NS = 0.05;
+
   // quiet cycles after the last expected report before a run ends
   localparam int DRAIN_CYCLES = 3000;
 
@@ -84,12 +88,19 @@ module prach_tb;
   logic         outputs_known_check = 1'b0;
   logic         fronthaul_done0;
   logic         fronthaul_done1;
+  logic         fronthaul_fast0;
+  logic         fronthaul_fast1;
   logic         descriptors_done;
   logic         reports_complete;
   longint       pt_checked;
   longint       watchdog_cycles;
   logic [31:0]  strobe_entries [4096];
   longint       strobe_cycles [$];
+
+  // each lane's SECTIONS_GOOD, SECTIONS_DROPPED and FIFO_OVERFLOWS from lanes.hex; all ones
+  // where the case leaves a count to timing
+  localparam logic [31:0] UNCHECKED = '1;
+  logic [95:0]  lane_expected [9];
 
   // design
   prach_top dut (
@@ -133,6 +144,7 @@ module prach_tb;
     .tone_data  (tone_data[255:0]),
     .tone_valid (tone_valid[3:0]),
     .tone_last  (tone_last[3:0]),
+    .fast       (fronthaul_fast0),
     .done       (fronthaul_done0)
   );
 
@@ -142,6 +154,7 @@ module prach_tb;
     .tone_data  (tone_data[511:256]),
     .tone_valid (tone_valid[7:4]),
     .tone_last  (tone_last[7:4]),
+    .fast       (fronthaul_fast1),
     .done       (fronthaul_done1)
   );
 
@@ -196,12 +209,12 @@ module prach_tb;
 
   initial begin
     #0.37;
-    forever #(fh_half_ns) fh_clk0 = ~fh_clk0;
+    forever #(fronthaul_fast0 ? FH_BURST_HALF_NS : fh_half_ns) fh_clk0 = ~fh_clk0;
   end
 
   initial begin
     #1.71;
-    forever #(fh_half_ns) fh_clk1 = ~fh_clk1;
+    forever #(fronthaul_fast1 ? FH_BURST_HALF_NS : fh_half_ns) fh_clk1 = ~fh_clk1;
   end
 
   initial begin
@@ -333,6 +346,19 @@ module prach_tb;
       finish_run();
     end
     u_reports.load_expected(path);
+    path = {folder, "/lanes.hex"};
+    if (!file_exists(path)) begin
+      fail("bench", $sformatf("%s is missing", path));
+      finish_run();
+    end
+    foreach (lane_expected[i])
+      lane_expected[i] = '1;
+    $readmemh(path, lane_expected);
+    path = {folder, "/bursts.hex"};
+    if (file_exists(path)) begin
+      u_fronthaul0.load_bursts(path);
+      u_fronthaul1.load_bursts(path);
+    end
     path = {folder, "/strobes.hex"};
     if (file_exists(path)) begin
       foreach (strobe_entries[i])
@@ -436,10 +462,11 @@ module prach_tb;
   // Check that every section a lane received after the first word with tone_last since the
   // last core reset (the flush word, or the tail of a cut section) was counted once, as good or
   // as dropped, and that the lane is idle. The counts start from the sections sent before that
-  // reset ended.
+  // reset ended. The counts that the case gives must match exactly.
   task automatic check_lane_counters(int sections_before [8] = '{default: 0});
     logic [31:0] good;
     logic [31:0] dropped;
+    logic [31:0] overflows;
     logic [31:0] value;
     logic [7:0]  status;
     int          sent;
@@ -449,9 +476,19 @@ module prach_tb;
       sent -= sections_before[lane];
       ring_read(6'(lane + 1), SECTIONS_GOOD_ADDRESS, good, status);
       ring_read(6'(lane + 1), SECTIONS_DROPPED_ADDRESS, dropped, status);
+      ring_read(6'(lane + 1), FIFO_OVERFLOWS_ADDRESS, overflows, status);
       if (good + dropped !== 32'(sent - 1))
         fail("counters", $sformatf("lane %0d SECTIONS_GOOD %0d and SECTIONS_DROPPED %0d, %0d sent",
                                    lane, good, dropped, sent - 1));
+      if (overflows !== lane_expected[lane][31:0])
+        fail("counters", $sformatf("lane %0d FIFO_OVERFLOWS %0d, expected %0d", lane, overflows,
+                                   lane_expected[lane][31:0]));
+      if (lane_expected[lane][95:64] != UNCHECKED && good !== lane_expected[lane][95:64])
+        fail("counters", $sformatf("lane %0d SECTIONS_GOOD %0d, expected %0d", lane, good,
+                                   lane_expected[lane][95:64]));
+      if (lane_expected[lane][63:32] != UNCHECKED && dropped !== lane_expected[lane][63:32])
+        fail("counters", $sformatf("lane %0d SECTIONS_DROPPED %0d, expected %0d", lane, dropped,
+                                   lane_expected[lane][63:32]));
       ring_read(6'(lane + 1), STATUS_ADDRESS, value, status);
       if (value !== 32'h0)
         fail("counters", $sformatf("lane %0d STATUS %08h at the end of the run", lane, value));

@@ -8,6 +8,7 @@ module prach_tb_fronthaul #(
   output logic [255:0] tone_data,
   output logic [3:0]   tone_valid,
   output logic [3:0]   tone_last,
+  output logic         fast,
   output logic         done
 );
 
@@ -26,6 +27,10 @@ module prach_tb_fronthaul #(
   logic [103:0] entries [MAX_ENTRIES];
   word_t        queue [4][$];
 
+  // burst windows, first and last fronthaul cycle, in which the clock runs at the burst rate
+  longint       burst_first [$];
+  longint       burst_last [$];
+
   // progress seen by the reset sequences
   int           sections_sent [4] = '{default: 0};
   int           section_words [4] = '{default: 0};
@@ -36,6 +41,7 @@ module prach_tb_fronthaul #(
 
   initial begin
     done = 1'b0;
+    fast = 1'b0;
     tone_data = '0;
     tone_valid = '0;
     tone_last = '0;
@@ -67,6 +73,29 @@ module prach_tb_fronthaul #(
     end
     note(where, $sformatf("%0d words loaded", count));
   endtask
+
+  // Read the burst windows of bursts.hex.
+  task automatic load_bursts(string path);
+    logic [63:0] windows [256];
+
+    foreach (windows[i])
+      windows[i] = '1;
+    $readmemh(path, windows);
+    foreach (windows[i]) begin
+      if (windows[i] == '1)
+        break;
+      burst_first.push_back(longint'(windows[i][63:32]));
+      burst_last.push_back(longint'(windows[i][31:0]));
+    end
+    note(where, $sformatf("%0d burst windows", burst_first.size()));
+  endtask
+
+  function automatic logic in_burst(longint at);
+    foreach (burst_first[i])
+      if (at >= burst_first[i] && at <= burst_last[i])
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // Queue one word for a lane, to go out as soon as the words ahead of it.
   task automatic push_word(int lane, logic last, logic [63:0] data);
@@ -118,8 +147,10 @@ module prach_tb_fronthaul #(
         end
       end
       cycle <= cycle + 1;
+      fast <= in_burst(cycle + 1);
     end else begin
       tone_valid <= '0;
+      fast <= 1'b0;
     end
   end
 
