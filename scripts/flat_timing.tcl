@@ -145,16 +145,40 @@ foreach delay {max min} {
 # hold at every corner. The port budgets follow the mean arrival of the top's registers, which
 # a flat view takes over the lanes' registers too, so paths from and to the top's ports are
 # left to the sign-off command, which reads them with the top's registers alone.
-proc register_slack {delay} {
-  set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+proc register_slack {delay {ends ""}} {
+  if {$ends eq ""} {
+    set ends [all_registers -data_pins]
+  }
+  set paths [find_timing_paths -from [all_registers -clock_pins] -to $ends \
     -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
+  if {![llength $paths]} {
     return ""
   }
-  get_property [lindex $ends 0] slack
+  get_property [lindex $paths 0] slack
 }
-set register_setup [register_slack max]
-set register_hold [register_slack min]
+
+# In shift mode scan_en holds every scan flop on its scan input, so a scan flop's functional
+# D input captures nothing and is judged only in functional mode. Its figure is still printed,
+# because a capture mode, which the specification does not define, would take it.
+if {$mode eq "shift"} {
+  set captured {}
+  set held {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "D" && [string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend held $pin
+    } else {
+      lappend captured $pin
+    }
+  }
+  set held_hold [register_slack min $held]
+  puts [format "%s: %d functional inputs of scan flops held off by scan_en, hold WNS %s ps there (not judged)" \
+    $name [llength $held] [expr {$held_hold eq "" ? "none" : [format %.1f $held_hold]}]]
+  set register_ends $captured
+} else {
+  set register_ends ""
+}
+set register_setup [register_slack max $register_ends]
+set register_hold [register_slack min $register_ends]
 if {$register_setup eq "" || $register_hold eq ""} {
   puts "$name: no path between registers"
   puts "CHECK $name FAIL unread -"

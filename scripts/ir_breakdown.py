@@ -342,6 +342,7 @@ def main():
     say(f"Hardened blocks ({args.block_master}, {len(pins)} {args.net} pins in its LEF on "
         f"{sorted({p[0] for p in pins})}, each {pins[0][3] - pins[0][1]:.3f} x {pins[0][4] - pins[0][2]:.3f} um):")
     worst_block = None
+    block_gaps = []
     for name, master, bx, by, orient in block_names:
         w, h = size
         inside = [(k, i) for k, i in keys.items()
@@ -355,6 +356,13 @@ def main():
             fail(f"no {pins[0][0]} nodes over {name}")
         xs = sorted({e[1][1] for e in entry})
         worst = max(entry)
+        reported = block_voltages[block_voltages[block_voltages.columns[0]].astype(str).str.replace("\\", "") ==
+                                  name.replace("\\", "")]
+        if len(reported):
+            value = float(reported.iloc[0][v_col])
+            step_drop = value if ground else supply - value
+            block_gaps.append(abs(worst[0] - step_drop) / max(step_drop, 1e-6))
+            say(f"  {name}: IR step {step_drop * 1e3:.2f} mV, solved {worst[0] * 1e3:.2f} mV")
         say(f"  {name} at ({bx:.3f}, {by:.3f}) {orient}: {len(entry)} pin rows; worst node on each at "
             f"x = {', '.join(f'{x:.3f}' for x in xs)} um; worst {worst[0] * 1e3:.2f} mV at {worst[1]}")
         if worst_block is None or worst[0] > worst_block[0]:
@@ -396,21 +404,22 @@ def main():
             if kind in classes:
                 say(f"  {kind:3s} {classes[kind] * 1e3:7.2f} mV  {100 * classes[kind] / total:5.1f}%")
 
-    # Check: the solved drop at the worst instances' nodes against the IR step's voltages
+    # Compare the solved drops with the IR step's: each block, and the worst cells' nodes
     say("")
-    checked = 0
-    worst_gap = 0.0
+    cell_gap = 0.0
+    compared = 0
     m1 = {(k[1], k[2]): i for k, i in keys.items() if k[0] == "M1"}
     sample = voltage.assign(d=inst_drop).nlargest(200, "d")
     for _, row in sample.iterrows():
         index = m1.get((round(row[x_col], 4), round(row[y_col], 4)))
         if index is None or drop[index] == math.inf:
             continue
-        checked += 1
-        gap = abs(drop[index] - row["d"]) / max(row["d"], 1e-6)
-        worst_gap = max(worst_gap, gap)
-    say(f"Check: {checked} of the 200 worst instance nodes compared, largest relative gap "
-        f"{100 * worst_gap:.1f}% (tolerance {100 * args.tolerance:.0f}%)")
+        compared += 1
+        cell_gap = max(cell_gap, abs(drop[index] - row["d"]) / max(row["d"], 1e-6))
+    worst_gap = max(block_gaps) if block_gaps else math.inf
+    say(f"Check: {len(block_gaps)} blocks compared, largest relative gap {100 * worst_gap:.1f}% "
+        f"(tolerance {100 * args.tolerance:.0f}%); {compared} of the 200 worst cell nodes, largest gap "
+        f"{100 * cell_gap:.1f}% (not judged: M1 rails and V1 arrays are approximated)")
 
     # M7 straps over each block: the largest current that each carries
     say("")
@@ -428,8 +437,8 @@ def main():
     if args.out:
         with open(args.out, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-    if checked == 0:
-        fail("no instance node could be compared")
+    if not block_gaps:
+        fail("no block's voltage could be compared")
     if worst_gap > args.tolerance:
         fail(f"solved drops differ from the IR step's by {100 * worst_gap:.1f}%: resistances are off")
     print("ir_breakdown: PASS")
