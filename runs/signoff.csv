@@ -14,7 +14,7 @@ prach_lane,synth_cells,20143
 prach_lane,timed_endpoints,22186
 prach_lane,wire_length_um,141809
 prach_top,bench_corr_cycles,6103
-prach_top,cell_area_um2,8132.97
+prach_top,cell_area_um2,8395.21
 prach_top,core_area_um2,197105
 prach_top,die_area_um2,199108
 prach_top,excepted_endpoints,188
