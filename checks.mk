@@ -201,3 +201,36 @@ check-unit-sizes: unit-sizes
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes
+
+# Worst setup and hold slack at each interface of both levels, in both modes, one corner a
+# session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's
+# ring budgets, so its ring ports are untimed and it must fail.
+.PHONY: port-slack
+PORT_SLACK := $(CHECKS)/port_slack
+
+$(PORT_SLACK)/lane_%.csv: $(CHECK_LANE_DB) $(call check_spef,lane,%) constraints/prach_lane_func.sdc \
+  constraints/prach_lane_shift.sdc scripts/port_slack.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=lane CHECK_CORNER=$* CHECK_DB=$(CHECK_LANE_DB) CHECK_SPEF=$(call check_spef,lane,$*) CHECK_OUT=$@ \
+	  $(PNR_RUN) scripts/port_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
+
+$(PORT_SLACK)/top_%.csv: $(CHECK_TOP_DB) $(call check_spef,top,%) constraints/prach_top_func.sdc \
+  constraints/prach_top_shift.sdc $(FLOW)/lane/prach_lane_%.lib scripts/port_slack.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=top CHECK_CORNER=$* CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(call check_spef,top,$*) CHECK_OUT=$@ \
+	  CHECK_BLOCK_LIB=$(FLOW)/lane/prach_lane_$*.lib \
+	  $(PNR_RUN) scripts/port_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
+
+PORT_SLACK_TABLES := $(foreach level,lane top,$(foreach corner,ss ff,$(PORT_SLACK)/$(level)_$(corner).csv))
+
+port-slack: $(PORT_SLACK_TABLES)
+	head -1 $(PORT_SLACK)/lane_ss.csv > $(CHECKS)/port_slack.csv
+	tail -q -n +2 $(PORT_SLACK_TABLES) >> $(CHECKS)/port_slack.csv
+	cut -d, -f1-8 $(CHECKS)/port_slack.csv
+	@echo "port slack: wrote $(CHECKS)/port_slack.csv"
+	@mkdir -p $(PORT_SLACK)/no_ring
+	grep -v -F '$$ring_outside' constraints/prach_lane_func.sdc > $(PORT_SLACK)/no_ring/prach_lane_func.sdc
+	! CHECK_LEVEL=lane CHECK_CORNER=ss CHECK_MODES=func CHECK_SDC_DIR=$(PORT_SLACK)/no_ring CHECK_DB=$(CHECK_LANE_DB) \
+	  CHECK_SPEF=$(call check_spef,lane,ss) CHECK_OUT=$(PORT_SLACK)/no_ring/lane_ss.csv \
+	  $(PNR_RUN) scripts/port_slack.tcl > $(PORT_SLACK)/no_ring/lane_ss.log 2>&1
+	grep -F 'func ring in has no max path' $(PORT_SLACK)/no_ring/lane_ss.log

@@ -92,14 +92,14 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
        beyond a 245 ps top share.
      - high
      - Top share 300 ps on M6 and M7 with the largest clock buffers, lane tree 290 ps.
-     - ``scripts/check_clock.py`` at SS on both levels (run 04: 207.8 ps in the lane, 470.3 ps
-       from the top root)
+     - ``scripts/check_clock.py`` at SS on both levels, in ``make checks`` (run 06)
    * - Pass-through band
      - Along the bank row a 12 um band gives 437 M4 and M6 tracks for 513 nets.
      - high
      - Cross the bank row on M6 above the banks, with repeaters and registers outside it.
-     - Global route of the top with no overflow (runs 03 and 04), congestion map in
-       ``doc/images/top_congestion.png``
+     - Global route of the top with no overflow (runs 03 to 06), congestion map in
+       ``doc/images/top_congestion.png``, and the pass-through fences and stage flops judged by
+       ``scripts/check_floorplan.py`` on the placed and final top
    * - Boundary hold
      - A lane ``prof_*`` register to a top landing register has +19 ps of hold slack at zero
        skew and -41 ps at 60 ps (the 100 ps limit at SS, scaled to FF). That is about 2,000 hold
@@ -107,9 +107,10 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
      - medium
      - Working skew target 25 ps at SS for ``core_clk`` and the fronthaul clocks, boundary hold
        checked flat at FF.
-     - Hold-buffer area script at each level (run 04: 3.2% lane, 5.0% top), balance of the
-       top's registers to the lanes' in ``scripts/check_clock.py`` (run 04: 23.2 ps), flat timing
-       script at SS and FF in both modes (run 04)
+     - Hold-buffer area script at each level, balance of the top's registers to the lanes' in
+       ``scripts/check_clock.py``, flat timing script at SS and FF in both modes, all in
+       ``make checks`` (run 06), and the comparison of the lane's views with flat timing
+       (``make view-agreement``, run 05)
    * - Size bar
      - The targets table said twice the estimate, while the size check allows 1.5 times the
        locked ``cells``, which is set at twice the estimate.
@@ -118,7 +119,8 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
        slices and the port buffers. ``CMUL_PER_LANE`` is still chosen by cell count, because its
        range is part of the requirements and the second multiplier buys about 1,000 cycles.
      - Cell counts of both levels and both multiplier counts at the first synthesis (run 01
-       in ``runs/``)
+       in ``runs/``), and the per-unit tables of the specification, checked against the
+       synthesized netlists by ``make check-unit-sizes``
    * - Reference
      - Taking the reference as the root sequence of u^-1 fails for u = 129. Multiplying the
        tones by its conjugate leaves no peak, and multiplying by it directly puts a preamble at
@@ -162,8 +164,8 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
      - high
      - The decompressor is told to abort the partial section before any new word. It discards
        it, flags the occasion and waits for a header.
-     - ``+test=resets`` (fronthaul reset in mid-section), ``+test=ingress_order`` (dropped
-       section)
+     - ``+test=resets`` (fronthaul reset in mid-section), ``+test=ingress_order`` (bursts of 8
+       and 9 words at each FIFO pointer value, the ninth word refused and its section dropped)
    * - Top power mesh
      - The estimate took each supply's M8 and M9 straps on 40% of the layers and 154 mW, while
        the first layout drew 1.6 um straps every 32.4 um (5%) and the die measured 287 mW. Fed
@@ -172,4 +174,6 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
      - Straps of 1.8 um every 7.2 um on M8 and M9 (a quarter of each layer for each supply, under
        the kit's 2 um width limit) and a 70 um bump array, each pad feeding its rail's straps
        beneath it. The specification's estimate is redone with the measured power.
-     - Sign-off ``ir`` of the top with the bumps as its only sources (run 04)
+     - Sign-off ``ir`` of the top with the bumps as its only sources (runs 04 to 06), and the
+       breakdown of its drop by segment (``scripts/ir_breakdown.py``, run 05), which led to
+       M7 straps every 5.4 um over each lane

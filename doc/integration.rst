@@ -3,42 +3,189 @@ Integration notes
 
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
-below and feed its power from the bumps above it. Every figure on this page that depends on
-placement, routing or extraction is an estimate from :doc:`specification` until the block is
-signed off.
+below and feed its power from bumps above it. Every layout figure on this page comes from run 05,
+the layouts built from the frozen RTL with fixed outlines and a dense M7 grid over each lane, and
+from that run's sign-off and project checks. The lane passes its run 05 sign-off. In run 05 the
+top meets timing and its IR drop limit and passes DRC and LVS, but it is not signed off, and the
+README lists what is open.
 
-Outline and pins
-----------------
+Outline and floorplan
+---------------------
 
-The outline is 595.188 x 334.530 um (1.78:1), fixed at RTL freeze. The block routes
-signals on M1 to M7. M8 and M9 carry its power mesh, so you can't route over it on those layers.
+The outlines are fixed at RTL freeze. Both levels are rectangles with every signal pin on the die
+edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 24 38 38
+
+   * - Item
+     - Lane (``prach_lane``)
+     - Top (``prach_top``)
+   * - Die
+     - 138.294 x 111.240 um, core 136.134 x 109.080 um (1.08 um margin)
+     - 595.188 x 334.530 um (1.78:1)
+   * - Signal routing
+     - M1 to M6 (router layers M2 to M6, clocks M4 to M6)
+     - M1 to M7 (router layers M2 to M7, clocks M4 to M7)
+   * - Supply wiring
+     - M1 to M6, supply pins on M6
+     - M1 to M9, supply pins on M9
+   * - Obstruction in the abstract
+     - M1 to M6 over the whole die, so the top may route over a lane on M7 only
+     - M1 to M9 over the whole die, so you can't route over the block
+   * - Keep-outs
+     - no row within 4 um beside an SRAM or 2 um above and below it
+     - no row over a lane or within 2 um of a lane or bank
+
+The lane is sized for 53% utilization at placement start, counted as the area of the standard
+cells, taps and SRAMs over the core. Its four SRAMs take 4,213 um2, 28% of the core of
+14,849 um2, and ``scripts/check_floorplan.py`` measures 52.7% (7,823 um2) on run 05. The top is
+built around the lanes. Across, four lanes, three 10 um channels and two 6 um edge strips give
+4 x 138.294 + 3 x 10 + 2 x 6 = 595.176 um. Up, two lanes, a 100 um spine and two strips give
+2 x 111.240 + 100 + 2 x 6 = 334.480 um. The die is rounded up to the placement grid, and the lanes
+are placed on it, so the channels are 9.882, 9.882 and 10.314 um, the spine runs from
+y = 117.180 to 217.350 um, and the west, east, south and north strips are 6.048, 5.886, 5.940 and
+5.940 um.
+
+The north row holds lanes 0 to 3 from west to east in R0, and the south row lanes 4 to 7 in MX,
+so every lane's inner edge faces the spine. The spine holds the eight accumulation banks as four
+facing pairs, the top's logic and the pass-through.
+
+Top pins
+--------
+
+Every signal pin is a 0.032 x 0.2 um shape on the die edge (0.2 x 0.032 um on the west and east
+edges). The table gives the centres of each group, measured from the south-west corner of the
+block (run 05 DEF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 12 36
 
    * - Edge
      - Ports
-     - Position and layer
+     - Layer
+     - Pitch
+     - Position
    * - north
-     - ``tone_data[511:0]``, ``tone_valid[7:0]``, ``tone_last[7:0]``
-     - Lane L's and lane L+4's ports above lane L's column (L = 0 to 3), on M7
+     - ``tone_*`` of lanes 0 and 4, west to east: ``tone_data[0]`` to ``tone_data[63]``,
+       ``tone_valid[0]``, ``tone_last[0]``, then ``tone_data[256]`` to ``tone_data[319]``,
+       ``tone_valid[4]``, ``tone_last[4]``
+     - M7
+     - 0.512 um
+     - x = 41.424 to 108.496 um
+   * - north
+     - ``tone_*`` of lanes 1 and 5, in the same order
+     - M7
+     - 0.512 um
+     - x = 189.584 to 256.656 um
+   * - north
+     - ``tone_*`` of lanes 2 and 6
+     - M7
+     - 0.512 um
+     - x = 337.744 to 404.816 um
+   * - north
+     - ``tone_*`` of lanes 3 and 7
+     - M7
+     - 0.512 um
+     - x = 486.352 to 553.424 um
    * - north
      - ``fh_clk0``, ``fh_clk1``
-     - Central channel, on M7
+     - M7
+     -
+     - x = 297.104 and 298.128 um, at the central channel
    * - west
-     - ``pt_in_data[511:0]``, ``pt_in_valid``
-     - Within the 100 um of the spine, on M4 and M6
+     - ``pt_in_data[0]`` to ``pt_in_data[511]``, then ``pt_in_valid``
+     - M6
+     - 0.192 um
+     - y = 118.032 to 216.336 um, across the spine
    * - east
-     - ``pt_out_data[511:0]``, ``pt_out_valid``
-     - Within the 100 um of the spine, on M4 and M6
+     - ``pt_out_data[0]`` to ``pt_out_data[511]``, then ``pt_out_valid``
+     - M6
+     - 0.192 um
+     - y = 118.032 to 216.336 um
    * - south
-     - ``core_clk``
-     - Central channel, on M7
+     - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - M7
+     - 0.256 um
+     - x = 245.904 to 252.816 um
    * - south
-     - ``desc_*``, ``rpt_*``, ``frame_strobe``, ``ring_*``, ``ring_clk``, ``scan_clk``, the four
-       resets, ``test_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
-     - On M7
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``,
+       ``ring_clk``, ``ring_rst_n``
+     - M7
+     - 0.256 um
+     - x = 254.096 to 262.032 um
+   * - south
+     - ``desc_data[127:0]``, ``desc_ready``, ``desc_valid``
+     - M7
+     - 0.256 um
+     - x = 263.312 to 296.336 um
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``frame_strobe``
+     - M7
+     - 1.28 um
+     - x = 297.616 (``core_clk``, central channel), 298.896 and 300.176 um
+   * - south
+     - ``rpt_data[63:0]``, ``rpt_ready``, ``rpt_valid``
+     - M7
+     - 0.256 um
+     - x = 301.456 to 318.096 um
+   * - south
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``fh_rst0_n``, ``fh_rst1_n``
+     - M7
+     - 1.28 um
+     - x = 319.376 to 324.496 um
+   * - top
+     - ``VDD``, ``VSS``
+     - M9
+     - 7.2 um each
+     - 82 straps each, 1.8 um wide, from y = 1.071 um to within 1 um of the north edge. The
+       first ``VSS`` strap starts at x = 4.18 um and the first ``VDD`` strap at x = 7.78 um.
+
+Lane pins
+---------
+
+You do not connect the lanes, but their abstract shows how the top reaches them. Every lane pin is
+a 0.024 x 0.2 um shape on M5 on the inner edge (south in R0), at a pitch of 0.384 um with 1.536 um
+between groups, with ``core_clk`` at the centre. The supply pins are 20 ``VDD`` and 20 ``VSS``
+straps on M6, 0.288 um wide, across the whole lane (x = 1.08 to 137.214 um), ``VSS`` centred at
+y = 2.28 um and ``VDD`` at y = 4.98 um, each every 5.4 um. Each budget below is counted from the
+mean clock arrival at the lane's registers, and is the share of the top's wires derived in the
+lane's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Ports, west to east
+     - x of pin centres (um)
+     - Clock and budget (functional mode)
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 16.908 to 22.668
+     - chains 0 to 3 ``core_clk`` 450 ps, chain 4 ``fh_clk`` 1,280 ps, chain 5 ``ring_clk``
+       5,000 ps, each way
+   * - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``,
+       ``ring_rst_n``, ``ring_clk``
+     - 24.588 to 36.492
+     - ``ring_clk``, 1,000 ps each way
+   * - ``ing_data[63:0]``, ``ing_last``, ``ing_valid``, ``fh_rst_n``, ``fh_clk``
+     - 38.412 to 67.212
+     - ``fh_clk``, input 400 ps
+   * - ``core_clk``, ``core_rst_n``, ``test_mode``, ``scan_en``, ``lane_id[2:0]``
+     - 69.132 to 77.580
+     - ``core_clk``, input 400 ps (``test_mode`` and ``scan_en`` static)
+   * - ``cmd_data[33:0]``, ``cmd_op[2:0]``, ``cmd_valid``
+     - 79.500 to 93.708
+     - ``core_clk``, input 400 ps
+   * - ``evt_data[7:0]``, ``evt_exp[3:0]``, ``evt_exp_valid``, ``evt_op[2:0]``, ``evt_valid``
+     - 95.628 to 101.772
+     - ``core_clk``, output 300 ps
+   * - ``prof_data[47:0]``, ``prof_valid``
+     - 103.692 to 122.124
+     - ``core_clk``, output 300 ps
+
+In shift mode every lane port has 3,000 ps on ``scan_clk``.
 
 Port budgets
 ------------
@@ -105,10 +252,269 @@ registers. Every port is driven by ``BUFx4_ASAP7_75t_R``, and every output drive
    * - ``scan_in``, ``scan_out``
      - in, out
      - ``scan_clk``
-     - set in shift mode by the implementation
+     - set in shift mode by the implementation: 3,000 ps
 
 A handshake's return signal takes the budget of the other direction on the same edge, which is
-why ``desc_ready`` has 450 ps and ``rpt_ready`` 360 ps.
+why ``desc_ready`` has 450 ps and ``rpt_ready`` 360 ps. The least delay outside the block is 0 ps
+at every port, for hold. In shift mode the functional ports hold still and get 3,000 ps on
+``scan_clk`` each way. In functional mode the scan ports get 100 ps on the clock of their chain.
+
+The budgets start at the clock inside the block, so you need the block's insertion to place the
+chip's own launch and capture. The sign-off of run 05 counts each budget from the register nearest
+the mean arrival of its clock, which the clock port reaches at these times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock (mode)
+     - SS
+     - FF
+   * - ``core_clk`` (``func``)
+     - 489.8 ps
+     - 305.3 ps
+   * - ``fh_clk0`` (``func``)
+     - 327.8 ps
+     - 212.1 ps
+   * - ``fh_clk1`` (``func``)
+     - 396.2 ps
+     - 260.3 ps
+   * - ``ring_clk`` (``func``)
+     - 375.0 ps
+     - 239.5 ps
+   * - ``scan_clk`` (``shift``)
+     - 795.4 ps
+     - 435.4 ps
+
+Slack at the ports
+------------------
+
+The tables give the worst slack of each interface in run 05, from the sign-off command's timing
+of each mode and corner, with extracted parasitics and 5% OCV. At the top the lanes are their
+timing views, as in sign-off. For an output the sign-off gives the slack of each port, and for an
+input that of each register it reaches, grouped here by the port where the worst path starts.
+Setup at FF is larger than setup at SS at every interface.
+
+.. list-table:: Top (run 05, ps)
+   :header-rows: 1
+   :widths: 24 8 12 11 11 12 11 11
+
+   * - Interface
+     - Dir
+     - func setup SS
+     - func hold SS
+     - func hold FF
+     - shift setup SS
+     - shift hold SS
+     - shift hold FF
+   * - tone (``tone_*``)
+     - in
+     - 760.9
+     - 26.1
+     - 11.1
+     - 5,945.0
+     - 67.5
+     - 33.9
+   * - pass-through (``pt_in_*``)
+     - in
+     - 7.8
+     - 84.1
+     - 24.2
+     - 6,301.8
+     - 38.0
+     - 3.1
+   * - pass-through (``pt_out_*``)
+     - out
+     - 94.1
+     - 140.0
+     - 61.6
+     - 6,407.9
+     - 148.1
+     - 66.9
+   * - descriptors (``desc_data``, ``desc_valid``)
+     - in
+     - 8.2
+     - 67.0
+     - 43.1
+     - 6,162.2
+     - 20.9
+     - 22.0
+   * - descriptors (``desc_ready``)
+     - out
+     - 157.8
+     - 218.3
+     - 117.3
+     - 6,421.6
+     - 226.3
+     - 122.5
+   * - reports (``rpt_ready``)
+     - in
+     - 8.4
+     - 87.5
+     - 39.4
+     - 6,162.4
+     - 41.5
+     - 18.3
+   * - reports (``rpt_data``, ``rpt_valid``)
+     - out
+     - 102.0
+     - 185.9
+     - 90.6
+     - 6,365.8
+     - 194.0
+     - 95.9
+   * - ring (``ring_in_*``)
+     - in
+     - 4,710.2
+     - 216.9 (a)
+     - 96.8 (a)
+     - 5,644.2
+     - 178.2 (a)
+     - 92.6 (a)
+   * - ring (``ring_out_*``)
+     - out
+     - 4,696.5
+     - 679.9
+     - 326.9
+     - 5,715.8
+     - 673.8
+     - 312.0
+   * - frame strobe
+     - in
+     - 159.5
+     - 165.9
+     - 69.5
+     - 6,273.5
+     - 119.8
+     - 48.4
+   * - scan (``scan_in``)
+     - in
+     - 237.5
+     - 159.3
+     - 62.5
+     - 6,068.8
+     - 113.2
+     - 41.4
+   * - scan (``scan_out``)
+     - out
+     - 201.1
+     - 400.4
+     - 202.1
+     - 5,900.5
+     - 408.5
+     - 207.3
+   * - resets
+     - in
+     - 892.3
+     - not timed
+     - not timed
+     - 892.3
+     - not timed
+     - not timed
+
+.. list-table:: Lane (run 05, ps)
+   :header-rows: 1
+   :widths: 24 8 12 11 11 12 11 11
+
+   * - Interface
+     - Dir
+     - func setup SS
+     - func hold SS
+     - func hold FF
+     - shift setup SS
+     - shift hold SS
+     - shift hold FF
+   * - ingress (``ing_*``)
+     - in
+     - 1,948.5
+     - 30.5
+     - 8.8
+     - 6,501.4
+     - 84.8
+     - 43.6
+   * - commands (``cmd_*``, ``lane_id``)
+     - in
+     - 221.9
+     - 56.5
+     - 23.4
+     - 6,495.1
+     - 45.8
+     - 18.9
+   * - events (``evt_*``)
+     - out
+     - 397.4
+     - 118.9
+     - 49.9
+     - 6,508.3
+     - 129.6
+     - 54.5
+   * - profiles (``prof_*``)
+     - out
+     - 407.6
+     - 121.4
+     - 50.6
+     - 6,518.6
+     - 132.1
+     - 55.2
+   * - ring (``ring_in_*``)
+     - in
+     - 8,140.0
+     - 32.1
+     - 9.9
+     - 6,037.2
+     - 120.2
+     - 65.8
+   * - ring (``ring_out_*``)
+     - out
+     - 8,360.2
+     - 249.8
+     - 108.9
+     - 6,462.9
+     - 161.7
+     - 55.3
+   * - scan (``scan_in``)
+     - in
+     - 183.9
+     - 35.5
+     - 7.0
+     - 6,467.8
+     - 59.6
+     - 20.9
+   * - scan (``scan_out``)
+     - out
+     - 174.2
+     - 142.8
+     - 59.0
+     - 6,435.1
+     - 148.7
+     - 52.0
+   * - resets
+     - in
+     - 301.4
+     - 35.5
+     - 11.1
+     - 6,486.7
+     - 46.6
+     - 22.3
+
+(a) Every register that ``ring_in_*`` reaches at the top has a worse hold path from inside the
+block, so the sign-off's records do not show the ring inputs' own hold. These four figures come
+from ``make port-slack``, which runs ``scripts/port_slack.tcl`` on the run 05 databases with the
+router's extracted wires and writes the worst setup and hold path of every interface, in both
+modes and at both corners, to ``build/checks/port_slack.csv``. At the inputs its figures lie
+within 2 ps of the sign-off's wherever less than 10 ps of setup is left, and within 25 ps
+elsewhere. At the outputs it reads 1 to 85 ps less slack than the sign-off, in setup and hold
+alike, and its least figure is 40.6 ps (``pt_out_*`` setup at SS in ``func``, against the
+sign-off's 94.1 ps). Every figure of both is positive, and the sign-off's is the one judged.
+
+At the top the resets' hold is not timed, because they are asserted asynchronously and released
+through synchronizers. Their setup is the recovery of the synchronizers, bounded to one
+``core_clk`` period.
+
+The pass-through, descriptor and ``rpt_ready`` inputs keep less than 10 ps of setup at SS, so
+their budgets are exact: a path outside the block that takes more than its budget fails. The
+least hold slack is 3.1 ps at ``pt_in_*`` in shift mode at FF, so the pass-through inputs need
+their 0 ps minimum in shift mode too.
 
 Pass-through
 ------------
@@ -143,103 +549,380 @@ Clocks
      - Shift mode only
 
 Every crossing between these clocks is inside the block. ``frame_strobe``, the descriptors and
-the reports are synchronous to ``core_clk``. In shift mode (``test_mode`` = 1, ``scan_en`` = 1)
-the block runs every register on ``scan_clk``, and in functional mode both must be 0. The register
-ring passes nine nodes (the top's and the eight lanes'), each of which delays it by one
-``ring_clk`` cycle.
+the reports are synchronous to ``core_clk``. The register ring passes nine nodes (the top's and
+the eight lanes'), each of which delays it by one ``ring_clk`` cycle.
+
+``core_clk`` enters at the central channel on the south edge and runs up the channel into an
+H-tree along the spine, which taps each lane's ``core_clk`` pin at the centre of its inner edge.
+The fronthaul clocks enter at the central channel on the north edge, and each reaches its four
+ingress slices and the ``fh_clk`` pins of its four lanes. ``ring_clk`` and ``scan_clk`` enter on
+the south edge.
+
+Each of the four clock roots (``core_clk``, ``fh_clk0``, ``fh_clk1``, ``ring_clk``) starts at a
+scan clock multiplexer, a plain and-or cell that ``test_mode`` selects. In shift mode
+(``test_mode`` = 1, ``scan_en`` = 1) every root carries ``scan_clk``, so every register of the
+top runs on it and each lane sees it on all three of its clock ports. In functional mode both
+must be 0. Because the multiplexer is not glitch-free, change ``test_mode`` only while
+``scan_clk`` and the functional clocks are held low.
+
+The insertion and skew below are the nominal arrivals at the corner from
+``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 05 layouts (rising edge,
+without OCV). The top's figures count each lane's registers at the arrival of its pin plus their
+own arrival in the lane.
+
+.. list-table:: ``core_clk`` and the other clocks (run 05)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Measure
+     - SS
+     - FF
+     - Limit
+   * - ``core_clk``, top root to a lane's ``core_clk`` pin
+     - 302.8 to 314.5 ps
+     - 186.2 to 197.3 ps
+     -
+   * - ``core_clk`` insertion from a lane's clock port
+     - 207.8 ps
+     - 134.1 ps
+     - 350 ps
+   * - ``core_clk`` insertion from the top's root
+     - 522.4 ps
+     - 331.4 ps
+     - 595 ps
+   * - Skew within a lane, ``core_clk`` (``fh_clk`` 3.1 ps and ``ring_clk`` 13.2 ps at SS)
+     - 42.4 ps
+     - 37.5 ps
+     - 80 ps
+   * - Skew across levels, ``core_clk``
+     - 54.2 ps
+     - 48.5 ps
+     - 100 ps
+   * - Skew across levels, ``fh_clk0``, ``fh_clk1``, ``ring_clk``
+     - 28.4, 46.5, 49.4 ps
+     - 16.0, 43.2, 49.9 ps
+     - 100 ps
+   * - Mean of the top's registers against a lane's, worst clock
+     - 18.3 ps
+     - 16.1 ps
+     - 25 ps (working target)
+
+The 40 SRAM clock pins are scheduled sinks, excepted from the skew, and each is clocked early by
+its planned offset. Their arrivals are in :doc:`scheduled_offsets`.
 
 Resets
 ------
 
-The four resets are active low and may be asserted asynchronously. The block synchronizes their
-release to its own clocks. Each must be held low for at least its minimum length, given in
-:doc:`top_resets`. While a domain is in reset its ports accept nothing: ``desc_ready`` and
-``rpt_valid`` are low during ``core_rst_n``, words on ``tone_*`` are ignored during the matching
-fronthaul reset, and the ring output is idle during ``ring_rst_n``. The pass-through runs through
-every reset. :doc:`specification` gives what a reset of one domain alone does.
+The four resets are active low and may be asserted asynchronously. Each goes through one reset
+synchronizer on its own clock root and two registers of fan-out, so all eight lanes leave each
+reset in the same cycle. The top's logic runs from the fifth rising edge of the reset's clock
+after the port rises, and a lane's logic from the sixth. The clocks must run during reset. You can
+assert the resets together, in any order and with any overlap, and each must then be held for its
+own minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Port
+     - Minimum
+     - What it does alone
+   * - ``core_rst_n``
+     - 32 ``core_clk``
+     - Abandons every live occasion without a report, and clears the scheduler, combiner,
+       detector, report queue (whose reports are lost), the registers and each lane's core logic.
+       Both pointers of every ingress FIFO are cleared, and the write sides restart at the next
+       header. ``desc_ready`` and ``rpt_valid`` are low from the third ``core_clk`` edge after
+       the port falls until the logic leaves reset. The accumulation banks keep their contents,
+       and the ring keeps running.
+   * - ``fh_rst0_n``, ``fh_rst1_n``
+     - 8 ``fh_clk0`` or ``fh_clk1``
+     - Clears the ingress slices and FIFOs of lanes 0-3 or 4-7, whose words on ``tone_*`` are
+       then ignored. Each lane abandons its partial section and reports it dropped. The other
+       group and the core domain run on.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk``
+     - Restarts the ring nodes of the top and every lane. A packet in flight is lost and
+       ``ring_out_frame`` stays low. The configuration is kept.
+
+No port accepts a transfer while the logic behind it is in reset. The pass-through runs through
+every reset. The minimums and the effect of each reset at the top are in :doc:`top_resets`
+(sections Minimum lengths and What each reset does alone), those of a lane in :doc:`lane_resets`
+(sections Minimum lengths and Transfers around a reset), and the rule for each domain in
+:doc:`specification` (section Resets).
+
+Scan chains
+-----------
+
+Every register is a scan flop except the two stages of each reset synchronizer. The top has
+twelve chains, and chain 6g + c starts with the top's own flops of its clock and then passes
+through chain c of lanes 4g to 4g + 3 in order. In shift mode every chain runs on ``scan_clk``,
+and the clock domain below is the functional clock of its flops. The lengths and polarities are
+traced through the run 05 netlists by ``scripts/scan_chains.py``. ASAP7's scan flop has only an
+inverted output, so a chain may invert.
+
+.. list-table:: Top chains (run 05)
+   :header-rows: 1
+   :widths: 18 20 14 20 14 14
+
+   * - ``scan_in``, ``scan_out``
+     - Clock domain
+     - Top's flops
+     - Lane chain
+     - Length
+     - Inverts
+   * - 0
+     - ``core_clk``
+     - 909
+     - 0 of lanes 0-3
+     - 5,365
+     - yes
+   * - 1
+     - ``core_clk``
+     - 911
+     - 1 of lanes 0-3
+     - 5,383
+     - yes
+   * - 2
+     - ``core_clk``
+     - 910
+     - 2 of lanes 0-3
+     - 5,362
+     - no
+   * - 3
+     - ``core_clk``
+     - 910
+     - 3 of lanes 0-3
+     - 5,366
+     - no
+   * - 4
+     - ``fh_clk0``
+     - 269
+     - 4 of lanes 0-3
+     - 2,729
+     - yes
+   * - 5
+     - ``ring_clk``
+     - 76
+     - 5 of lanes 0-3
+     - 668
+     - no
+   * - 6
+     - ``core_clk``
+     - 909
+     - 0 of lanes 4-7
+     - 5,365
+     - yes
+   * - 7
+     - ``core_clk``
+     - 910
+     - 1 of lanes 4-7
+     - 5,382
+     - no
+   * - 8
+     - ``core_clk``
+     - 910
+     - 2 of lanes 4-7
+     - 5,362
+     - no
+   * - 9
+     - ``core_clk``
+     - 910
+     - 3 of lanes 4-7
+     - 5,366
+     - no
+   * - 10
+     - ``fh_clk1``
+     - 269
+     - 4 of lanes 4-7
+     - 2,729
+     - yes
+   * - 11
+     - ``ring_clk``
+     - 78
+     - 5 of lanes 4-7
+     - 670
+     - no
+
+The twelve chains hold 49,747 flops: 7,971 of the top's and 5,222 in each lane. The lane's chains
+0 to 3 (``core_clk``) hold 1,114, 1,118, 1,113 and 1,114 flops, chain 4 (``fh_clk``) 615 and
+chain 5 (``ring_clk``) 148, and chains 2 and 4 invert. At 100 MHz the longest chain loads in
+53.8 us. Only shift is constrained and signed off. A capture cycle (``test_mode`` = 1,
+``scan_en`` = 0) is not timed, so paths between the functional clock domains are unchecked in
+capture. A shift leaves every register with scan data, so assert all four resets for their
+minimum lengths before you return to functional mode.
 
 Fronthaul arrival rate
 ----------------------
 
 The fronthaul has no backpressure. The block keeps every section that arrives within the
-admissible rate given in :doc:`scheduling`. Beyond it, whole sections are dropped and counted,
-and the occasion is reported with the dropped flag at its deadline.
+admissible rate given in :doc:`scheduling` (section Admissible arrival rate). Beyond it, whole
+sections are dropped and counted, and the occasion is reported with the dropped flag at its
+deadline.
 
 Power
 -----
 
-.. list-table::
+The static IR limit of 3% a rail is counted from the bumps and shared between the levels, 1.0%
+inside a lane and 2.0% at the top, because a cell in a lane sees both drops in series. Power is the
+sign-off's figure at the typical corner (0.7 V) with the activity of the workload run.
+
+.. list-table:: Power and IR drop
    :header-rows: 1
-   :widths: 60 40
+   :widths: 44 28 28
 
    * - Item
-     - Sign-off figure (run 04, typical corner, workload run)
+     - Figure
+     - Run
    * - Each lane
-     - 26.75 mW, 20.3 mW of it the SRAMs' stated figures
+     - 26.75 mW, 20.28 mW of it in the four SRAMs
+     - lane, run 05
    * - Block, the eight lanes included
-     - 287 mW, 410 mA at 0.7 V
-   * - Static IR drop from the bumps
-     - at most 3% (2.0% at the top and 1.0% in a lane)
+     - 286.8 mW (410 mA at 0.7 V), each lane counted at the 26.75 mW of its own run
+     - top, run 05
+   * - Static drop inside a lane, from its M6 pins (limit 1.0%)
+     - 0.56% ``VDD`` (3.93 mV), 0.46% ``VSS`` (3.23 mV)
+     - lane, run 05
+   * - Static drop at the top, from the bumps to the lanes' pins and the top's cells (limit 2.0%)
+     - 1.70% ``VDD`` (11.9 mV) and 1.55% ``VSS`` (10.9 mV), both at lane 7
+     - top, run 05
 
-The power grid assumes bumps on a 70 um square array over the block, with VDD and VSS
-alternating, each a 16 um pad landing on its rail's M9 straps. The 3% is counted from the bumps,
-so the package and the bumps themselves are outside it. The top's sign-off feeds each rail only
-at these pads, three points along each of its rail's M9 straps beneath a pad
-(``signoff/prach_top_power.toml``, written by ``scripts/bump_sources.py``). A coarser array
-needs a proportionally wider M9 and M8 mesh than the kit's 2 um strap limit allows. The
-pass-through's power depends on your data on it and is the least certain part.
+The top's analysis draws each lane's whole current at one node at the lane's centre, and its worst
+drop lies there. The top's own cells see at most 1.59% on ``VDD`` (11.1 mV) and 1.48% on ``VSS``
+(10.3 mV). A cell in a lane sees both drops in series, at most 0.56% + 1.70% = 2.26% of ``VDD``.
 
-Hand-off views
+The power grid assumes bumps on a 70 um square array centred on the block, 9 columns by 5 rows
+(x = 17.594 + 70k um, y = 27.265 + 70k um), with ``VDD`` and ``VSS`` alternating and ``VDD`` at
+the south-west corner: 23 ``VDD`` and 22 ``VSS`` bumps. Each is a 16 um pad that lands on the M9
+straps of its rail beneath it. The top's sign-off feeds each rail only at these pads, at three
+points 6 um apart along each strap of its rail under a pad (153 ``VDD`` and 147 ``VSS`` points,
+written by ``scripts/bump_sources.py`` from the power grid).
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Grid
+   * - top
+     - M8 and M9 mesh over the whole die, straps 1.8 um wide every 7.2 um per rail, ``VDD`` and
+       ``VSS`` alternating every 3.6 um. M7 straps 0.544 um wide every 21.6 um per rail over the
+       spine, channels and strips, and over each lane M7 straps 0.544 um wide every 5.4 um per rail
+       with via arrays down to the lane's M6 pins and up to M8. M1 and M2 rails and M5 and M6
+       straps every 5.4 um in the spine, channels and strips.
+   * - lane
+     - M1 and M2 rails, M5 and M6 straps every 5.4 um per rail. The M6 straps are the supply pins.
+
+You must provide:
+
+- Bumps at the assumed positions, or a supply that reaches every M9 strap at least as densely,
+  with ``VDD`` at 0.7 V (0.63 V at SS and 0.77 V at FF are the timed corners). The drop in the
+  package and the bumps is outside the block's 3%. A coarser array needs a wider M8 and M9 mesh
+  than the kit's 2 um strap limit allows.
+- No wiring over the block on M1 to M9, and a single supply domain (``VDD``, ``VSS``).
+- Drivers and loads no worse than the budgets assume (``BUFx4_ASAP7_75t_R`` on each input,
+  5 fF on each output), or your own timing of the ports with the timing views.
+- All clocks running while a reset is asserted, and ``test_mode`` and ``scan_en`` at 0 in
+  functional mode.
+
+The pass-through's power depends on your data on it and is the least certain part. The SRAMs'
+power and their timing views are typical-only figures, so the power and IR drop are estimates.
+
+Hand-off files
 --------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Contents
-   * - GDS
-     - Lane and top, the top with the lanes merged
-   * - LEF
-     - Abstracts of the lane and the top
-   * - Liberty
-     - Lane and top, at the slow corner (SS, 0.63 V, 100 C), the typical corner and the fast
-       corner (FF, 0.77 V, 0 C)
-   * - Netlist
-     - Lane and top after routing, with scan
-   * - SPEF
-     - Parasitics of the lane and the top
-   * - SDC
-     - Both levels, functional mode ``func`` and scan shift mode ``shift``
-   * - Scheduled offsets
-     - Each scheduled clock sink (the 40 SRAM clock pins) with its path, its reason, its planned
-       offset and its arrival at both corners
-
-``make handoff-lane handoff-top`` builds every view from the checkout, each corner's timing
-view and parasitics in a session of its own, into ``build/flow/lane`` and ``build/flow/top``:
+``make handoff`` builds both levels from a clean checkout and gathers each level's files in
+``build/flow/lane/handoff`` and ``build/flow/top/handoff``, with their SHA-256 sums in
+``files.sha256``. Every file comes from the routed database after the ECO stage. Each corner's
+timing view and parasitics are written in a session that loads only that corner's libraries, and
+the timing views are written from the functional constraints without ``set_driving_cell``, so no
+arc holds the delay of a port's driver. The views keep the scan arcs (``scan_en`` free,
+``test_mode`` at 0), so one view serves both modes. The kit's extraction rules hold a single RC
+model, so the three SPEF files of a level hold the same parasitics. The constraint files refer
+each port budget to a register of the level (``-reference_pin``), so they apply with that level's
+netlist. To time the block inside the chip, use its timing views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 28 22 36
 
-   * - View
-     - Files
-   * - GDS
-     - ``final.gds``
-   * - LEF
-     - ``prach_lane.lef``, ``prach_top.lef``
-   * - Liberty
-     - ``prach_lane_ss.lib``, ``_tt.lib``, ``_ff.lib`` and the same for ``prach_top``
-   * - Netlist
-     - ``final.v``
-   * - SPEF
-     - ``final_ss.spef``, ``final_tt.spef``, ``final_ff.spef``
-   * - SDC
-     - ``prach_lane_func.sdc``, ``prach_lane_shift.sdc`` and the same for ``prach_top``
-   * - Scheduled offsets
-     - ``build/checks/scheduled_offsets.rst`` from ``make check-offsets``, committed as the
-       table of scheduled offsets
+   * - Level
+     - File
+     - Corner or mode
+     - Purpose
+   * - ``prach_lane``
+     - ``prach_lane.gds``
+     -
+     - Layout with the cells merged
+   * - ``prach_lane``
+     - ``prach_lane.lef``
+     -
+     - Abstract
+   * - ``prach_lane``
+     - ``prach_lane.v``
+     -
+     - Netlist after routing, with the clock tree and scan chains
+   * - ``prach_lane``
+     - ``prach_lane_ss.lib``
+     - SS, 0.63 V, 100 C
+     - Timing view for setup and hold at the slow corner
+   * - ``prach_lane``
+     - ``prach_lane_tt.lib``
+     - TT, 0.70 V, 25 C
+     - Timing view at the typical corner
+   * - ``prach_lane``
+     - ``prach_lane_ff.lib``
+     - FF, 0.77 V, 0 C
+     - Timing view for hold at the fast corner
+   * - ``prach_lane``
+     - ``prach_lane_ss.spef``, ``prach_lane_tt.spef``, ``prach_lane_ff.spef``
+     - SS, TT, FF
+     - Parasitics, the same in all three
+   * - ``prach_lane``
+     - ``prach_lane_func.sdc``
+     - ``func``
+     - Constraints of the routed lane in functional mode
+   * - ``prach_lane``
+     - ``prach_lane_shift.sdc``
+     - ``shift``
+     - Constraints of the routed lane in scan shift mode
+   * - ``prach_top``
+     - ``prach_top.gds``
+     -
+     - Layout with the cells and the eight lanes merged
+   * - ``prach_top``
+     - ``prach_top.lef``
+     -
+     - Abstract of the block
+   * - ``prach_top``
+     - ``prach_top.v``
+     -
+     - Netlist after routing, with the clock tree and scan chains
+   * - ``prach_top``
+     - ``prach_top_ss.lib``, ``prach_top_tt.lib``, ``prach_top_ff.lib``
+     - SS, TT, FF as for the lane
+     - Timing views of the block, with the lanes taken from their views of the same corner
+   * - ``prach_top``
+     - ``prach_top_ss.spef``, ``prach_top_tt.spef``, ``prach_top_ff.spef``
+     - SS, TT, FF
+     - Parasitics of the top's own wires
+   * - ``prach_top``
+     - ``prach_top_func.sdc``, ``prach_top_shift.sdc``
+     - ``func``, ``shift``
+     - Constraints of the routed top in each mode
+   * - both
+     - ``files.sha256``
+     -
+     - SHA-256 sums of the level's files
 
-The timing views are written from the constraints without their outside driving cells, so
-that no arc holds the driver of the clock port. The figures on this page that depend on the
-layout come from run 04. Read the README for what is signed off and what is open.
+The scheduled SRAM clocks, with each path, reason and arrival at both corners, are in
+:doc:`scheduled_offsets`.
+
+``make view-agreement`` compares the top timed flat (the lane's netlist and SPEF under each lane)
+with the top timed on the lane's timing view, on the run 05 layouts, at SS and FF in both modes.
+Paths between the top and a lane agree within 3.7 ps, and the view is never more than 0.5 ps more
+optimistic than flat (limit 2 ps). Port paths differ by 7 to 14 ps either way, because the port
+budgets refer to the mean register arrival, which in the flat design includes the lanes'
+registers (477.1 against 490.4 ps at SS in ``func``). Lane-to-lane hold in shift mode is 33 ps
+more pessimistic on the view, because a clock gate with ``scan_en`` at 1 leaves a register
+untimed when flat. TT was not compared.

@@ -161,9 +161,13 @@ judged only against the 100 ps limit.
 ``scripts/check_offsets.py`` takes each SRAM clock pin's arrival minus the mean ``core_clk``
 arrival of its level's registers, and holds it at SS within 15 ps of the offset planned in
 ``signoff/offsets.toml``. Every SRAM must match exactly one row of the plan, and every row must
-match an SRAM. With ``--table`` it writes the table of scheduled offsets for the hand-off (sink,
-path, reason, planned offset, and the achieved offset and arrival at SS and FF). The lanes' rows
-are written once, because every lane instance is the same layout.
+match an SRAM. ``scripts/offset_slack.tcl`` times each level on its routed database, one corner
+a session, and writes for each SRAM the worst setup and hold of the paths out of it, into it and
+around its own loop. ``make offset-table`` then writes the table of scheduled offsets for the
+hand-off (sink, path, reason, planned offset, the achieved offset and arrival at SS and FF, and
+the slack that each offset buys and spends), and ``make check-offsets`` fails when the committed
+``doc/scheduled_offsets.rst`` differs from it. The lanes' rows are written once, because every
+lane instance is the same layout.
 
 Flat timing
 -----------
@@ -178,7 +182,18 @@ worst paths through the lanes' pins in both directions.
 The verdict is taken over the paths between registers: the lanes' own paths and those across the
 lanes' pins. Setup is judged at SS and hold at both corners. Paths from and to the top's ports are
 reported but left to the sign-off command, because their budgets follow the mean arrival of the
-top's registers, which a flat view takes over the lanes' registers as well.
+top's registers, which a flat view takes over the lanes' registers as well. In ``shift``
+``scan_en`` holds every scan flop on its scan input, so the functional D inputs of the scan
+flops are left out of the verdict and their worst hold is printed apart. A capture mode, which
+the specification does not define, would clock them (run 05: -13.1 ps at FF on the lanes'
+overflow synchronizers).
+
+``scripts/view_agreement.tcl`` times the top at SS and FF in both modes twice, flat with the
+lane's netlist and SPEF and with the lane's timing view, and compares the worst slack of each
+group of paths (the top's own, top to lane, lane to top, lane to lane, inputs and outputs). On
+the paths across a lane's pins the view may be at most 2 ps more optimistic than flat timing.
+It runs in OpenSTA (``make view-agreement``), and ``make view-agreement-self-test`` shows it
+failing on an optimistic table.
 
 Two sets of constraints are added to the top's. In ``func`` the lanes' ingress FIFOs cross
 between ``fh_clk0`` or ``fh_clk1`` and ``core_clk``, which the top's constraints never see, so

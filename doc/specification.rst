@@ -9,8 +9,9 @@ O-RAN 7.2x block floating point. ``core_clk`` runs at 1,105.92 MHz (904.22 ps).
 
 The block is built in ASAP7 as two levels. The lane (``prach_lane``) serves one antenna, is
 hardened once and is placed eight times. The top (``prach_top``) holds the shared logic, the
-eight accumulation banks and the eight lanes. The design has about 224,000 placed cells and 40
-SRAMs. Ports, bus formats and the exact datapath arithmetic are in :doc:`interface`. Every figure
+eight accumulation banks and the eight lanes. The design was planned at about 224,000 placed
+cells and holds 252,894 after layout (eight lanes of 23,431 and the top's 65,446, run 05), with
+40 SRAMs. Ports, bus formats and the exact datapath arithmetic are in :doc:`interface`. Every figure
 below that depends on cell area is an estimate until the first synthesis and placement.
 
 Data flow
@@ -178,7 +179,10 @@ The number of complex multipliers in each lane is the package constant ``CMUL_PE
 hardened lane needs no parameter override. With one multiplier the correlator and the IFFT share
 it. With two, the correlation multiply is fused into the first IFFT stage, which removes the
 correlate pass (see Throughput). The constant is planned at 1. After the first synthesis it is
-set to whichever of 1 and 2 brings the whole design nearest 224,000 cells.
+set to whichever of 1 and 2 brings the whole design nearest 224,000 cells. Counted as placed
+cells, as the introduction counts them, 1 gives 252,894 (run 05) and 2 about 290,000, so the
+constant stays 1. Counted as synthesized cells, 2 would come nearer (about 230,000 against
+195,987).
 
 Sizes
 ~~~~~
@@ -592,16 +596,17 @@ Lane outline
 
    * - Item
      - Area
-   * - Standard cells, 26,000 at about 0.137 um2 each (estimate)
-     - 3,562 um2
+   * - Standard cells at placement start, flops counted as their scan twins (run 05; the plan
+       estimated 26,000 cells and 3,562 um2)
+     - 3,554 um2
    * - SRAMs, 2 x fakeram_256x128 (16.72 x 84 um) and 2 x fakeram_256x64 (16.72 x 42 um)
      - 4,213 um2
    * - Sum
-     - 7,775 um2
-   * - Core at 53% utilization (standard cells and macros over the core)
+     - 7,767 um2
+   * - Core at 53% utilization (standard cells and macros over the core), as planned
      - 14,670 um2
-   * - Outline, 136 x 108 um (1.26:1)
-     - 14,688 um2
+   * - Core of the frozen outline, 136.134 x 109.080 um
+     - 14,849 um2
 
 A square lane (121 um) would make the die about 1.5:1. With four lanes across, 10 um channels,
 6 um edge strips and a 100 um spine, the die ratio is ``(4w + 42) / (2h + 112)``, and 136 x 108 um
@@ -609,9 +614,11 @@ gives the required 1.8:1 within 1%. The floorplan script snaps the outline to th
 (0.27 um rows). The outline is fixed at RTL freeze, and the standard-cell figure is replaced by
 the first synthesis.
 
-The RTL was frozen at commit ``af18d65``. In run 04 the lane's die is 138.294 x 111.240 um
-(15,384 um2) around a core of 14,849 um2, and placement starts at 52.7% utilization. The top's
-die is 595.188 x 334.530 um (1.78:1).
+The RTL was frozen at commit ``af18d65``. The lane's die is fixed at 138.294 x 111.240 um
+(15,384 um2) around a core of 14,849 um2, and placement starts at 52.7% utilization with the taps
+(run 05). The top's die is fixed at 595.188 x 334.530 um (1.78:1). Both are numbers in the
+flow's settings, and ``scripts/check_floorplan.py`` fails if either outline moves or if the
+lane's utilization at placement start leaves 50% to 56%.
 
 Inside the lane (R0, inner edge south), the four SRAMs stand upright against the outer (north)
 edge with their M4 pin edges toward the logic. The tone slots stand at the west and east edges.
@@ -663,7 +670,8 @@ Lane pins
 ~~~~~~~~~
 
 Every lane port is on the inner edge, on M5, in this order from west to east. The order follows
-the data flow and keeps each scan and ring chain running west to east through a row.
+the data flow. Both ends of the scan and ring chains sit together at the west end, so that each
+hop from one lane to the next runs one lane pitch along the spine's edge.
 
 .. list-table::
    :header-rows: 1
@@ -673,13 +681,14 @@ the data flow and keeps each scan and ring chain running west to east through a 
      - Ports
      - Reason
    * - 1
-     - ``scan_in[5:0]``
-     - chains enter from the west neighbor
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - scan chains in and out
    * - 2
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[7:0]``, ``ring_in_frame``
-     - ring enters from the west
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``,
+       ``ring_rst_n``, ``ring_clk``
+     - register ring in and out
    * - 3
-     - ``fh_clk``, ``fh_rst_n``, ``ing_data[63:0]``, ``ing_valid``, ``ing_last``
+     - ``ing_data[63:0]``, ``ing_valid``, ``ing_last``, ``fh_rst_n``, ``fh_clk``
      - ingress FIFO and decompressor
    * - 4
      - ``core_clk`` (centre of the edge), ``core_rst_n``, ``test_mode``, ``scan_en``,
@@ -694,12 +703,6 @@ the data flow and keeps each scan and ring chain running west to east through a 
    * - 7
      - ``prof_valid``, ``prof_data[47:0]``
      - power and scaling, landing registers
-   * - 8
-     - ``ring_out_data[7:0]``, ``ring_out_frame``
-     - ring leaves to the east
-   * - 9
-     - ``scan_out[5:0]``
-     - chains leave to the east neighbor
 
 Every lane port is registered inside the lane. The lane's port budgets are derived from the top's
 wire lengths and kept in the lane's own timing configuration.
@@ -772,7 +775,9 @@ logic cell is taken at about 0.8 fJ a transition and 0.15 transitions a cycle.
      - about 34 mW
 
 The die then takes about 8 x 15 + 34 = 154 mW, or 220 mA at 0.7 V. The pass-through's share
-depends on the neighbor's data and is the least certain figure.
+depends on the neighbor's data and is the least certain figure. Sign-off measured 26.5 mW for
+each lane (20.3 mW of it in the SRAMs, as sign-off counts them) and 286.8 mW for the die with the lanes
+included, at the typical corner on the workload run (run 05).
 
 Bumps
 ~~~~~
