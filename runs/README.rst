@@ -119,3 +119,23 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,133
      - :doc:`04_freeze`
+   * - 05a
+     - lane
+     - sign-off
+     - +40.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,847
+     - :doc:`05_closure`
+   * - 05b
+     - top
+     - sign-off
+     - +7.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 8,395
+     - :doc:`05_closure`
