@@ -5,9 +5,8 @@ The PRACH detector is delivered as one hard block, ``prach_top``, which contains
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Every layout figure on this page comes from run 05,
 the layouts built from the frozen RTL with fixed outlines and a dense M7 grid over each lane, and
-from that run's sign-off and project checks. The lane passes its run 05 sign-off. In run 05 the
-top meets timing and its IR drop limit and passes DRC and LVS, but it is not signed off, and the
-README lists what is open.
+from that run's sign-off and project checks. Run 06 rebuilt the same layouts from a clean
+checkout, and both levels are signed off there (SIGNOFF PASS); the README lists what stays open.
 
 Outline and floorplan
 ---------------------

@@ -139,3 +139,23 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,395
      - :doc:`05_closure`
+   * - 06a
+     - lane
+     - release sign-off
+     - +40.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,847
+     - :doc:`06_release`
+   * - 06b
+     - top
+     - release sign-off
+     - +7.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 8,395
+     - :doc:`06_release`

@@ -8,70 +8,86 @@ ingress FIFO, decompressor, tone slots, Zadoff-Chu reference, correlator and in-
 hardened once and placed eight times, and the top (`prach_top`: descriptor intake, scheduler,
 combiner with eight accumulation banks, detector, report queue and the neighbor's pass-through).
 
-![The top after routing: eight lanes in two rows around the spine of accumulation banks](doc/images/top_layout.png)
+![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: not signed off.** Both levels are routed to GDS from the frozen RTL with no router
-violations, and each has had a whole sign-off run with extracted parasitics in both modes at the
-slow, typical and fast corners. The lane's run is SIGNOFF PASS. The top's run is SIGNOFF OPEN:
-28 checks pass, and `ir` is open in `signoff/pending` with a static drop of 3.35% on VDD and
-2.85% on VSS against the top's 2.0%. Figures come from the layouts built at commit `d660341`,
-run 04 in [runs/](runs/README.rst).
+**Status: release 1.0, signed off.** Both levels are routed to GDS from the frozen RTL with no
+router violations. From a clean checkout, `make signoff` rebuilt both levels and the sign-off
+command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks`
+passed; `signoff run --release` passed on each level as well. This is run 06 in
+[runs/](runs/README.rst) ([record](runs/06_release.rst)), at commit `f9f032e`, whose layouts are
+those of run 05 bit for bit. The commits after it change documents and run records only.
 
-## RTL freeze
+## RTL freeze and outline
 
-The RTL is frozen at commit `af18d65`, the rewrite of the lane control's tag table that let the
-mutant check run. At 53% utilization at placement start (52.7% in run 04) the lane's die is
-138.294 x 111.240 um around a core of 14,849 um2, and the top's die is 595.188 x 334.530 um
-(1.78:1). From here an RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit.
+The RTL is frozen at commit `af18d65`. The outlines are fixed at their frozen sizes in the flow's
+settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.7% used at
+placement start, and the top's die is 595.188 x 334.530 um (1.78:1). An RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit.
 
 ## Targets
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup at SS, both modes | no negative slack | +40.0 ps | +8.9 ps | sign-off `slack` |
-| Hold at SS and FF, both modes | no negative slack | +7.0 ps | +8.6 ps | sign-off `slack` |
-| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size` |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | **3.35% VDD, 2.85% VSS** | sign-off `ir` |
-| Power, typical corner, workload run | | 26.75 mW | 286 mW, lanes included | sign-off `power` |
-| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical` |
-| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage, lines / branches | 90% | 99.9% / 99.5% | 99.3% / 98.6% | sign-off `coverage` |
-| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 444.8 ps | `scripts/check_clock.py` |
-| Skew at SS | 80 ps / 100 ps | 42.4 ps | 51.4 ps | `scripts/check_clock.py` |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py` |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.6 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
-| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py` |
-| Hold buffers, share of cell area | 10% | 3.2% | 4.3% | `scripts/check_hold_buffers.py` |
-| Lane utilization at placement start | 53% | 52.7% | | `scripts/check_floorplan.py` |
-| Flat timing across the hierarchy, paths between registers | no negative slack | pass: setup +14.9 ps at SS, hold +7.9 ps at worst (shift FF) | | `scripts/flat_timing.tcl` |
-| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh` |
-| Control outputs known after reset | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
+| Setup, functional mode, SS / FF | no negative slack | +40.0 / +306.2 ps | +7.8 / +189.3 ps | sign-off `slack`, run 06 |
+| Setup, shift mode, SS / FF | no negative slack | +6,037 / +6,367 ps | +892.3 / +896.8 ps | sign-off `slack`, run 06 |
+| Hold, functional mode, SS / FF | no negative slack | +20.8 / +7.0 ps | +13.0 / +4.4 ps | sign-off `slack`, run 06 |
+| Hold, shift mode, SS / FF | no negative slack | +20.8 / +8.5 ps | +13.0 / +3.1 ps | sign-off `slack`, run 06 |
+| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 06 |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size`, run 06 |
+| Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 06 |
+| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 06 |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | 1.68% VDD, 1.54% VSS | sign-off `ir`, run 06 |
+| Power, typical corner, workload run | | 26.54 mW | 285.0 mW, lanes included | sign-off `power`, run 06 |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 06 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 06 |
+| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 06 |
+| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 06 |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 522.4 ps | `scripts/check_clock.py`, run 06 |
+| Skew at SS | 80 ps / 100 ps | 42.4 ps | 54.2 ps | `scripts/check_clock.py`, run 06 |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py`, run 06 |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.2 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 06 |
+| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py`, run 06 |
+| Hold buffers, share of cell area | 10% | 3.2% | 6.1% | `scripts/check_hold_buffers.py`, run 06 |
+| Flat timing across the hierarchy, between registers | no negative slack | setup +12.0 ps at SS; hold +7.3 ps (func FF), +9.6 ps (shift FF) | | `scripts/flat_timing.tcl`, run 06 |
+| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl`, run 05 |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 06 |
+| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 06 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 06 |
 
-Open items:
+## Closed and open
 
-- The top's static IR drop, in `signoff/pending`. Sign-off draws each lane's whole 38 mA at one
-  node at the lane's centre, where the drop peaks at 23.5 mV. The top's own cells see at most
-  12.7 mV (1.8%). The specification splits the 3% between the levels at the lanes' M6 pins, over
-  which a lane's current spreads, and no own check of that split has been written, so the
-  item stays open.
-- The 25 ps working target of the clock plan is met as a balance of mean arrivals (18.3 ps). The
-  spread across both levels is 51.4 ps: three attempts ([run 04](runs/04_freeze.rst)) did not
-  bring it to 25 ps, and a lane alone spans 42.4 ps.
-- The mutant check leaves one lane mutant that is not equivalent and not caught (the FIFO's
-  synchronized read-pointer bit 0 stuck at 0), within the bar; it shows only above the
-  admissible arrival rate at one phase of the two clocks.
-- The netlist four-state run leaves `scan_out` unchecked, because four chain-end flops have no
-  reset value; it is only read in shift mode.
+Closed in this release: the top's static IR drop (3.35% before M7 straps were added over each
+lane, [run 05](runs/05_closure.rst)), the outlines fixed as numbers, the ingress port's overflow
+specified and driven in the bench (the lane's last non-equivalent mutant survivor is caught),
+`scan_out` checked after flushing every chain, the floorplan checked at both levels, and the
+hand-off views built by `make handoff` and compared with flat timing.
+
+Open, with their reasons:
+
+- The 25 ps working target of the clock plan is met only as a balance of mean arrivals
+  (18.3 ps). The spread across both levels is 54.2 ps at the top and 42.4 ps in a lane. Three
+  attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
+- In shift mode the top's `fh_clk0` tree reaches the north lanes earlier than `core_clk`, and
+  the functional D input of each north lane's overflow synchronizer then sees -13.1 ps of hold at
+  FF in flat timing. Shift mode captures the scan inputs only, so no specified mode uses that
+  path, but a capture mode would need the fronthaul trees balanced to `core_clk` at the lanes'
+  pins.
+- The top's `core_clk` insertion rose from 444.8 to 522.4 ps in run 05, when the tree came out
+  with smaller buffers. It stays within 595 ps, and the hold slack at the top is +3.1 ps.
+- The run of the `resets` bench under the project's simulator stops with "lane 3 STATUS
+  00000001 after fh_rst0_n"; the sign-off command's bench, which runs it in Verilator, passes.
+  The cause is not found.
+- `scripts/ir_breakdown.py` reads VSS up to 30% low against the sign-off IR step, over its own
+  15% tolerance, so its VSS split is indicative only.
+- The lane's mutant check leaves one survivor (the engine's `single_valid_2` stuck at 0) and
+  the top's four, which run 04 read as equivalent at the ports; all are within the bar.
 
 ## Building and testing
 
-You need the sign-off command `signoff`, Verilator, OpenROAD and KLayout, Python 3 with NumPy
-and pytest, and the team's synthesis, layout, simulation and equivalence tools, which
-[tools/](tools/README.rst) names with their versions and the steps they run.
+You need the sign-off command `signoff`, Verilator, OpenROAD, OpenSTA and KLayout, Python 3.11
+or later with NumPy and pytest, and the team's synthesis, layout, simulation and equivalence
+tools, which [tools/](tools/README.rst) names with their versions and the steps they run.
 
 The test command, which CI runs, is:
 
@@ -83,10 +99,11 @@ equivalence check, early sign-off of both levels, the floorplan check, and the q
 checks (SLVT share, the four-state reset run, the scan shift run through every lane chain, and
 each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
 to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
-Build output goes to `build/`.
+`make handoff` builds the views alone. Build output goes to `build/`.
 
 ## Documents
 
 The specification, interface, scheduling rules, registers, resets, integration notes and the
 design review table are in [doc/](doc/index.rst). The runs that decided the flow are recorded in
-[runs/](runs/README.rst), and open misses are listed in `signoff/pending`.
+[runs/](runs/README.rst). Open misses of the sign-off command would be listed in
+`signoff/pending`, which this release does not need.
