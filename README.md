@@ -15,7 +15,9 @@ router violations. From a clean checkout, `make signoff` rebuilt both levels and
 command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks`
 passed; `signoff run --release` passed on each level as well. This is run 06 in
 [runs/](runs/README.rst) ([record](runs/06_release.rst)), at commit `f9f032e`, whose layouts are
-those of run 05 bit for bit. The commits after it change documents and run records only.
+those of run 05 bit for bit. The commits after it change documents and run records, and add
+the `make port-slack` target of the integration notes, which neither `make signoff`, `make
+checks` nor `make ci` runs. The tag `v1.0` marks the last of them.
 
 ## RTL freeze and outline
 
