@@ -168,6 +168,255 @@ a lane's pins (``make view-agreement``). Port paths differ by 7 to 14 ps either 
 their budgets follow the mean register arrival, which a flat view takes over the lanes'
 registers as well.
 
+Views against flat timing
+-------------------------
+
+``make view-agreement`` timed the top at SS and FF in both modes twice, with the same top
+netlist, SPEF and constraints: flat, with the lane's netlist and SPEF under each lane instance,
+and with the lane's Liberty view of the same corner. A path into a lane ends at the lane's pin in
+the view and at the register behind it in the flat design. Slacks are in ps, and the difference
+is the view's minus flat::
+
+   CHECK view_agreement PASS 0.5 2.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Corner
+     - Mode
+     - Setup flat
+     - Setup view
+     - Diff
+     - Hold flat
+     - Hold view
+     - Diff
+   * - top
+     - SS
+     - func
+     - 12.0
+     - 12.0
+     - 0.0
+     - 17.4
+     - 17.4
+     - 0.0
+   * - top to lane
+     - SS
+     - func
+     - 65.8
+     - 66.3
+     - +0.5
+     - 127.7
+     - 127.3
+     - -0.4
+   * - lane to top
+     - SS
+     - func
+     - 130.7
+     - 129.4
+     - -1.3
+     - 110.1
+     - 110.6
+     - +0.5
+   * - lane to lane
+     - SS
+     - func
+     - 140.2
+     - 140.0
+     - -0.2
+     - 370.8
+     - 370.6
+     - -0.2
+   * - input
+     - SS
+     - func
+     - 21.1
+     - 7.7
+     - -13.4
+     - 19.3
+     - 27.7
+     - +8.4
+   * - output
+     - SS
+     - func
+     - 77.0
+     - 90.5
+     - +13.5
+     - 157.1
+     - 143.9
+     - -13.2
+   * - top
+     - FF
+     - func
+     - 259.0
+     - 259.0
+     - 0.0
+     - 7.3
+     - 7.3
+     - 0.0
+   * - top to lane
+     - FF
+     - func
+     - 401.3
+     - 401.6
+     - +0.3
+     - 50.3
+     - 50.1
+     - -0.2
+   * - lane to top
+     - FF
+     - func
+     - 521.8
+     - 521.0
+     - -0.8
+     - 30.9
+     - 31.0
+     - +0.1
+   * - lane to lane
+     - FF
+     - func
+     - 515.0
+     - 514.8
+     - -0.2
+     - 167.6
+     - 167.3
+     - -0.3
+   * - input
+     - FF
+     - func
+     - 195.5
+     - 186.4
+     - -9.1
+     - 1.3
+     - 9.6
+     - +8.3
+   * - output
+     - FF
+     - func
+     - 237.6
+     - 246.7
+     - +9.1
+     - 72.5
+     - 64.6
+     - -7.9
+   * - top
+     - SS
+     - shift
+     - 8827.6
+     - 8827.6
+     - 0.0
+     - 25.9
+     - 25.9
+     - 0.0
+   * - top to lane
+     - SS
+     - shift
+     - 8633.8
+     - 8630.1
+     - -3.7
+     - 127.7
+     - 127.3
+     - -0.4
+   * - lane to top
+     - SS
+     - shift
+     - 8953.6
+     - 8952.3
+     - -1.3
+     - 110.1
+     - 110.6
+     - +0.5
+   * - lane to lane
+     - SS
+     - shift
+     - 8155.6
+     - 8155.4
+     - -0.2
+     - 404.4
+     - 370.6
+     - -33.8
+   * - input
+     - SS
+     - shift
+     - 891.1
+     - 891.1
+     - 0.0
+     - 3.8
+     - 10.4
+     - +6.6
+   * - output
+     - SS
+     - shift
+     - 5660.1
+     - 5670.1
+     - +10.0
+     - 170.3
+     - 163.6
+     - -6.7
+   * - top
+     - FF
+     - shift
+     - 9081.9
+     - 9081.9
+     - 0.0
+     - 9.6
+     - 9.6
+     - 0.0
+   * - top to lane
+     - FF
+     - shift
+     - 9170.2
+     - 9168.4
+     - -1.8
+     - 50.3
+     - 50.1
+     - -0.2
+   * - lane to top
+     - FF
+     - shift
+     - 9344.7
+     - 9343.9
+     - -0.8
+     - 30.9
+     - 31.0
+     - +0.1
+   * - lane to lane
+     - FF
+     - shift
+     - 8926.0
+     - 8925.8
+     - -0.2
+     - 200.4
+     - 167.3
+     - -33.1
+   * - input
+     - FF
+     - shift
+     - 896.3
+     - 896.3
+     - 0.0
+     - -12.1
+     - -1.4
+     - +10.7
+   * - output
+     - FF
+     - shift
+     - 6211.2
+     - 6222.2
+     - +11.0
+     - 85.4
+     - 74.7
+     - -10.7
+
+The top's own paths agree exactly, and on the paths across a lane's pins the view is never more
+than 0.5 ps more optimistic than flat timing. Port paths differ by 7 to 14 ps either way because
+their budgets follow the mean register arrival, which the flat design takes over the lanes'
+registers as well (477.1 ps against 490.4 ps at SS in func). In shift mode the view is 33 ps more
+pessimistic from lane to lane: the worst view path ends at a register behind a clock gate that,
+with ``scan_en`` held at 1, passes no clock edge in the flat design, which leaves it untimed, while
+the view was written with ``scan_en`` free. The views were written from the layouts of commit
+``b702f80``, and the TT corner was not compared.
+
 What failed or went unchecked
 -----------------------------
 
