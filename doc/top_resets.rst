@@ -101,3 +101,10 @@ It checks that the pass-through keeps its two-cycle latency in every cycle, that
 resets change in the same cycle, that no ingress word passes a slice in reset, that
 ``desc_ready`` and ``rpt_valid`` stay low in a core reset, that a ring reset keeps the top
 registers, and that a core reset returns them to their reset values.
+
+The ``resets`` run of the block's testbench cuts a section in every lane of each fronthaul group.
+Before the next section arrives, it reads ``STATUS`` and ``SECTIONS_DROPPED`` of the group's lanes
+(:doc:`lane_registers`), each register in one burst of ring packets. Bit 0 of ``STATUS`` must be
+low and the cut section must be counted once. A read that ends after the next section has started
+fails, because it can no longer show the abandonment. The next section's occasion must then be
+reported without the dropped flag, which needs every lane to have taken that section whole.

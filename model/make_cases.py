@@ -760,12 +760,14 @@ of every lane). Fronthaul times below are in cycles of the lane's fh_clk.
   PRBs, 246 words, of which the tones after 139 are ignored). The rest of F0's section on lanes
   0-3 is discarded. F0 is never complete in lanes 0-3 and is reported at its deadline (unit 3)
   with the dropped and deadline flags. Occasion G follows on lanes 0-3 at cycle 1,600 and is
-  checked bit for bit. Before G arrives, the testbench reads STATUS of lanes 0-3, which must
-  show that the cut section was abandoned.
+  checked bit for bit. Before G arrives, the testbench reads STATUS and SECTIONS_DROPPED of
+  lanes 0-3 in bursts on the ring. Each lane must show that the cut section was abandoned and
+  counted once as dropped (the flush word never reaches the decompressor), and G's report then
+  shows that every lane took G whole.
 - fh_rst1_n at word 100 of lane 4's section 2, occasion F1 (246 words as F0), after its 139
   tones, so the lanes are waiting for the section's last word. F1's deadline is
-  far off, so it is still live at the core reset and gives no report. STATUS of lanes 4-7 is
-  read as for lanes 0-3. Occasion H is the next section on lanes 4-7, at cycle 2,400, followed
+  far off, so it is still live at the core reset and gives no report. Lanes 4-7 are checked as
+  lanes 0-3, once the reads of lanes 0-3 have ended, with H as their next section. Occasion H is the next section on lanes 4-7, at cycle 2,400, followed
   by F0 at 2,500. On lanes 0-3 H is sent at 1,800. H is checked bit for bit, and the testbench
   checks that it is reported before the core reset.
 - ring_rst_n at core cycle 7,000, while F0's section on lanes 4-7 and H's correlation are in

@@ -119,3 +119,10 @@ reason = "scan flops and chains are put in after synthesis, and the chains are s
 what = "unread_input"
 names = ["test_mode"]
 reason = "the top's root multiplexers put scan_clk on the lane's clock ports, so the lane reads no test select"
+
+# A lane whose decompressor ignores the FIFO's abort during a fronthaul reset must fail the
+# resets run
+[[fault]]
+patch = "tests/faults/fh_abort_ignored.patch"
+fails = "bench:test=resets"
+release = true

@@ -536,6 +536,18 @@ module prach_tb;
   localparam int CUT_SECTION1 = 2;
   localparam int CUT_SECTION_CORE = 5;
 
+  // After each fronthaul reset every lane of the group has dropped the cut section alone, because
+  // the FIFO discards the flush word at the start of the case. The next section is occasion G on
+  // lanes 0-3 and H on lanes 4-7.
+  localparam int CUT_DROPPED = 1;
+  localparam logic [21:0] NEXT_KEY [2] = '{22'h2e1000, 22'h0e1000};
+
+  // sections each lane had sent when its group's reset cut it
+  int cut_sent [8];
+
+  // one group's abandonment check on the ring at a time
+  semaphore abandon_lock = new(1);
+
   // registers used on the ring, at the same address in every node
   localparam logic [7:0] ID_ADDRESS = 8'h00;
   localparam logic [7:0] CONTROL_ADDRESS = 8'h04;
@@ -604,6 +616,36 @@ module prach_tb;
         return;
     end
     fail("ring", $sformatf("fetch of node %0d address %02h never valid", node, address));
+  endtask
+
+  // Read one register of several lanes, the reads and then the fetches each sent as one burst.
+  // A fetch that is not yet valid is repeated on its own.
+  task automatic ring_read_lanes(input int first_lane, input int count, input logic [7:0] address,
+                                 output logic [31:0] values [$]);
+    logic [5:0]  nodes [$];
+    logic [31:0] data_back [$];
+    logic [7:0]  status [$];
+    logic [31:0] value;
+    logic [7:0]  fetch_status;
+
+    for (int lane = first_lane; lane < first_lane + count; lane++)
+      nodes.push_back(6'(lane + 1));
+    u_ring.access_burst(RING_READ, nodes, address, data_back, status);
+    foreach (nodes[i])
+      if (status[i][RING_STATUS_ACK] !== 1'b1 || status[i][RING_STATUS_BAD_ADDRESS] !== 1'b0)
+        fail("ring", $sformatf("read of node %0d address %02h: status %08b", nodes[i], address,
+                               status[i]));
+    u_ring.access_burst(RING_FETCH, nodes, address, data_back, status);
+    values.delete();
+    foreach (nodes[i]) begin
+      value = data_back[i];
+      fetch_status = status[i];
+      for (int attempt = 1; attempt < 8 && fetch_status[RING_STATUS_VALID] !== 1'b1; attempt++)
+        u_ring.access(RING_FETCH, nodes[i], address, 32'h0, value, fetch_status);
+      if (fetch_status[RING_STATUS_VALID] !== 1'b1)
+        fail("ring", $sformatf("fetch of node %0d address %02h never valid", nodes[i], address));
+      values.push_back(value);
+    end
   endtask
 
   // Check a node's SCRATCH register against a value.
@@ -1146,20 +1188,75 @@ module prach_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // Check that the lanes of a fronthaul group have abandoned the section that its reset cut,
-  // before their next section arrives: STATUS bit 0 must be low.
-  task automatic check_section_abandoned(int group);
-    logic [31:0] value;
-    logic [7:0]  status;
+  // Record where a fronthaul reset cuts the lanes of its group. Every lane must be in mid-section,
+  // or the run can't show that the cut section is abandoned.
+  task automatic record_cut(int group);
+    int sent;
+    int words;
 
-    core_cycles(64);
     for (int lane = 4 * group; lane < 4 * group + 4; lane++) begin
-      ring_read(6'(lane + 1), STATUS_ADDRESS, value, status);
-      if (value[0] !== 1'b0)
-        fail("resets", $sformatf("lane %0d STATUS %08h after fh_rst%0d_n, with no word since",
-                                 lane, value, group));
+      sent = group == 0 ? u_fronthaul0.sections_sent[lane] : u_fronthaul1.sections_sent[lane - 4];
+      words = group == 0 ? u_fronthaul0.section_words[lane] : u_fronthaul1.section_words[lane - 4];
+      cut_sent[lane] = sent;
+      if (words == 0)
+        fail("resets", $sformatf("lane %0d between sections at fh_rst%0d_n, so no section is cut",
+                                 lane, group));
     end
-    note("resets", $sformatf("cut section abandoned in lanes %0d-%0d", 4 * group, 4 * group + 3));
+  endtask
+
+  // Tell whether the fronthaul has started the section after the one that the reset cut.
+  function automatic bit next_section_started(int lane);
+    int sent;
+    int words;
+
+    sent = lane < 4 ? u_fronthaul0.sections_sent[lane] : u_fronthaul1.sections_sent[lane - 4];
+    words = lane < 4 ? u_fronthaul0.section_words[lane] : u_fronthaul1.section_words[lane - 4];
+    return sent > cut_sent[lane] + 1 || (sent == cut_sent[lane] + 1 && words != 0);
+  endfunction
+
+  // Check that the lanes of a fronthaul group have abandoned the section that its reset cut and
+  // counted it as dropped before their next section starts, and then take the next section whole.
+  // STATUS bit 0 must be low and SECTIONS_DROPPED must count the cut section. Each register is
+  // read from the four lanes in one burst, and the checks of the two groups take turns on the
+  // ring, so that both reads end before the next section in this case. A read that ends after a
+  // lane's next section has started can't show the abandonment, and fails.
+  task automatic check_section_abandoned(int group);
+    logic [31:0] busy [$];
+    logic [31:0] dropped [$];
+
+    abandon_lock.get(1);
+    core_cycles(64);
+    ring_read_lanes(4 * group, 4, STATUS_ADDRESS, busy);
+    for (int index = 0; index < 4; index++) begin
+      if (next_section_started(4 * group + index))
+        fail("resets", $sformatf("lane %0d STATUS fetched after its next section started, so it can't show the abandonment",
+                                 4 * group + index));
+      else if (busy[index][0] !== 1'b0)
+        fail("resets", $sformatf("lane %0d STATUS %08h after fh_rst%0d_n, with no word since",
+                                 4 * group + index, busy[index], group));
+    end
+    ring_read_lanes(4 * group, 4, SECTIONS_DROPPED_ADDRESS, dropped);
+    for (int index = 0; index < 4; index++) begin
+      if (next_section_started(4 * group + index))
+        fail("resets", $sformatf("lane %0d SECTIONS_DROPPED fetched after its next section started",
+                                 4 * group + index));
+      else if (dropped[index] !== 32'(CUT_DROPPED))
+        fail("resets", $sformatf("lane %0d SECTIONS_DROPPED %0d after fh_rst%0d_n, expected %0d",
+                                 4 * group + index, dropped[index], group, CUT_DROPPED));
+    end
+    abandon_lock.put(1);
+    note("resets", $sformatf("abandonment of the cut section checked in lanes %0d-%0d", 4 * group,
+                             4 * group + 3));
+
+    // The next section's occasion is reported without the dropped flag only if every lane took
+    // its section whole, and its results are checked bit for bit.
+    if (u_reports.key_flagged(NEXT_KEY[group], FLAG_DROPPED))
+      fail("resets", $sformatf("occasion %06h, next after fh_rst%0d_n, is expected with the dropped flag",
+                               NEXT_KEY[group], group));
+    while (!u_reports.key_done(NEXT_KEY[group]))
+      core_cycles(16);
+    note("resets", $sformatf("next section taken whole in lanes %0d-%0d, occasion %06h reported",
+                             4 * group, 4 * group + 3, NEXT_KEY[group]));
   endtask
 
   // Each reset alone in mid-traffic, each followed by an access in the first cycle after it.
@@ -1199,6 +1296,7 @@ module prach_tb;
         wait (u_fronthaul0.sections_sent[0] == CUT_SECTION0 &&
               u_fronthaul0.section_words[0] == CUT_WORDS);
         note("resets", "fh_rst0_n in mid-section on lane 0");
+        record_cut(0);
         pulse_fh_reset(0);
         @(posedge fh_clk0);
         #0.1;
@@ -1211,6 +1309,7 @@ module prach_tb;
         wait (u_fronthaul1.sections_sent[0] == CUT_SECTION1 &&
               u_fronthaul1.section_words[0] == CUT_TAIL_WORDS);
         note("resets", "fh_rst1_n in mid-section on lane 4");
+        record_cut(1);
         pulse_fh_reset(1);
         @(posedge fh_clk1);
         #0.1;

@@ -221,6 +221,29 @@ module prach_tb_reports (
     return count;
   endfunction
 
+  // Tell whether every expected root of an occasion has been reported.
+  function automatic bit key_done(logic [21:0] key);
+    bit found;
+
+    found = 1'b0;
+    foreach (group_summary[g]) begin
+      if (report_key(expected[group_summary[g]]) == key) begin
+        found = 1'b1;
+        if (!group_done[g])
+          return 1'b0;
+      end
+    end
+    return found;
+  endfunction
+
+  // Tell whether an expected summary of an occasion carries a flag.
+  function automatic bit key_flagged(logic [21:0] key, int flag);
+    foreach (group_summary[g])
+      if (report_key(expected[group_summary[g]]) == key && report_flags(expected[group_summary[g]])[flag])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // List the roots still open, for a failure at the watchdog.
   task automatic print_open();
     foreach (group_first[g]) begin

@@ -136,4 +136,44 @@ module prach_tb_ring (
                             node));
   endtask
 
+  // Run the same access on several nodes as one burst, its packets back to back, with the
+  // checks of a single access on each.
+  task automatic access_burst(input logic [1:0] op, input logic [5:0] nodes [$], input logic [7:0] address,
+                              output logic [31:0] data_back [$], output logic [7:0] status [$]);
+    logic [7:0] bytes [RING_PACKET_BYTES];
+    longint     start;
+    longint     at_cycle;
+
+    access_lock.get(1);
+    wait (send_bytes.size() == 0);
+    @(negedge ring_clk);
+    receive_bytes.delete();
+    receive_cycle.delete();
+    start = cycle;
+    foreach (nodes[i])
+      send(op, nodes[i], address, 32'h0);
+    data_back.delete();
+    status.delete();
+    foreach (nodes[i]) begin
+      receive(bytes, at_cycle);
+      if (at_cycle < 0) begin
+        data_back.push_back('x);
+        status.push_back('x);
+        continue;
+      end
+      if (at_cycle - start - 1 != NODES + i * RING_PACKET_BYTES)
+        fail(where, $sformatf("packet %0d of a burst returned after %0d cycles, expected %0d", i,
+                              at_cycle - start - 1, NODES + i * RING_PACKET_BYTES));
+      if (bytes[0] != {op, nodes[i]} || bytes[1] != address)
+        fail(where, $sformatf("command %02h address %02h came back as %02h %02h", {op, nodes[i]},
+                              address, bytes[0], bytes[1]));
+      data_back.push_back({bytes[5], bytes[4], bytes[3], bytes[2]});
+      status.push_back(bytes[6]);
+      if (op != RING_FETCH && data_back[i] != 32'h0)
+        fail(where, $sformatf("data 00000000 came back as %08h on op %0d node %0d", data_back[i], op,
+                              nodes[i]));
+    end
+    access_lock.put(1);
+  endtask
+
 endmodule
