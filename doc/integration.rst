@@ -746,10 +746,61 @@ inverted output, so a chain may invert.
 The twelve chains hold 49,747 flops: 7,971 of the top's and 5,222 in each lane. The lane's chains
 0 to 3 (``core_clk``) hold 1,114, 1,118, 1,113 and 1,114 flops, chain 4 (``fh_clk``) 615 and
 chain 5 (``ring_clk``) 148, and chains 2 and 4 invert. At 100 MHz the longest chain loads in
-53.8 us. Only shift is constrained and signed off. A capture cycle (``test_mode`` = 1,
-``scan_en`` = 0) is not timed, so paths between the functional clock domains are unchecked in
-capture. A shift leaves every register with scan data, so assert all four resets for their
+53.8 us. A shift leaves every register with scan data, so assert all four resets for their
 minimum lengths before you return to functional mode.
+
+Capture
+~~~~~~~
+
+Only shift is constrained and signed off. A capture cycle (``test_mode`` = 1, ``scan_en`` = 0)
+is not timed by the sign-off, and your pattern generation must allow for that. In capture, as in
+shift, every clock root carries ``scan_clk``, so a path between two functional clock domains
+becomes a path of one clock through two trees, and each synchronizer's first stage captures the
+other domain's register like any other flop. The project's flat timing of the whole block in
+shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
+what a capture cycle loads. On the released layouts (run 07) four of these inputs miss hold at
+FF, all in the north lanes, where the ``fh_clk0`` tree reaches the lanes earlier than their
+``core_clk`` tree:
+
+.. list-table:: Functional inputs that miss hold in capture at FF (run 07)
+   :header-rows: 1
+   :widths: 12 60 14
+
+   * - Lane
+     - Flop (first stage of the ingress FIFO's overflow synchronizer)
+     - Hold
+   * - 1
+     - ``u_ingress_fifo.u_overflow_sync.stage1``
+     - -13.1 ps
+   * - 3
+     - ``u_ingress_fifo.u_overflow_sync.stage1``
+     - -6.8 ps
+   * - 0
+     - ``u_ingress_fifo.u_overflow_sync.stage1``
+     - -3.0 ps
+   * - 2
+     - ``u_ingress_fifo.u_overflow_sync.stage1``
+     - -0.9 ps
+
+Each is launched by the lane's ``u_ingress_fifo.overflow_toggle`` in the ``fh_clk`` chain. Every
+other functional input meets hold at FF and SS, including the first stages of the other
+fronthaul and ring synchronizers (the FIFO's pointer synchronizers and the register bridge's
+request and acknowledge), and setup has more than 8.8 ns to spare at the 100 MHz scan clock.
+
+For pattern generation:
+
+* Mask the four flops above on unload, and mark them as unknown after capture. They are
+  ``core_clk`` flops, so they sit in the top's chains 0 to 3. The block has no clock enable for
+  a single domain in test, so you can't hold the fronthaul trees off while the core domain
+  captures.
+* Hold ``core_rst_n``, ``fh_rst0_n``, ``fh_rst1_n`` and ``ring_rst_n`` high through shift and
+  capture. The two stages of each reset synchronizer are not scan flops, and a reset that falls
+  resets its domain's registers in the next capture.
+* Change ``test_mode`` only as the Clocks section says, because the clock multiplexer is not
+  glitch-free.
+
+A capture that needed no masks would need the fronthaul trees balanced to ``core_clk`` at the
+lanes' pins, which is open in the README.
 
 Fronthaul arrival rate
 ----------------------

@@ -173,6 +173,17 @@ if {$mode eq "shift"} {
   set held_hold [register_slack min $held]
   puts [format "%s: %d functional inputs of scan flops held off by scan_en, hold WNS %s ps there (not judged)" \
     $name [llength $held] [expr {$held_hold eq "" ? "none" : [format %.1f $held_hold]}]]
+
+  # List each of them that misses hold, for the test engineer's capture masks
+  set misses [find_timing_paths -from [all_registers -clock_pins] -to $held -path_delay min \
+    -slack_max 0 -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $misses {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    puts [format "%s: capture hold miss %.1f ps at %s from %s" $name [get_property $path slack] \
+      [get_full_name $end] [get_full_name $start]]
+  }
+  puts "$name: [llength $misses] functional inputs of scan flops miss hold"
   set register_ends $captured
 } else {
   set register_ends ""
