@@ -111,6 +111,6 @@ coverage and the testbench, and failed three checks::
 Stitching the chains rewires the scan inputs of the first lane of each chain, which a lane reads
 only with ``scan_en`` high. The configuration now holds those pins at 0 in both netlists, as it
 holds ``scan_en``, and runs of equiv and rtl alone then passed (one rtl point rests on random
-cycles). The slew and port-buffer misses stand in ``signoff/pending``. A second whole run with
-these changes was not made in this session, and the checks that ran after the electrical ones
-are in the run's own report.
+cycles). The slew and port-buffer misses stand in ``signoff/pending``. No second whole run with
+these changes belongs to run 03, and the checks that ran after the electrical ones are in the
+run's own report. Run 04 is the next whole run.

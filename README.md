@@ -17,7 +17,15 @@ passed; `signoff run --release` passed on each level as well. This is run 06 in
 [runs/](runs/README.rst) ([record](runs/06_release.rst)), at commit `f9f032e`, whose layouts are
 those of run 05 bit for bit. The commits after it change documents and run records, and add
 the `make port-slack` target of the integration notes, which neither `make signoff`, `make
-checks` nor `make ci` runs. The tag `v1.0` marks the last of them.
+checks` nor `make ci` runs.
+
+## Releases
+
+A release is the commit of its sign-off run, rebuilt from a clean checkout, and its run record.
+
+| Release | Sign-off run's commit | Record's commit | Run |
+|---|---|---|---|
+| 1.0 | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
 
 ## RTL freeze and outline
 
@@ -36,6 +44,7 @@ from a report, a review finding or a failing test, named in its commit.
 | Hold, shift mode, SS / FF | no negative slack | +20.8 / +8.5 ps | +13.0 / +3.1 ps | sign-off `slack`, run 06 |
 | Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 06 |
 | Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size`, run 06 |
+| Placed cells, whole block | about 224,000 | 23,431 a lane | 252,894 (eight lanes and the top's 65,446) | final DEFs, run 05 |
 | Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 06 |
 | Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 06 |
 | Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | 1.68% VDD, 1.54% VSS | sign-off `ir`, run 06 |
@@ -56,6 +65,11 @@ from a report, a review finding or a failing test, named in its commit.
 | Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 06 |
 | Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 06 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 06 |
+
+The whole block holds 252,894 placed cells against the plan's estimate of about 224,000. As the
+specification gives it (section Units), the number of complex multipliers in each lane is set to
+whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One gives 252,894 and
+two about 290,000, so it stays 1.
 
 ## Closed and open
 
