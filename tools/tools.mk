@@ -10,6 +10,7 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(FLOW_THREADS)
 
 # Simulation and equivalence
 SIM := poppy
+BENCH_FOURSTATE := tools/bench_fourstate.sh
 EQUIV := eqcheck
 EQUIV_SCRIPT := tools/equiv.sh
 
