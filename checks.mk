@@ -12,7 +12,7 @@ check_spef = $(FLOW)/$(1)/final_$(2).spef
 .PHONY: check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
   check-floorplan-top check-floorplan-final offset-table \
-  unit-sizes check-unit-sizes
+  unit-sizes check-unit-sizes bench-fourstate bench-simulators
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
 check-slvt:
@@ -29,11 +29,27 @@ check-fourstate:
 check-scan: $(FLOW)/lane/6_scan_stitch.odb
 	tools/scan_shift.sh lane $(FLOW)/lane/6_scan_stitch.v
 
+# Testbench in the four-state simulator, and in both simulators with a table of their verdicts.
+# A run that fails in either fails the target.
+BENCH_TESTS ?=
+
+bench-fourstate:
+	BENCH_SIMULATOR=fourstate BENCH_FOURSTATE=$(BENCH_FOURSTATE) tests/run_bench.sh $(BENCH_TESTS)
+
+bench-simulators:
+	BENCH_SIMULATOR="verilator fourstate" BENCH_FOURSTATE=$(BENCH_FOURSTATE) tests/run_bench.sh $(BENCH_TESTS)
+
 # Run the floorplan check on one of its cases, which must fail with the fault named
 FLOORPLAN_CASES := $(CHECKS)/floorplan_cases
 floorplan_case = python3 scripts/check_floorplan.py --level $(1) --build $(FLOORPLAN_CASES)/$(2) \
   --settings flow/$(1)/settings.tcl $(if $(filter top,$(1)),--design $(FLOORPLAN_CASES)/$(2)/final.def --routed) \
   > $(FLOORPLAN_CASES)/$(2).log; test $$? -eq 1 && grep -F '$(3)' $(FLOORPLAN_CASES)/$(2).log
+
+# Run the bench on a test that it does not have, with a pending row for a run that passes, and
+# on a copy of one case whose first expected detection has its metric changed
+BENCH_PLANTED := $(CHECKS)/bench_planted
+bench_planted = BENCH_SIMULATOR=fourstate BENCH_FOURSTATE=$(BENCH_FOURSTATE) BENCH_BUILD=$(BENCH_PLANTED) \
+  tests/run_bench.sh
 
 # Each check must fail on its bad input
 check-self-test:
@@ -60,6 +76,19 @@ check-self-test:
 	test ! -e $(CHECKS)/offsets_bad.rst
 	! python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out $(CHECKS)/bad_bumps.toml
 	tools/fourstate.sh --self-test
+	rm -rf $(BENCH_PLANTED)
+	mkdir -p $(BENCH_PLANTED)/cases
+	$(bench_planted) no_such_test > $(BENCH_PLANTED)/unknown.log; test $$? -eq 1
+	grep -F 'no run of test no_such_test' $(BENCH_PLANTED)/unknown.log
+	echo 'bench-fourstate/long_basic  listed to see the row fail' > $(BENCH_PLANTED)/pending
+	BENCH_PENDING=$(BENCH_PLANTED)/pending $(bench_planted) long_basic > $(BENCH_PLANTED)/listed.log; test $$? -eq 1
+	grep -F 'passes, but bench-fourstate/long_basic is listed' $(BENCH_PLANTED)/listed.log
+	cp -r tests/cases/long_basic $(BENCH_PLANTED)/cases/
+	sed -i '1s/37$$/38/' $(BENCH_PLANTED)/cases/long_basic/expected.hex
+	BENCH_PLUSARGS=+case_dir=$(BENCH_PLANTED)/cases $(bench_planted) long_basic > $(BENCH_PLANTED)/planted.log; \
+	  test $$? -eq 1
+	cat $(BENCH_PLANTED)/planted.log
+	grep -q -F 'BENCH FAIL reports: unexpected detection 0190800c05600037' $(BENCH_PLANTED)/planted.log
 	tools/scan_shift.sh lane --self-test $(FLOW)/lane/6_scan_stitch.v
 	python3 tests/cases/own_checks/floorplan_cases.py --lane-build $(FLOW)/lane --out $(FLOORPLAN_CASES)
 	python3 scripts/check_floorplan.py --level top --build $(FLOORPLAN_CASES)/top_good --settings flow/top/settings.tcl \
@@ -82,7 +111,7 @@ check-self-test:
 	$(call floorplan_case,lane,lane_signal_layer,signal wiring above M6 on M7)
 	$(call floorplan_case,lane,lane_unread,CHECK floorplan_lane FAIL unread)
 
-checks-ci: check-slvt check-fourstate check-scan check-self-test
+checks-ci: check-slvt check-fourstate bench-fourstate check-scan check-self-test
 
 # Final layouts, after the sign-off command
 $(CHECKS)/clock/lane_%.csv: $(CHECK_LANE_DEF) $(call check_spef,lane,%) constraints/prach_lane_func.sdc scripts/clock_arrivals.tcl
@@ -200,7 +229,8 @@ check-unit-sizes: unit-sizes
 	grep -q '^CHECK unit_sizes FAIL [1-9]' $(CHECKS)/unit_sizes_stale.log
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
-  check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes
+  check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
+  bench-fourstate
 
 # Worst setup and hold slack at each interface of both levels, in both modes, one corner a
 # session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's

@@ -243,6 +243,24 @@ function, and without the fill, tap and decap cells. On the final netlists it al
 flops on the chains add up to the scan flops of the netlists (run 04: 5,222 in the lane, 49,747
 at the top through all eight lanes).
 
+The testbench of the top (``tb/``) runs in Verilator in the sign-off command, and
+``make bench-fourstate`` runs every run of ``tests/run_bench.sh`` in the four-state simulator as
+well, judged in the same way: the last line of the bench's output must be ``BENCH PASS``, with
+no ``BENCH FAIL`` line and no error or failed assertion of the simulator, and a crash, a missing
+simulator or a run past ``BENCH_TIMEOUT`` (600 s) fails. The ``reset_lengths`` run starts the
+design from random register values in both simulators, and every other run starts the
+four-state simulator from unknown values. A run that fails under a key of the list that
+``BENCH_PENDING`` names (``bench-fourstate/TEST``) is reported as pending and does not fail the
+target, and a listed run that passes fails it, so that a row can't outlive its fault. The
+targets name no list, so every failure counts. ``make bench-simulators`` runs both simulators
+and ends with a table of both verdicts for each test. A test that fails in either simulator fails it. ``BENCH_TESTS`` selects tests by name,
+and a name that the bench does not have fails.
+
+Each driver of the testbench (descriptors, reports ready, pass-through and each fronthaul
+group) draws from its own random source, seeded from the run's seed and the driver. The
+drivers on one clock draw in the same time step, and the order in which a simulator runs them
+is free, so with one shared source the two simulators drove different values.
+
 ``make check-bumps`` writes the top's bump feed points again from the power grid and compares
 them with ``signoff/prach_top_power.toml``, which the sign-off command reads, so a changed grid
 can't leave the sign-off fed at points off its straps.
@@ -258,6 +276,7 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
    make check-slvt-final check-clock check-offsets check-flat check-hold-buffers check-bumps
    make check-floorplan-top check-floorplan-final
    make check-fourstate-final check-scan-final
+   make bench-fourstate bench-simulators
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
 self-test of a simulation:
@@ -287,6 +306,11 @@ flush self-test ties the scan input of the last flop of the lane's chain 0 to an
 so the flush must fail on the top's two chains through that lane chain, while the first 400
 cycles pass. The scan self-tests tie one scan input of the netlist to 0. Each self-test passes
 only when its run fails.
+
+``make check-self-test`` runs the four-state testbench on a test name that it does not have,
+with a pending row for a run that passes, and on a copy of ``tests/cases/long_basic`` whose
+first expected detection has its metric raised by one. Each must fail, the last with
+``BENCH FAIL reports: unexpected detection 0190800c05600037``.
 
 ``make check-self-test`` also writes the floorplan check's cases with
 ``tests/cases/own_checks/floorplan_cases.py``: a small top that passes, nine tops with one fault

@@ -1,14 +1,23 @@
 #!/bin/bash
 # Testbench runs
 #
-# Usage: tests/run_bench.sh [TEST...]. BENCH_RTL replaces the design files, BENCH_BUILD the build
-# folder, and BENCH_PLUSARGS is added to every run.
+# Usage: tests/run_bench.sh [TEST...]. BENCH_SIMULATOR names the simulator: verilator (the
+# default), fourstate, or both in turn ("verilator fourstate"), which ends with a table of both
+# verdicts. BENCH_RTL replaces the design files, BENCH_BUILD the folder that holds each
+# simulator's build, BENCH_PLUSARGS is added to every run, and BENCH_TIMEOUT bounds each run in
+# seconds. A failed run whose key (bench-SIMULATOR/TEST) is listed in the file that
+# BENCH_PENDING names is reported but not counted, and a listed run that passes fails.
 
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/bench/obj}
+builds=${BENCH_BUILD:-build/bench}
+read -r -a simulators <<< "${BENCH_SIMULATOR:-verilator}"
+runner=${BENCH_FOURSTATE:-tools/bench_fourstate.sh}
+pending=${BENCH_PENDING:-}
+limit=${BENCH_TIMEOUT:-600}
 period_ns=0.90422
+seed=1
 
 runs=(
   "+test=long_basic"
@@ -23,6 +32,71 @@ runs=(
   "+test=ring"
   "+test=workload"
 )
+
+# Tenths of a second since a start taken from EPOCHREALTIME
+elapsed() {
+  local now=${EPOCHREALTIME/[.,]/}
+  local start=${1/[.,]/}
+  local tenths=$(((now - start) / 100000))
+  echo "$((tenths / 10)).$((tenths % 10))"
+}
+
+if [ ${#simulators[@]} -eq 0 ]; then
+  echo "run_bench: no simulator named"
+  exit 2
+fi
+for simulator in "${simulators[@]}"; do
+  case $simulator in
+    verilator|fourstate) ;;
+    *)
+      echo "run_bench: unknown simulator $simulator (verilator or fourstate)"
+      exit 2
+      ;;
+  esac
+done
+
+# Select runs by test name. A name that matches no run fails, so that nothing passes unrun.
+selected=()
+if [ $# -eq 0 ]; then
+  selected=("${runs[@]}")
+else
+  for name in "$@"; do
+    found=0
+    for run in "${runs[@]}"; do
+      case "$run" in
+        "+test=$name"|"+test=$name "*)
+          selected+=("$run")
+          found=1
+          ;;
+      esac
+    done
+    if [ $found -eq 0 ]; then
+      echo "run_bench: no run of test $name"
+      exit 1
+    fi
+  done
+fi
+
+# Read the keys of the pending list
+listed=()
+if [ -n "$pending" ]; then
+  if [ ! -r "$pending" ]; then
+    echo "run_bench: cannot read $pending"
+    exit 1
+  else
+    while read -r key _; do
+      [[ $key == bench-* ]] && listed+=("$key")
+    done < <(grep -v -E '^\s*(#|$)' "$pending")
+  fi
+fi
+
+is_listed() {
+  local key
+  for key in "${listed[@]}"; do
+    [ "$key" = "$1" ] && return 0
+  done
+  return 1
+}
 
 # Collect the design files: the package first, then every other source under rtl/.
 if [ -n "${BENCH_RTL:-}" ]; then
@@ -39,57 +113,127 @@ while IFS= read -r file; do
 done < <(find tb -maxdepth 1 -name '*.sv' ! -name prach_tb_pkg.sv | sort)
 models=(tb/models/*.v)
 
-# Build once.
-echo "run_bench: building ${#rtl[@]} design files and ${#bench[@]} bench files"
-mkdir -p "$build"
-start=$(date +%s.%N)
-if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
-     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --top-module prach_tb \
-     -Mdir "$build" -o prach_tb "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/build.log" 2>&1; then
-  tail -40 "$build/build.log"
-  echo "run_bench: build failed (log in $build/build.log)"
-  exit 1
-fi
-echo "run_bench: built in $(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)") s"
+# Build the bench once for Verilator. The four-state simulator compiles at each run from a file
+# list.
+prepare() {
+  local simulator=$1
+  local build=$2
+  local start=$EPOCHREALTIME
+  mkdir -p "$build"
+  if [ "$simulator" = fourstate ]; then
+    printf '%s\n' "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/files.f"
+    echo "run_bench: fourstate, ${#rtl[@]} design files and ${#bench[@]} bench files in $build/files.f"
+    return 0
+  fi
+  echo "run_bench: verilator, building ${#rtl[@]} design files and ${#bench[@]} bench files"
+  if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+       -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --top-module prach_tb \
+       -Mdir "$build" -o prach_tb "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/build.log" 2>&1; then
+    tail -40 "$build/build.log"
+    echo "run_bench: verilator build failed (log in $build/build.log)"
+    return 1
+  fi
+  echo "run_bench: verilator, built in $(elapsed "$start") s"
+}
 
-# Select runs by test name.
-selected=()
-if [ $# -eq 0 ]; then
-  selected=("${runs[@]}")
-else
-  for name in "$@"; do
-    for run in "${runs[@]}"; do
-      case "$run" in
-        "+test=$name"|"+test=$name "*) selected+=("$run") ;;
-      esac
+# Run one test. A time-out ends the run and fails it.
+simulate() {
+  local simulator=$1
+  local build=$2
+  local log=$3
+  shift 3
+  : > "$log"
+  if [ "$simulator" = verilator ]; then
+    timeout "$limit" "$build/prach_tb" +verilator+seed+$seed "$@" > "$log" 2>&1
+  else
+    timeout "$limit" "$runner" "$log" "$build/files.f" prach_tb prach_top $seed "$@"
+  fi
+}
+
+declare -A verdicts
+failed=0
+open=0
+total=0
+total_start=$EPOCHREALTIME
+for simulator in "${simulators[@]}"; do
+  if [ "$simulator" = verilator ]; then
+    build=$builds/verilator
+  else
+    build=$builds/fourstate
+  fi
+  if ! prepare "$simulator" "$build"; then
+    for run in "${selected[@]}"; do
+      test=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+      verdicts[$simulator,$test]=FAIL
+      failed=$((failed + 1))
+      total=$((total + 1))
     done
+    continue
+  fi
+
+  # Run each and judge it: last line BENCH PASS, no failure line. Verilator's own closing
+  # lines, which start with "- ", are left out.
+  for run in "${selected[@]}"; do
+    name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+    test=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+    log="$build/$(echo "$name" | tr ',=+' '___').log"
+    run_start=$EPOCHREALTIME
+    # shellcheck disable=SC2086
+    simulate "$simulator" "$build" "$log" $run ${BENCH_PLUSARGS:-} "+period_ns=$period_ns"
+    status=$?
+    seconds=$(elapsed "$run_start")
+    verdict=FAIL
+    if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
+       ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+      verdict=PASS
+    fi
+    key=bench-$simulator/$test
+    note=
+    if is_listed "$key"; then
+      if [ $verdict = FAIL ]; then
+        note="pending ($key)"
+        open=$((open + 1))
+      else
+        note="passes, but $key is listed in $pending"
+        failed=$((failed + 1))
+      fi
+    elif [ $verdict = FAIL ]; then
+      failed=$((failed + 1))
+    fi
+    [ $status -eq 124 ] && note="timed out after $limit s${note:+, $note}"
+    total=$((total + 1))
+    verdicts[$simulator,$test]=$verdict
+    figure=$(grep '^FIGURE' "$log" | head -n 1)
+    printf 'run_bench: %-9s %-50s %s  %6s s  %s\n' "$simulator" "$name" "$verdict" "$seconds" \
+      "$figure${figure:+${note:+  }}$note"
+    if [ $verdict = FAIL ]; then
+      if grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+        grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"
+      else
+        tail -n 5 "$log"
+        [ -f "${log%.log}.messages" ] && tail -n 5 "${log%.log}.messages"
+      fi | sed 's/^/    /'
+    fi
+  done
+done
+
+# Put the verdicts of both simulators side by side
+if [ ${#simulators[@]} -gt 1 ]; then
+  printf 'run_bench: %-16s' test
+  printf ' %-10s' "${simulators[@]}"
+  echo
+  for run in "${selected[@]}"; do
+    test=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+    printf 'run_bench: %-16s' "$test"
+    first=${verdicts[${simulators[0]},$test]}
+    differs=
+    for simulator in "${simulators[@]}"; do
+      printf ' %-10s' "${verdicts[$simulator,$test]}"
+      [ "${verdicts[$simulator,$test]}" = "$first" ] || differs=differs
+    done
+    echo " $differs"
   done
 fi
 
-# Run each and judge it: last line BENCH PASS, no failure line. The simulator's own closing
-# lines, which start with "- ", are left out.
-failed=0
-total_start=$(date +%s.%N)
-for run in "${selected[@]}"; do
-  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
-  log="$build/$(echo "$name" | tr ',=+' '___').log"
-  run_start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  "$build/prach_tb" +verilator+seed+1 $run ${BENCH_PLUSARGS:-} "+period_ns=$period_ns" > "$log" 2>&1
-  status=$?
-  seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $run_start" | bc)")
-  verdict=FAIL
-  if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] &&
-     ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
-    verdict=PASS
-  else
-    failed=$((failed + 1))
-  fi
-  figure=$(grep '^FIGURE' "$log" | head -n 1)
-  printf 'run_bench: %-50s %s  %6s s  %s\n' "$name" "$verdict" "$seconds" "$figure"
-  if [ $verdict = FAIL ]; then
-    grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log" | sed 's/^/    /'
-  fi
-done
-echo "run_bench: ${#selected[@]} runs, $failed failed, $(printf '%.1f' "$(echo "$(date +%s.%N) - $total_start" | bc)") s in all"
+echo "run_bench: $total runs, $failed failed, $open pending, $(elapsed "$total_start") s in all"
 [ $failed -eq 0 ]
