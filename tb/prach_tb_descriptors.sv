@@ -84,7 +84,8 @@ module prach_tb_descriptors (
                             int'(desc_data[DESC_ROOTS_LSB +: 4]) + 1));
       void'(queue.pop_front());
       desc_valid <= 1'b0;
-      desc_data <= {next_random(), next_random(), next_random(), next_random()};
+      for (int word = 0; word < 4; word++)
+        desc_data[32 * word +: 32] <= next_random(RANDOM_DESCRIPTORS);
       if (queue.size() != 0 && longint'(queue[0].time_cycle) <= core_cycle) begin
         desc_valid <= 1'b1;
         desc_data <= queue[0].descriptor;
@@ -94,7 +95,8 @@ module prach_tb_descriptors (
         desc_valid <= 1'b1;
         desc_data <= queue[0].descriptor;
       end else begin
-        desc_data <= {next_random(), next_random(), next_random(), next_random()};
+        for (int word = 0; word < 4; word++)
+          desc_data[32 * word +: 32] <= next_random(RANDOM_DESCRIPTORS);
       end
     end
   end

@@ -17,6 +17,7 @@ module prach_tb_fronthaul #(
 
   localparam int MAX_ENTRIES = 1 << 18;
   localparam logic [103:0] END_MARK = {104{1'b1}};
+  localparam int STREAM = RANDOM_FRONTHAUL + FIRST_LANE / 4;
 
   typedef struct packed {
     logic [31:0] time_cycle;
@@ -122,7 +123,8 @@ module prach_tb_fronthaul #(
   always @(posedge fh_clk) begin
     if (junk_left != 0) begin
       for (int lane = 0; lane < 4; lane++) begin
-        tone_data[64 * lane +: 64] <= {next_random(), next_random()};
+        tone_data[64 * lane +: 32] <= next_random(STREAM);
+        tone_data[64 * lane + 32 +: 32] <= next_random(STREAM);
         tone_valid[lane] <= 1'b1;
         tone_last[lane] <= (junk_left == 1);
       end
@@ -141,9 +143,10 @@ module prach_tb_fronthaul #(
           end
           void'(queue[lane].pop_front());
         end else begin
-          tone_data[64 * lane +: 64] <= {next_random(), next_random()};
+          tone_data[64 * lane +: 32] <= next_random(STREAM);
+          tone_data[64 * lane + 32 +: 32] <= next_random(STREAM);
           tone_valid[lane] <= 1'b0;
-          tone_last[lane] <= next_random() > 32'h8000_0000;
+          tone_last[lane] <= next_random(STREAM) > 32'h8000_0000;
         end
       end
       cycle <= cycle + 1;

@@ -38,8 +38,8 @@ module prach_tb_passthrough (
 
     // Drive fresh random data every cycle.
     for (int word = 0; word < 16; word++)
-      pt_in_data[32 * word +: 32] <= next_random();
-    pt_in_valid <= next_random() > 32'h4000_0000;
+      pt_in_data[32 * word +: 32] <= next_random(RANDOM_PASSTHROUGH);
+    pt_in_valid <= next_random(RANDOM_PASSTHROUGH) > 32'h4000_0000;
   end
 
 endmodule

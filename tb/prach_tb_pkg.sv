@@ -11,20 +11,31 @@ package prach_tb_pkg;
   int errors = 0;
   int error_limit = 20;
 
-  // bench random source, a 64-bit xorshift so that every simulator gives the same stream
-  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+  // Bench random sources, a 64-bit xorshift for each driver instance. Drivers on one clock draw
+  // in the same time step, in an order that the language leaves to the simulator, so a shared
+  // state would give each simulator different streams.
+  localparam int RANDOM_DESCRIPTORS = 0;
+  localparam int RANDOM_REPORTS = 1;
+  localparam int RANDOM_PASSTHROUGH = 2;
+  localparam int RANDOM_FRONTHAUL = 3;
+  localparam int RANDOM_STREAMS = 5;
+
+  longint unsigned random_state [RANDOM_STREAMS] = '{default: 64'h9e37_79b9_7f4a_7c15};
 
   function automatic void seed_random(int unsigned seed);
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3);
-    if (random_state == 0)
-      random_state = 1;
+    for (int stream = 0; stream < RANDOM_STREAMS; stream++) begin
+      random_state[stream] = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h0000_0100_0000_01b3) ^
+                             (longint'(stream + 1) * 64'hbf58_476d_1ce4_e5b9);
+      if (random_state[stream] == 0)
+        random_state[stream] = 1;
+    end
   endfunction
 
-  function automatic int unsigned next_random();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 7);
-    random_state = random_state ^ (random_state << 17);
-    return random_state[63:32];
+  function automatic int unsigned next_random(int stream);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 13);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] >> 7);
+    random_state[stream] = random_state[stream] ^ (random_state[stream] << 17);
+    return random_state[stream][63:32];
   endfunction
 
   // Print a failure line and stop once the limit is reached.

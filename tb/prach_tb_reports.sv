@@ -374,7 +374,7 @@ module prach_tb_reports (
     if (core_cycle < stall_until)
       rpt_ready <= 1'b0;
     else
-      rpt_ready <= (next_random() % 100) < ready_percent;
+      rpt_ready <= (next_random(RANDOM_REPORTS) % 100) < ready_percent;
   end
 
 endmodule
