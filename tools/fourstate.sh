@@ -10,6 +10,7 @@ if [ "${1:-}" = netlist ]; then
   shift
 fi
 self_test=
+mutant=
 case ${1:-} in
   --self-test)
     self_test=reset
@@ -19,13 +20,22 @@ case ${1:-} in
     self_test=flush
     shift
     ;;
+  --mutant)
+    self_test=mutant
+    mutant=${2:-}
+    shift 2
+    ;;
 esac
-if { [ $source = rtl ] && { [ $# -gt 0 ] || [ "$self_test" = flush ]; }; } || [ $# -gt 2 ]; then
-  echo "usage: tools/fourstate.sh [--self-test]"
+if { [ $source = rtl ] && { [ $# -gt 0 ] || [ "$self_test" = flush ]; }; } || [ $# -gt 2 ] \
+  || { [ "$self_test" = mutant ] && { [ $source = netlist ] || [ ! -f "$mutant" ]; }; }; then
+  echo "usage: tools/fourstate.sh [--self-test|--mutant PATCH]"
   echo "       tools/fourstate.sh netlist [--self-test|--flush-self-test] [TOP_NETLIST [LANE_NETLIST]]"
   exit 2
 fi
-if [ $source = rtl ]; then
+if [ "$self_test" = mutant ]; then
+  name=fourstate_mutant_$(basename "$mutant" .patch)
+  build=${CHECK_BUILD:-build/checks}/fourstate_mutant/$(basename "$mutant" .patch)
+elif [ $source = rtl ]; then
   name=fourstate
   build=${CHECK_BUILD:-build/checks}/fourstate
 else
@@ -46,14 +56,24 @@ fail() {
 
 command -v poppy > /dev/null || fail "fourstate: no simulator on PATH" no-simulator
 
+# Apply a mutant to a copy of the RTL
+rtl=rtl
+if [ "$self_test" = mutant ]; then
+  rm -rf "$build/rtl"
+  cp -r rtl "$build/rtl"
+  patch -s -p1 -d "$build" < "$mutant" || fail "fourstate: $mutant does not apply" unread
+  rtl=$build/rtl
+  echo "fourstate: RTL with $mutant applied"
+fi
+
 # Collect the RTL, the kit cell and SRAM models and the testbench
 if [ $source = rtl ]; then
-  files=(rtl/common/prach_pkg.sv)
+  files=("$rtl/common/prach_pkg.sv")
   while IFS= read -r file; do
     files+=("$file")
-  done < <(find rtl -name '*.sv' ! -path rtl/common/prach_pkg.sv | sort)
+  done < <(find "$rtl" -name '*.sv' ! -path "$rtl/common/prach_pkg.sv" | sort)
   files+=(tb/models/*.v tests/fourstate/prach_fourstate_tb.sv)
-  options=()
+  options=(-D REGISTER_CHECK)
 fi
 
 # Collect the netlists, without physical cells and with every cell in its RVT twin, because
@@ -172,6 +192,16 @@ if [ "$self_test" = reset ]; then
   echo "CHECK ${name}_self_test PASS 0 0"
   exit 0
 fi
+if [ "$self_test" = mutant ]; then
+  registers=$(grep -E "^fourstate: registers, " "$log" | tail -1)
+  echo "fourstate: run with $(basename "$mutant") ended ${verdict#CHECK $name }, ${registers#fourstate: }"
+  if [ $passed -eq 1 ] || [[ $registers != "fourstate: registers, "[1-9]* ]]; then
+    echo "CHECK ${name} FAIL 1 0"
+    exit 1
+  fi
+  echo "CHECK ${name} PASS 0 0"
+  exit 0
+fi
 if [ "$self_test" = flush ]; then
   echo "fourstate: flush self-test run ended ${verdict#CHECK $name }, ${summary#fourstate: summary, }"
   if [ $passed -eq 1 ] || [[ $verdict != *" FAIL "[1-9]* ]] \
@@ -188,7 +218,8 @@ outputs="desc_ready, rpt_valid, rpt_data while valid, pt_out_valid, ring_out_dat
 if [ -z "$summary" ]; then
   echo "fourstate: the bench gave no verdict, so nothing counts as checked"
 elif [ $source = rtl ]; then
-  echo "fourstate: checked $outputs and scan_out after reset"
+  echo "fourstate: checked $outputs and scan_out after reset, and the registers that the core reset" \
+    "clears in the top and every lane from the first edge of that reset"
 else
   echo "fourstate: checked $outputs after reset; scan_out in shift mode through all" \
     "$(grep -c '^+length' "$build/chains.f") chains, then all of them with scan_out after a second reset"
