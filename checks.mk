@@ -11,6 +11,7 @@ check_spef = $(FLOW)/$(1)/final_$(2).spef
 
 .PHONY: check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
+  check-fourstate-mutants check-mutant-proofs \
   check-floorplan-top check-floorplan-final offset-table \
   unit-sizes check-unit-sizes bench-fourstate bench-simulators
 
@@ -25,6 +26,19 @@ check-slvt-final: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 
 check-fourstate:
 	tools/fourstate.sh
+
+# Lost resets that the four-state run must show as unknown registers or lane outputs
+check-fourstate-mutants:
+	tools/fourstate.sh --mutant tests/mutants/lane_control_evt_valid_reset.patch
+	tools/fourstate.sh --mutant tests/mutants/block_exponent_range_reset.patch
+	tools/fourstate.sh --mutant tests/mutants/block_exponent_exponent_reset.patch
+
+# Mutant survivors proved to change no output, then one mutant of each kind of proof that does
+check-mutant-proofs:
+	tools/mutant_equiv.sh prach_cmul tests/mutants/cmul_difference_bit_10.patch
+	tools/mutant_equiv.sh prach_control tests/mutants/event_collect_drop_tags.patch rst_n
+	tools/mutant_equiv.sh --differs prach_cmul tests/mutants/cmul_difference_bit_14.patch
+	tools/mutant_equiv.sh --differs prach_control tests/mutants/control_alloc_request.patch rst_n
 
 check-scan: $(FLOW)/lane/6_scan_stitch.odb
 	tools/scan_shift.sh lane $(FLOW)/lane/6_scan_stitch.v
@@ -52,7 +66,7 @@ bench_planted = BENCH_SIMULATOR=fourstate BENCH_FOURSTATE=$(BENCH_FOURSTATE) BEN
   tests/run_bench.sh
 
 # Each check must fail on its bad input
-check-self-test:
+check-self-test: check-fourstate-mutants
 	! python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
 	! python3 scripts/check_hold_buffers.py --level lane --design tests/cases/own_checks/bad_level.def
 	! python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
@@ -230,7 +244,7 @@ check-unit-sizes: unit-sizes
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
-  bench-fourstate
+  bench-fourstate check-mutant-proofs
 
 # Worst setup and hold slack at each interface of both levels, in both modes, one corner a
 # session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's

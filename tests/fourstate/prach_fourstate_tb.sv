@@ -176,6 +176,149 @@ module prach_fourstate_tb;
     end
   endtask
 
+`ifdef REGISTER_CHECK
+  // Registers that the core reset clears in each lane and in the top must be known from the
+  // first edge at which that reset acts, and a lane's evt_*, evt_exp_* and prof_* must be low
+  // after every edge that its reset holds. Each reset is sampled on the falling edge before the
+  // rising edge that it acts at.
+  int  register_failures = 0;
+  bit  register_checking = 1'b0;
+  bit  top_reset_acted = 1'b0;
+  bit  top_reset_next = 1'b0;
+
+  task automatic expect_register(input string name, input logic [255:0] value);
+    if ($isunknown(value)) begin
+      register_failures++;
+      if (register_failures <= 20)
+        $error("fourstate: %s has unknown bits at %t", name, $realtime);
+    end
+  endtask
+
+  task automatic expect_low(input string name, input logic [255:0] value);
+    if (value !== '0) begin
+      register_failures++;
+      if (register_failures <= 20)
+        $error("fourstate: %s is %0s while the core reset holds the lane, at %t", name,
+               $sformatf("%0h", value), $realtime);
+    end
+  endtask
+
+`define LANE(name) dut.g_group[lane / 4].g_lane[lane].u_lane.name
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_registers
+    bit reset_acted = 1'b0;
+    bit reset_next = 1'b0;
+
+    always @(negedge core_clk) begin
+      if (register_checking && reset_next) begin
+        expect_low($sformatf("lane %0d evt_*, evt_exp_*, prof_*", lane),
+                   256'({`LANE(evt_valid),
+                         `LANE(evt_op),
+                         `LANE(evt_data),
+                         `LANE(evt_exp_valid),
+                         `LANE(evt_exp),
+                         `LANE(prof_valid),
+                         `LANE(prof_data)}));
+      end
+      if (register_checking && reset_acted) begin
+        expect_register($sformatf("lane %0d block exponent", lane),
+                        256'({`LANE(u_engine.u_block_exponent.range_exceeded),
+                              `LANE(u_engine.u_block_exponent.halve),
+                              `LANE(u_engine.u_block_exponent.exponent),
+                              `LANE(u_engine.exponent_gap)}));
+        expect_register($sformatf("lane %0d engine sequencer", lane),
+                        256'({`LANE(u_engine.u_control.state),
+                              `LANE(u_engine.u_control.busy),
+                              `LANE(u_engine.u_control.counter),
+                              `LANE(u_engine.u_control.correlating),
+                              `LANE(u_engine.u_control.stage),
+                              `LANE(u_engine.u_control.write_count),
+                              `LANE(u_engine.u_control.exponent_ready),
+                              `LANE(u_engine.u_control.slot_read),
+                              `LANE(u_engine.u_control.bank_enable),
+                              `LANE(u_engine.u_control.bank_write),
+                              `LANE(u_engine.u_control.read_pair),
+                              `LANE(u_engine.u_control.read_single)}));
+        expect_register($sformatf("lane %0d engine pipeline", lane),
+                        256'({`LANE(u_engine.tone_valid),
+                              `LANE(u_engine.slot_pending),
+                              `LANE(u_engine.pair_valid_1),
+                              `LANE(u_engine.single_valid_1),
+                              `LANE(u_engine.pair_valid_2),
+                              `LANE(u_engine.pair_valid_3),
+                              `LANE(u_engine.single_valid_2),
+                              `LANE(u_engine.butterfly_pair),
+                              `LANE(u_engine.butterfly_single),
+                              `LANE(u_engine.product_valid),
+                              `LANE(u_engine.power_valid)}));
+        expect_register($sformatf("lane %0d tag and region tables", lane),
+                        256'({`LANE(u_control.tag_valid),
+                              `LANE(u_control.region_armed)}));
+        expect_register($sformatf("lane %0d event queue and commands", lane),
+                        256'({`LANE(u_control.queue_write),
+                              `LANE(u_control.queue_read),
+                              `LANE(u_control.queue_count),
+                              `LANE(u_control.start),
+                              `LANE(u_control.exp_start)}));
+        expect_register($sformatf("lane %0d decompressor", lane),
+                        256'({`LANE(u_decompressor.state),
+                              `LANE(u_decompressor.owner_valid),
+                              `LANE(u_decompressor.credits),
+                              `LANE(u_decompressor.stage1_valid),
+                              `LANE(u_decompressor.stage2_valid),
+                              `LANE(u_decompressor.stage3_valid),
+                              `LANE(u_decompressor.write_valid)}));
+        expect_register($sformatf("lane %0d tone slot write buffer", lane),
+                        256'({`LANE(u_tone_slots.entry_valid),
+                              `LANE(u_tone_slots.head),
+                              `LANE(u_tone_slots.tail),
+                              `LANE(u_tone_slots.write_done)}));
+        expect_register($sformatf("lane %0d registers", lane),
+                        256'({`LANE(u_regs.ingress_enable),
+                              `LANE(u_regs.scratch),
+                              `LANE(u_regs.good_count),
+                              `LANE(u_regs.dropped_count),
+                              `LANE(u_regs.overflow_count)}));
+      end
+
+      // note whether the next rising edge applies the lane's reset
+      reset_next = (`LANE(core_rst_lane_n) === 1'b0);
+      if (reset_next)
+        reset_acted = 1'b1;
+    end
+  end
+
+`undef LANE
+
+  always @(negedge core_clk) begin
+    if (register_checking && top_reset_acted)
+      expect_register("top registers", 256'({dut.u_regs.admit_enable, dut.u_regs.scratch, dut.u_regs.done_count,
+                                            dut.u_regs.deadline_count, dut.u_regs.rejected_count,
+                                            dut.u_regs.dropped_count}));
+    top_reset_next = (dut.u_regs.core_rst_n === 1'b0);
+    if (top_reset_next)
+      top_reset_acted = 1'b1;
+  end
+
+  // Count a lane or the top whose core reset never acted, since its registers went unchecked
+  task automatic check_registers_reset();
+    int unreset;
+    unreset = top_reset_acted ? 0 : 1;
+    if (!g_lane_registers[0].reset_acted) unreset++;
+    if (!g_lane_registers[1].reset_acted) unreset++;
+    if (!g_lane_registers[2].reset_acted) unreset++;
+    if (!g_lane_registers[3].reset_acted) unreset++;
+    if (!g_lane_registers[4].reset_acted) unreset++;
+    if (!g_lane_registers[5].reset_acted) unreset++;
+    if (!g_lane_registers[6].reset_acted) unreset++;
+    if (!g_lane_registers[7].reset_acted) unreset++;
+    if (unreset != 0) begin
+      register_failures += unreset;
+      $error("fourstate: registers, the core reset never acted in %0d of the top and eight lanes", unreset);
+    end
+  endtask
+`endif
+
   // Check every control output on each falling core_clk edge, and return the unknown ones
   task automatic check_outputs(input string phase, input bit with_scan_out, output int unknown);
     int earlier;
@@ -273,9 +416,18 @@ module prach_fourstate_tb;
     int second;
 
     failures = 0;
+`ifdef REGISTER_CHECK
+    register_checking = 1'b1;
+`endif
     #1;
     reset_all();
     check_outputs("after reset", unchecked != "scan_out", first);
+`ifdef REGISTER_CHECK
+    register_checking = 1'b0;
+    check_registers_reset();
+    $display("fourstate: registers, %0d unknown or not low from the first edge of their core reset", register_failures);
+    first += register_failures;
+`endif
 
     flushed = 0;
     second = 0;
