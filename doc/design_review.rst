@@ -177,3 +177,117 @@ passes on the RTL. The last row was found at sign-off of the layout, not in the 
      - Sign-off ``ir`` of the top with the bumps as its only sources (runs 04 to 06), and the
        breakdown of its drop by segment (``scripts/ir_breakdown.py``, run 05), which led to
        M7 straps every 5.4 um over each lane
+
+Findings after release 1.0
+--------------------------
+
+These were found after the release, in the project's own runs, and are covered as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Abandonment check of the ``resets`` run
+     - In the four-state simulator the run failed with "lane 3 STATUS 00000001 after fh_rst0_n".
+       The checks of the two fronthaul groups read ``STATUS`` one ring access at a time and
+       shared the ring, and that simulator gave the ring to group 1 between group 0's reads.
+       Lane 3 was read after occasion G's header had reached it, so it showed the new section.
+       The lanes had abandoned the cut section in both simulators (run 07).
+     - medium (testbench)
+     - The groups take turns, each reads ``STATUS`` and ``SECTIONS_DROPPED`` of its lanes in a
+       burst of ring packets, and a read that ends after a lane's next section has started
+       fails. The cut section must be counted once and the next occasion reported without the
+       dropped flag.
+     - ``+test=resets`` in both simulators, and the planted fault
+       ``tests/faults/fh_abort_ignored.patch``, which fails it in both (run 07)
+
+Mutant survivors of release 1.0
+-------------------------------
+
+The sign-off command's mutant check left five survivors in the lane's draw and four in the
+top's. Each is written as a patch in ``tests/mutants`` and answered below. None is caught by
+the sign-off command's bench, so its figures are unchanged (lane 29 of 30 and 16 of 20 in
+control, top 26 of 30 and 20 of 20, run 07). A proof means that the equivalence checker found
+the mutated unit equal to the original from reset (``make check-mutant-proofs``, which also
+shows two mutants that do differ). Where the checker did not decide or was not run, the
+argument names the logic that masks the mutant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Draw
+     - Mutant
+     - Answer
+     - Reason
+   * - lane 7
+     - ``single_valid_2`` taken as 0 in the engine's ``pipeline_active``
+     - argument (checker undecided)
+     - In readout the sequencer issues ``read_single`` for 128 or 512 cycles in a row, so
+       ``single_valid_2`` is never the only term set. In its first cycle ``single_valid_1`` is
+       high too, and later ``butterfly_single[1]``, its copy one cycle on. A core reset clears
+       all of them at the same edge, and the engine clock stops only after the pipeline is
+       empty.
+   * - lane 94
+     - ``pair_valid_3`` taken as 0 in ``pipeline_active``
+     - argument (checker undecided)
+     - ``pair_valid_3`` is ``pair_valid_2`` one cycle later. In the same cycle
+       ``butterfly_pair[1]`` or ``butterfly_single[1]`` holds ``pair_valid_2 || single_valid_2``
+       of that earlier cycle, so another term of ``pipeline_active`` is high whenever it is.
+   * - lane 98
+     - ``evt_valid`` of the lane control without its reset
+     - four-state run
+     - The four-state reset run requires each lane's ``evt_*``, ``evt_exp_*`` and ``prof_*``
+       low while the core reset holds it, as the lane's reset rules say, and fails on this
+       mutant in every lane (``make check-fourstate-mutants``). No top output shows it, because
+       ``evt_op`` is 0 in that cycle and the top decodes no event of op 0.
+   * - lane 102
+     - ``read_single`` of the engine sequencer without its reset
+     - argument (checker differs only for a 1-cycle reset)
+     - At the first reset edge ``read_single`` takes the value decoded from the old state, at
+       the second the state is idle and it takes 0, and its only reader ``single_valid_1`` is
+       held at 0 by the reset at both. A core reset of two cycles or more hides it, and the
+       lane's minimum is 32 cycles. The checker's difference on the engine alone needs a
+       one-cycle reset, which the specification forbids. The four-state run can't show it,
+       because the reset state is already decoded as idle from unknown values.
+   * - lane 111
+     - ``owner_tag`` loaded every cycle, not only at ``accept``
+     - argument (checker not run)
+     - Both designs hold the accepted section's tag while it is written. They differ only
+       between the end of a section and the next ``accept``, where a release of the next
+       header's tag flushes the pipeline and the write buffer in the mutant alone. After a
+       ready section nothing is pending, and after a cut section only that section's own
+       region, whose occasion is reported dropped, can lose its last writes. The checker was
+       not run, because the tone-slot SRAMs' write pins differ and it compares SRAMs at their
+       pins.
+   * - top 10
+     - bit 7 of ``drop_tags`` reset to 1 in event collection
+     - proof
+     - Equal from reset on ``prach_control``.
+   * - top 14
+     - lane 6's ``write_valid`` taken as 1 in the tone slots' ``entry_load``
+     - argument (checker not run)
+     - The entry at the buffer's tail reloads the held write in every cycle, but it is not
+       yet valid then and gets the same data at the edge where ``write_valid`` marks it. Only a
+       full buffer would overwrite a pending write, and with one multiplier a lane the buffer
+       holds at most two entries. What differs is the SRAMs' address and data pins in cycles
+       without a write, which no output reads.
+   * - top 19
+     - bit 10 of the multiplier's ``rr - ii`` stuck at 0
+     - proof
+     - Equal from reset on ``prach_cmul``.
+   * - top 20
+     - bit 11 of the shift list's ``d_third`` sum stuck at 1
+     - argument (checker differs with free parameters)
+     - ``d_third`` is written only in range B3, and its clamp reads only the sign bit and bits
+       9 to 0. In B3 both products are at most d_u and 7 d_u < 2 N, so the sum lies between
+       N - 2 d_u and N (at most 839) and bit 11 is already 0 without flipping the sign.
+       ``tests/mutants/shift_list_b3.py`` runs the B3 arithmetic over every d_u and N_CS at
+       both lengths (522,494 parameter sets) and finds no change, while bit 9 forced changes
+       127,815 of them. The checker's difference takes parameters that descriptor
+       intake never gives, since the detector loads them only at its start.
