@@ -124,5 +124,5 @@ reason = "the top's root multiplexers put scan_clk on the lane's clock ports, so
 # resets run
 [[fault]]
 patch = "tests/faults/fh_abort_ignored.patch"
-fails = "bench:test=resets"
+fails = "bench:run/test=resets"
 release = true
