@@ -81,6 +81,7 @@ SIGNOFF PASS with the same checks and figures.
 Not run in this release run: ``make view-agreement`` (run 05, 0.5 ps against 2 ps) and the
 TT corner of that comparison.
 
-The tag ``v1.0`` is on the commit that records this run. It differs from ``f9f032e`` in
-documents, run records and the ``make port-slack`` target with its script, which no sign-off,
-``make checks`` or ``make ci`` step runs.
+Release 1.0 is ``f9f032e``, the commit of this run, with this record. The commits after it
+change documents, run records and add the ``make port-slack`` target with its script, which no
+sign-off, ``make checks`` or ``make ci`` step runs. The README's release list names both
+commits.

@@ -85,19 +85,29 @@ Open, with their reasons:
   (18.3 ps). The spread across both levels is 54.2 ps at the top and 42.4 ps in a lane. Three
   attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
 - In shift mode the top's `fh_clk0` tree reaches the north lanes earlier than `core_clk`, and
-  the functional D input of each north lane's overflow synchronizer then sees -13.1 ps of hold at
-  FF in flat timing. Shift mode captures the scan inputs only, so no specified mode uses that
-  path, but a capture mode would need the fronthaul trees balanced to `core_clk` at the lanes'
-  pins.
+  the functional D input of each north lane's overflow synchronizer then sees down to -13.1 ps
+  of hold at FF in flat timing (four flops, none at SS). Shift mode captures the scan inputs
+  only, so no specified mode uses that path. Capture is not timed by the sign-off, and the
+  [integration notes](doc/integration.rst) (section Capture) tell the test engineer to mask
+  those four flops. A capture without masks would need the fronthaul trees balanced to
+  `core_clk` at the lanes' pins.
 - The top's `core_clk` insertion rose from 444.8 to 522.4 ps in run 05, when the tree came out
   with smaller buffers. It stays within 595 ps, and the hold slack at the top is +3.1 ps.
-- The run of the `resets` bench under the project's simulator stops with "lane 3 STATUS
-  00000001 after fh_rst0_n"; the sign-off command's bench, which runs it in Verilator, passes.
-  The cause is not found.
 - `scripts/ir_breakdown.py` reads VSS up to 30% low against the sign-off IR step, over its own
   15% tolerance, so its VSS split is indicative only.
-- The lane's mutant check leaves one survivor (the engine's `single_valid_2` stuck at 0) and
-  the top's four, which run 04 read as equivalent at the ports; all are within the bar.
+- The mutant checks leave five survivors in the lane's draw and four in the top's, within the
+  bar. None is caught by the bench. Two are proved equal to the design by the equivalence
+  checker, one fails the four-state reset run, and six rest on written arguments in the
+  [design review](doc/design_review.rst), because the checker gave no verdict, found a
+  difference only outside the specified inputs, or can't compare the SRAM pins where they
+  differ.
+- The four-state reset run can't show a lost reset of the engine sequencer's `read_single`
+  (lane draw 102), because the RTL decodes its idle state from unknown values.
+- The testbench notes "all expected reports received" one cycle later in the four-state
+  simulator than in Verilator, because its `complete` flag reads the count of open roots in the
+  same edge at which another process lowers it. No verdict depends on it.
+- `design.json` and `designs/prach_lane.json` repeat the list of bench runs of
+  `tests/run_bench.sh` for the sign-off command, and nothing checks that they agree.
 
 ## Building and testing
 
@@ -112,8 +122,8 @@ The test command, which CI runs, is:
 It runs the model's tests, the unit benches, the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the lane's flow through stitched placement with its
 equivalence check, early sign-off of both levels, the floorplan check, and the quick project
-checks (SLVT share, the four-state reset run, the scan shift run through every lane chain, and
-each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
+checks (SLVT share, the four-state reset run, every testbench run in the four-state simulator,
+the scan shift run through every lane chain, and each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
 to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
 `make handoff` builds the views alone. Build output goes to `build/`.
 
