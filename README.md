@@ -73,6 +73,15 @@ two about 290,000, so it stays 1.
 
 ## Closed and open
 
+Closed since release 1.0, in [run 07](runs/07_release.rst): the `resets` run's failure in the
+four-state simulator, whose cause was a testbench check that read the lanes too late while the
+other group's check held the ring (corrected, and shown failing on a planted fault in both
+simulators), every testbench run in both simulators (`make bench-fourstate` in `make checks` and
+CI), a check that the registers the core reset clears are known after it, answers to every
+mutant survivor, and the capture masks for the test engineer. Release 1.1's sign-off runs are in
+progress: at `8000edf` the lane is SIGNOFF PASS, and the release runs are being repeated at
+`079d8de` after a misnamed fault item.
+
 Closed in this release: the top's static IR drop (3.35% before M7 straps were added over each
 lane, [run 05](runs/05_closure.rst)), the outlines fixed as numbers, the ingress port's overflow
 specified and driven in the bench (the lane's last non-equivalent mutant survivor is caught),
