@@ -177,5 +177,11 @@ the command names it ``run/test=resets``. Commit ``079d8de`` corrects the name a
 nothing else that a build or a check reads, and the release runs of both levels are repeated in
 the same checkout at that commit, on the builds of ``8000edf``.
 
+At ``079d8de`` the lane's ``signoff run --release`` passed, with the lock compared and the
+planted fault caught::
+
+   PASS  faults       1 of 1 items passed, 314 s
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 CI (``.ci/run`` in a fresh clone of ``8000edf``, with an empty home folder) passed in 28
 minutes, with every testbench run passing in the four-state simulator.
