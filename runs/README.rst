@@ -159,3 +159,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,395
      - :doc:`06_release`
+   * - 07a
+     - lane
+     - release sign-off
+     - +40.0
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 3,847
+     - :doc:`07_release`
