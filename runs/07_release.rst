@@ -162,7 +162,15 @@ Release run
 From a clean checkout of ``8000edf``, ``make signoff`` rebuilt both levels to GDS and the
 hand-off views. Both final DEFs are those of release 1.0 bit for bit (top ``23cc7bbf...``, lane
 ``5394f553...``), as no RTL, constraint or flow file changed. The lane's sign-off gave SIGNOFF
-PASS with 29 checks and the same figures as run 06.
+PASS with 29 checks and the top's with 30, both with the same figures as run 06 (top setup
++7.8 ps at SS, hold +4.4 ps in functional mode and +3.1 ps in shift mode at FF, IR drop 1.68%,
+285.0 mW, mutants 26 of 30 and 20 of 20, coverage 99.3% and 98.7%)::
+
+   SIGNOFF PASS prach_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The whole runs took longer than in run 06 (the top 2 h 35 min), because the lane's release runs
+ran beside them.
 
 The lane's ``signoff run --release`` in the same checkout then failed on one check, its own
 planted fault::
