@@ -169,6 +169,14 @@ PASS with 29 checks and the top's with 30, both with the same figures as run 06 
    SIGNOFF PASS prach_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+``make checks`` then passed, and ``make signoff`` ended with status 0 after 3 h 57 min. The
+project's checks read as in run 06 (insertion 207.8 and 522.4 ps, skew 42.4 and 54.2 ps,
+balance 18.3 ps, offsets 7.2 ps, flat timing +12.0 ps setup and +7.3 ps hold in functional
+mode), with the new steps passing: every testbench run in the four-state simulator (27 s), the
+four-state register check on the RTL, the four planted mutants of the reset and proof checks,
+and the two proofs. Flat timing in shift mode listed the four capture misses of the
+integration notes at FF and none at SS.
+
 The whole runs took longer than in run 06 (the top 2 h 35 min), because the lane's release runs
 ran beside them.
 

@@ -81,7 +81,7 @@ CI), a check that the registers the core reset clears are known after it, answer
 mutant survivor, and the capture masks for the test engineer. Release 1.1's sign-off runs are in
 progress: at `8000edf` both levels are SIGNOFF PASS, with run 06's figures, and at `079d8de`,
 after a misnamed fault item was corrected, the lane's `signoff run --release` passed. The
-top's release run and `make checks` had not ended when this was written.
+`make checks` passed there too. The top's release run had not ended when this was written.
 
 Closed in this release: the top's static IR drop (3.35% before M7 straps were added over each
 lane, [run 05](runs/05_closure.rst)), the outlines fixed as numbers, the ingress port's overflow
