@@ -199,5 +199,11 @@ planted fault caught::
    PASS  faults       1 of 1 items passed, 314 s
    SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+The top's ``signoff run --release`` at ``079d8de`` had passed every check it had finished (lock,
+design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, power,
+parasitics, electrical, slack, corners, lvs and ir) when this record was last written, with
+drc and the rest still running. Its verdict is not recorded, so release 1.1 is not yet signed
+off at the top, and release 1.0 stays the signed-off release.
+
 CI (``.ci/run`` in a fresh clone of ``8000edf``, with an empty home folder) passed in 28
 minutes, with every testbench run passing in the four-state simulator.
