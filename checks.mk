@@ -13,7 +13,7 @@ check_spef = $(FLOW)/$(1)/final_$(2).spef
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
   check-fourstate-mutants check-mutant-proofs \
   check-floorplan-top check-floorplan-final offset-table \
-  unit-sizes check-unit-sizes bench-fourstate bench-simulators
+  unit-sizes check-unit-sizes bench-fourstate bench-simulators check-bench-lists
 
 # Quick checks, for CI: the placed lane and the top's synthesized netlist
 check-slvt:
@@ -42,6 +42,10 @@ check-mutant-proofs:
 
 check-scan: $(FLOW)/lane/6_scan_stitch.odb
 	tools/scan_shift.sh lane $(FLOW)/lane/6_scan_stitch.v
+
+# The sign-off configurations' bench runs and sources against those of tests/run_bench.sh
+check-bench-lists:
+	python3 scripts/check_bench_lists.py design.json designs/prach_lane.json
 
 # Testbench in the four-state simulator, and in both simulators with a table of their verdicts.
 # A run that fails in either fails the target.
@@ -90,6 +94,7 @@ check-self-test: check-fourstate-mutants
 	test ! -e $(CHECKS)/offsets_bad.rst
 	! python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out $(CHECKS)/bad_bumps.toml
 	tools/fourstate.sh --self-test
+	! python3 scripts/check_bench_lists.py tests/cases/own_checks/bench_lists_bad.json
 	rm -rf $(BENCH_PLANTED)
 	mkdir -p $(BENCH_PLANTED)/cases
 	$(bench_planted) no_such_test > $(BENCH_PLANTED)/unknown.log; test $$? -eq 1
@@ -125,7 +130,7 @@ check-self-test: check-fourstate-mutants
 	$(call floorplan_case,lane,lane_signal_layer,signal wiring above M6 on M7)
 	$(call floorplan_case,lane,lane_unread,CHECK floorplan_lane FAIL unread)
 
-checks-ci: check-slvt check-fourstate bench-fourstate check-scan check-self-test
+checks-ci: check-slvt check-fourstate bench-fourstate check-bench-lists check-scan check-self-test
 
 # Final layouts, after the sign-off command
 $(CHECKS)/clock/lane_%.csv: $(CHECK_LANE_DEF) $(call check_spef,lane,%) constraints/prach_lane_func.sdc scripts/clock_arrivals.tcl
@@ -244,7 +249,7 @@ check-unit-sizes: unit-sizes
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
-  bench-fourstate check-mutant-proofs
+  bench-fourstate check-bench-lists check-mutant-proofs
 
 # Worst setup and hold slack at each interface of both levels, in both modes, one corner a
 # session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's

@@ -51,6 +51,11 @@ input is missing or can't be read, so a check that can't run never passes.
      - A random pattern shifted through every scan chain of a stitched netlist
      - every bit intact
      - the lane's, or the top's and the lane's, stitched or final netlists
+   * - ``scripts/check_bench_lists.py``
+     - The bench runs and sources of each level's design description, which the sign-off
+       command reads, against those of ``tests/run_bench.sh``
+     - the same runs in the same order, every source listed
+     - ``design.json``, ``designs/prach_lane.json``, ``tests/run_bench.sh``
    * - ``scripts/bump_sources.py``
      - The bump feed points of the top's sign-off, from the power grid's M9 straps
      - the committed points
@@ -261,6 +266,16 @@ group) draws from its own random source, seeded from the run's seed and the driv
 drivers on one clock draw in the same time step, and the order in which a simulator runs them
 is free, so with one shared source the two simulators drove different values.
 
+The sign-off command runs the bench from each level's design description (``design.json`` and
+``designs/prach_lane.json``), which repeat the runs of ``tests/run_bench.sh`` as the bench's
+``plusargs``. ``scripts/check_bench_lists.py`` (``make check-bench-lists``, in ``make checks`` and
+CI) fails where a description's runs differ from the script's in any run or in their order,
+where its design and bench files leave out a source under ``rtl/`` or a bench file of ``tb/``,
+or where it names a file that does not exist. The cell and SRAM models of ``tb/models/`` are
+left out, because the sign-off command brings the kit's own. It fails on
+``tests/cases/own_checks/bench_lists_bad.json``, which lacks a run, changes another and leaves
+out sources.
+
 ``make check-bumps`` writes the top's bump feed points again from the power grid and compares
 them with ``signoff/prach_top_power.toml``, which the sign-off command reads, so a changed grid
 can't leave the sign-off fed at points off its straps.
@@ -276,7 +291,7 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
    make check-slvt-final check-clock check-offsets check-flat check-hold-buffers check-bumps
    make check-floorplan-top check-floorplan-final
    make check-fourstate-final check-scan-final
-   make bench-fourstate bench-simulators
+   make bench-fourstate bench-simulators check-bench-lists
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
 self-test of a simulation:
@@ -285,6 +300,7 @@ self-test of a simulation:
 
    python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
    python3 scripts/check_hold_buffers.py --level lane --design tests/cases/own_checks/bad_level.def
+   python3 scripts/check_bench_lists.py tests/cases/own_checks/bench_lists_bad.json
    python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
    python3 scripts/check_clock.py --level top --ss tests/cases/own_checks/top_ss_bad.csv \
      --lane-ss tests/cases/own_checks/lane_ss_good.csv

@@ -116,8 +116,6 @@ Open, with their reasons:
 - The testbench notes "all expected reports received" one cycle later in the four-state
   simulator than in Verilator, because its `complete` flag reads the count of open roots in the
   same edge at which another process lowers it. No verdict depends on it.
-- `design.json` and `designs/prach_lane.json` repeat the list of bench runs of
-  `tests/run_bench.sh` for the sign-off command, and nothing checks that they agree.
 
 ## Building and testing
 
@@ -133,7 +131,8 @@ It runs the model's tests, the unit benches, the sign-off command's lock, design
 coverage and mutant checks on both levels, the lane's flow through stitched placement with its
 equivalence check, early sign-off of both levels, the floorplan check, and the quick project
 checks (SLVT share, the four-state reset run, every testbench run in the four-state simulator,
-the scan shift run through every lane chain, and each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
+the scan shift run through every lane chain, the check that the sign-off configurations run the
+bench of `tests/run_bench.sh`, and each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
 to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
 `make handoff` builds the views alone. Build output goes to `build/`.
 
