@@ -249,7 +249,7 @@ check-unit-sizes: unit-sizes
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
-  bench-fourstate check-bench-lists check-mutant-proofs
+  bench-simulators check-bench-lists check-mutant-proofs
 
 # Worst setup and hold slack at each interface of both levels, in both modes, one corner a
 # session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's

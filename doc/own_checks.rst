@@ -258,8 +258,27 @@ four-state simulator from unknown values. A run that fails under a key of the li
 ``BENCH_PENDING`` names (``bench-fourstate/TEST``) is reported as pending and does not fail the
 target, and a listed run that passes fails it, so that a row can't outlive its fault. The
 targets name no list, so every failure counts. ``make bench-simulators`` runs both simulators
-and ends with a table of both verdicts for each test. A test that fails in either simulator fails it. ``BENCH_TESTS`` selects tests by name,
-and a name that the bench does not have fails.
+and ends with a table of both verdicts for each test. A test that fails in either simulator
+fails it, and so does a test whose bench lines (the time-stamped messages, the verdict and the
+figures) differ between the two logs, since a bench free of races and unknown values writes the
+same lines in both. ``make checks`` runs ``make bench-simulators``, and CI runs
+``make bench-fourstate`` alone, because the Verilator build takes about 17 minutes.
+``BENCH_TESTS`` selects tests by name, and a name that the bench does not have fails.
+
+The report checker's ``complete`` flag, which the tests wait on, is sampled at the falling edge
+of ``core_clk``. Sampled at the rising edge, it read the count of open roots in the same edge at
+which the checker lowers it, so the four-state simulator saw the last summary one cycle later
+than Verilator, and the later steps of a test moved by a cycle. Run on that bench (the
+testbench of commit ``9fff322``), ``make bench-simulators BENCH_TESTS="long_basic resets"``
+passed both verdicts and failed on the logs::
+
+   run_bench: long_basic       PASS       PASS       differs
+       <    26965.9 ns bench: all expected reports received at core cycle 29721
+       >    26966.8 ns bench: all expected reports received at core cycle 29722
+   run_bench: 4 runs, 0 failed, 0 pending, 2 tests whose logs differ, 1227.9 s in all
+
+With the sampler at the falling edge, every line of all eleven runs is the same in both
+simulators.
 
 Each driver of the testbench (descriptors, reports ready, pass-through and each fronthaul
 group) draws from its own random source, seeded from the run's seed and the driver. The

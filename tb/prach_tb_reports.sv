@@ -58,7 +58,9 @@ module prach_tb_reports (
     complete = 1'b0;
   end
 
-  always @(posedge core_clk)
+  // Sampled at the falling edge: the count is lowered at a rising edge by the monitor, and a
+  // sample at that edge would depend on which process a simulator runs first.
+  always @(negedge core_clk)
     complete <= (groups_open == 0);
 
   // Read expected.hex and split it into roots at each summary.

@@ -3,7 +3,7 @@
 #
 # Usage: tests/run_bench.sh [TEST...]. BENCH_SIMULATOR names the simulator: verilator (the
 # default), fourstate, or both in turn ("verilator fourstate"), which ends with a table of both
-# verdicts. BENCH_RTL replaces the design files, BENCH_BUILD the folder that holds each
+# verdicts and fails a run whose bench lines differ between them. BENCH_RTL replaces the design files, BENCH_BUILD the folder that holds each
 # simulator's build, BENCH_PLUSARGS is added to every run, and BENCH_TIMEOUT bounds each run in
 # seconds. A failed run whose key (bench-SIMULATOR/TEST) is listed in the file that
 # BENCH_PENDING names is reported but not counted, and a listed run that passes fails.
@@ -152,6 +152,7 @@ simulate() {
 
 declare -A verdicts
 failed=0
+differing=0
 open=0
 total=0
 total_start=$EPOCHREALTIME
@@ -217,23 +218,52 @@ for simulator in "${simulators[@]}"; do
   done
 done
 
-# Put the verdicts of both simulators side by side
+# The bench's own lines of a run's log: its time-stamped messages, its verdict and its figures
+bench_lines() {
+  grep -E '^[[:space:]]*[0-9]+(\.[0-9]+)? ns |^BENCH |^FIGURE' "$1"
+}
+
+# Put the verdicts of both simulators side by side, and compare the bench's lines of each run
+# with those of the first simulator: a bench free of races and unknown values writes the same
+# lines in both, so a run whose lines differ fails.
 if [ ${#simulators[@]} -gt 1 ]; then
   printf 'run_bench: %-16s' test
   printf ' %-10s' "${simulators[@]}"
-  echo
+  echo " log"
   for run in "${selected[@]}"; do
+    name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
     test=$(echo "$run" | sed -e 's/^+test=//' -e 's/ .*//')
+    file=$(echo "$name" | tr ',=+' '___').log
     printf 'run_bench: %-16s' "$test"
     first=${verdicts[${simulators[0]},$test]}
     differs=
     for simulator in "${simulators[@]}"; do
       printf ' %-10s' "${verdicts[$simulator,$test]}"
-      [ "${verdicts[$simulator,$test]}" = "$first" ] || differs=differs
+      [ "${verdicts[$simulator,$test]}" = "$first" ] || differs="verdicts differ"
     done
-    echo " $differs"
+    first_log=$builds/${simulators[0]}/$file
+    lines=same
+    for simulator in "${simulators[@]:1}"; do
+      other_log=$builds/$simulator/$file
+      if [ ! -s "$first_log" ] || [ ! -s "$other_log" ]; then
+        lines="missing"
+      elif ! diff -q <(bench_lines "$first_log") <(bench_lines "$other_log") > /dev/null; then
+        lines="differs"
+      fi
+    done
+    echo " $lines${differs:+ $differs}"
+    if [ "$lines" != same ]; then
+      differing=$((differing + 1))
+      if [ "$lines" = differs ]; then
+        diff <(bench_lines "$first_log") <(bench_lines "$other_log") | head -n 6 | sed 's/^/    /'
+      fi
+    fi
   done
 fi
 
-echo "run_bench: $total runs, $failed failed, $open pending, $(elapsed "$total_start") s in all"
-[ $failed -eq 0 ]
+if [ ${#simulators[@]} -gt 1 ]; then
+  echo "run_bench: $total runs, $failed failed, $open pending, $differing tests whose logs differ, $(elapsed "$total_start") s in all"
+else
+  echo "run_bench: $total runs, $failed failed, $open pending, $(elapsed "$total_start") s in all"
+fi
+[ $failed -eq 0 ] && [ $differing -eq 0 ]

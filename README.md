@@ -113,9 +113,6 @@ Open, with their reasons:
   differ.
 - The four-state reset run can't show a lost reset of the engine sequencer's `read_single`
   (lane draw 102), because the RTL decodes its idle state from unknown values.
-- The testbench notes "all expected reports received" one cycle later in the four-state
-  simulator than in Verilator, because its `complete` flag reads the count of open roots in the
-  same edge at which another process lowers it. No verdict depends on it.
 
 ## Building and testing
 
