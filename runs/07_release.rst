@@ -199,11 +199,22 @@ planted fault caught::
    PASS  faults       1 of 1 items passed, 314 s
    SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The top's ``signoff run --release`` at ``079d8de`` had passed every check it had finished (lock,
-design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, grid, macros, power,
-parasitics, electrical, slack, corners, lvs and ir) when this record was last written, with
-drc and the rest still running. Its verdict is not recorded, so release 1.1 is not yet signed
-off at the top, and release 1.0 stays the signed-off release.
+The top's first ``signoff run --release`` at ``079d8de`` (on four cores) had passed every check
+it had finished, ``ir`` the last of them, when the machine's session ended during ``drc``, so it
+gave no verdict. It was run again in the same checkout on twelve cores, from the same builds,
+and passed in 2 h 17 min, with the lock compared::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4449 s
+   PASS  ir           2 of 2 items passed, 7929 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those of the whole sign-off above (setup +7.8 ps, hold +3.1 ps, 285.01 mW,
+8,395.2 um2 of cells, corr_cycles 6,103). Both levels are then SIGNOFF PASS in their whole and
+their release runs, and ``make checks`` passed, so this run makes release 1.1: sign-off run at
+``8000edf``, release runs at ``079d8de``.
 
 CI (``.ci/run`` in a fresh clone of ``8000edf``, with an empty home folder) passed in 28
 minutes, with every testbench run passing in the four-state simulator.

@@ -169,3 +169,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 3,847
      - :doc:`07_release`
+   * - 07b
+     - top
+     - release sign-off
+     - +7.8
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 8,395
+     - :doc:`07_release`
