@@ -10,14 +10,16 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.0, signed off.** Both levels are routed to GDS from the frozen RTL with no
-router violations. From a clean checkout, `make signoff` rebuilt both levels and the sign-off
-command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks`
-passed; `signoff run --release` passed on each level as well. This is run 06 in
-[runs/](runs/README.rst) ([record](runs/06_release.rst)), at commit `f9f032e`, whose layouts are
-those of run 05 bit for bit. The commits after it change documents and run records, and add
-the `make port-slack` target of the integration notes, which neither `make signoff`, `make
-checks` nor `make ci` runs.
+**Status: release 1.1, signed off.** Both levels are routed to GDS from the frozen RTL with no
+router violations. From a clean checkout of `8000edf`, `make signoff` rebuilt both levels and the
+sign-off command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and
+`make checks` passed; at `079d8de`, which corrects only the name of the lane's planted fault,
+`signoff run --release` passed on each level on those builds. This is run 07 in
+[runs/](runs/README.rst) ([record](runs/07_release.rst)), whose layouts are those of runs 05 and
+06 bit for bit, and the target table's figures come from it unless a row names another run. The
+commits after it change documents and run records, add the check of the sign-off
+configurations' bench lists, and correct a race in the testbench's report checker; none of them
+changes a design, constraint or flow file.
 
 ## Releases
 
@@ -26,6 +28,7 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 | Release | Sign-off run's commit | Record's commit | Run |
 |---|---|---|---|
 | 1.0 | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
+| 1.1 | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
 
 ## RTL freeze and outline
 
@@ -38,33 +41,33 @@ from a report, a review finding or a failing test, named in its commit.
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup, functional mode, SS / FF | no negative slack | +40.0 / +306.2 ps | +7.8 / +189.3 ps | sign-off `slack`, run 06 |
-| Setup, shift mode, SS / FF | no negative slack | +6,037 / +6,367 ps | +892.3 / +896.8 ps | sign-off `slack`, run 06 |
-| Hold, functional mode, SS / FF | no negative slack | +20.8 / +7.0 ps | +13.0 / +4.4 ps | sign-off `slack`, run 06 |
-| Hold, shift mode, SS / FF | no negative slack | +20.8 / +8.5 ps | +13.0 / +3.1 ps | sign-off `slack`, run 06 |
-| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 06 |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size`, run 06 |
+| Setup, functional mode, SS / FF | no negative slack | +40.0 / +306.2 ps | +7.8 / +189.3 ps | sign-off `slack`, run 07 |
+| Setup, shift mode, SS / FF | no negative slack | +6,037 / +6,367 ps | +892.3 / +896.8 ps | sign-off `slack`, run 07 |
+| Hold, functional mode, SS / FF | no negative slack | +20.8 / +7.0 ps | +13.0 / +4.4 ps | sign-off `slack`, run 07 |
+| Hold, shift mode, SS / FF | no negative slack | +20.8 / +8.5 ps | +13.0 / +3.1 ps | sign-off `slack`, run 07 |
+| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 07 |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size`, run 07 |
 | Placed cells, whole block | about 224,000 | 23,431 a lane | 252,894 (eight lanes and the top's 65,446) | final DEFs, run 05 |
-| Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 06 |
-| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 06 |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | 1.68% VDD, 1.54% VSS | sign-off `ir`, run 06 |
-| Power, typical corner, workload run | | 26.54 mW | 285.0 mW, lanes included | sign-off `power`, run 06 |
-| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 06 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 06 |
-| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 06 |
-| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 06 |
-| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 522.4 ps | `scripts/check_clock.py`, run 06 |
-| Skew at SS | 80 ps / 100 ps | 42.4 ps | 54.2 ps | `scripts/check_clock.py`, run 06 |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py`, run 06 |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.2 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 06 |
-| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py`, run 06 |
-| Hold buffers, share of cell area | 10% | 3.2% | 6.1% | `scripts/check_hold_buffers.py`, run 06 |
-| Flat timing across the hierarchy, between registers | no negative slack | setup +12.0 ps at SS; hold +7.3 ps (func FF), +9.6 ps (shift FF) | | `scripts/flat_timing.tcl`, run 06 |
+| Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 07 |
+| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 07 |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | 1.68% VDD, 1.54% VSS | sign-off `ir`, run 07 |
+| Power, typical corner, workload run | | 26.54 mW | 285.0 mW, lanes included | sign-off `power`, run 07 |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 07 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 07 |
+| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 07 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 07 |
+| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 07 |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 522.4 ps | `scripts/check_clock.py`, run 07 |
+| Skew at SS | 80 ps / 100 ps | 42.4 ps | 54.2 ps | `scripts/check_clock.py`, run 07 |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py`, run 07 |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.2 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 07 |
+| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py`, run 07 |
+| Hold buffers, share of cell area | 10% | 3.2% | 6.1% | `scripts/check_hold_buffers.py`, run 07 |
+| Flat timing across the hierarchy, between registers | no negative slack | setup +12.0 ps at SS; hold +7.3 ps (func FF), +9.6 ps (shift FF) | | `scripts/flat_timing.tcl`, run 07 |
 | Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl`, run 05 |
-| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 06 |
-| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 06 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 06 |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 07 |
+| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 07 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 07 |
 
 The whole block holds 252,894 placed cells against the plan's estimate of about 224,000. As the
 specification gives it (section Units), the number of complex multipliers in each lane is set to
@@ -73,17 +76,19 @@ two about 290,000, so it stays 1.
 
 ## Closed and open
 
-Closed since release 1.0, in [run 07](runs/07_release.rst): the `resets` run's failure in the
+Closed in release 1.1 ([run 07](runs/07_release.rst)): the `resets` run's failure in the
 four-state simulator, whose cause was a testbench check that read the lanes too late while the
 other group's check held the ring (corrected, and shown failing on a planted fault in both
-simulators), every testbench run in both simulators (`make bench-fourstate` in `make checks` and
-CI), a check that the registers the core reset clears are known after it, answers to every
-mutant survivor, and the capture masks for the test engineer. Release 1.1's sign-off runs are in
-progress: at `8000edf` both levels are SIGNOFF PASS, with run 06's figures, and at `079d8de`,
-after a misnamed fault item was corrected, the lane's `signoff run --release` passed. The
-`make checks` passed there too. The top's release run had not ended when this was written.
+simulators), every testbench run in both simulators (`make bench-fourstate` in `make checks`
+and CI), a check that the registers the core reset clears are
+known after it, answers to every mutant survivor, and the capture masks for the test engineer.
 
-Closed in this release: the top's static IR drop (3.35% before M7 straps were added over each
+Closed after release 1.1: the sign-off configurations' bench lists are held to
+`tests/run_bench.sh` (`make check-bench-lists`), and the report checker's `complete` flag no
+longer races, so both simulators write the same bench lines; `make bench-simulators`, which
+now takes the place of `make bench-fourstate` in `make checks`, fails where they differ.
+
+Closed in release 1.0: the top's static IR drop (3.35% before M7 straps were added over each
 lane, [run 05](runs/05_closure.rst)), the outlines fixed as numbers, the ingress port's overflow
 specified and driven in the bench (the lane's last non-equivalent mutant survivor is caught),
 `scan_out` checked after flushing every chain, the floorplan checked at both levels, and the
