@@ -153,7 +153,7 @@ Timing views
 
 A corrected note on the sign-off command's closing traps says that a partition's timing view
 must be written with one corner loaded, or the fast view takes the slow corner's delays. The
-flow already writes each corner's views in a session of its own (``make handoff``), so nothing
+flow already writes each corner's views in a tool run of its own (``make handoff``), so nothing
 changed.
 
 Release run
@@ -200,8 +200,8 @@ planted fault caught::
    SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The top's first ``signoff run --release`` at ``079d8de`` (on four cores) had passed every check
-it had finished, ``ir`` the last of them, when the machine's session ended during ``drc``, so it
-gave no verdict. It was run again in the same checkout on twelve cores, from the same builds,
+it had finished, ``ir`` the last of them, when the machine stopped during ``drc``, so it gave
+no verdict. It was run again in the same checkout on twelve cores, from the same builds,
 and passed in 2 h 17 min, with the lock compared::
 
    PASS  lock         2 of 2 items passed, 0 s
