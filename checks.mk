@@ -9,7 +9,7 @@ CHECK_TOP_DB ?= $(FLOW)/top/11_eco.odb
 # Extracted parasitics of each final layout, by corner (ss, ff)
 check_spef = $(FLOW)/$(1)/final_$(2).spef
 
-.PHONY: check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
+.PHONY: power-breakdown check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
   check-fourstate-mutants check-mutant-proofs \
   check-floorplan-top check-floorplan-final offset-table \
@@ -69,6 +69,11 @@ BENCH_PLANTED := $(CHECKS)/bench_planted
 bench_planted = BENCH_SIMULATOR=fourstate BENCH_FOURSTATE=$(BENCH_FOURSTATE) BENCH_BUILD=$(BENCH_PLANTED) \
   tests/run_bench.sh
 
+# Run the power breakdown on a two-cell case, as it is and with its sign-off total changed
+POWER_CASE := tests/cases/own_checks/power_case
+power_case = python3 scripts/power_breakdown.py --level lane --signoff $(1) --netlist $(1)/final.v \
+  --config $(1)/config.toml
+
 # Each check must fail on its bad input
 check-self-test: check-fourstate-mutants
 	! python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
@@ -95,6 +100,12 @@ check-self-test: check-fourstate-mutants
 	! python3 scripts/bump_sources.py tests/cases/own_checks/bad_level.def --out $(CHECKS)/bad_bumps.toml
 	tools/fourstate.sh --self-test
 	! python3 scripts/check_bench_lists.py tests/cases/own_checks/bench_lists_bad.json
+	$(call power_case,$(POWER_CASE)) > $(CHECKS)/power_case.log
+	rm -rf $(CHECKS)/power_bad
+	cp -r $(POWER_CASE) $(CHECKS)/power_bad
+	sed -i 's/"power_mw": 0.4002/"power_mw": 1.0/' $(CHECKS)/power_bad/report.json
+	$(call power_case,$(CHECKS)/power_bad) > $(CHECKS)/power_bad.log; test $$? -eq 1
+	grep -F 'the classes add up to 0.400 mW, sign-off reports 1.000 mW' $(CHECKS)/power_bad.log
 	rm -rf $(BENCH_PLANTED)
 	mkdir -p $(BENCH_PLANTED)/cases
 	$(bench_planted) no_such_test > $(BENCH_PLANTED)/unknown.log; test $$? -eq 1
@@ -249,7 +260,19 @@ check-unit-sizes: unit-sizes
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
-  bench-simulators check-bench-lists check-mutant-proofs
+  bench-simulators check-bench-lists check-mutant-proofs power-breakdown
+
+# Power of both levels by class and by unit, from the sign-off command's power figures and
+# table of instances, and the final netlists for the units
+POWER_RUN ?= this build
+power-breakdown: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/power_breakdown.py --level lane --signoff build/signoff/prach_lane \
+	  --netlist $(CHECK_LANE_NETLIST) --config signoff/prach_lane.toml --run "$(POWER_RUN)" \
+	  --out $(CHECKS)/power_lane.rst
+	python3 scripts/power_breakdown.py --level top --signoff build/signoff/prach_top \
+	  --netlist $(CHECK_TOP_NETLIST) --config signoff/prach_top.toml \
+	  --lane-report build/signoff/prach_lane/report.json --run "$(POWER_RUN)" --out $(CHECKS)/power_top.rst
 
 # Worst setup and hold slack at each interface of both levels, in both modes, one corner a
 # session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's

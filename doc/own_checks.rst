@@ -56,6 +56,11 @@ input is missing or can't be read, so a check that can't run never passes.
        command reads, against those of ``tests/run_bench.sh``
      - the same runs in the same order, every source listed
      - ``design.json``, ``designs/prach_lane.json``, ``tests/run_bench.sh``
+   * - ``scripts/power_breakdown.py``
+     - Power of a level by class and by unit, from the sign-off command's power figures and its
+       table of instances (a report, not a target)
+     - classes add up to the sign-off total within 0.2%
+     - the level's sign-off folder, final netlist and sign-off configuration
    * - ``scripts/bump_sources.py``
      - The bump feed points of the top's sign-off, from the power grid's M9 straps
      - the committed points
@@ -299,6 +304,38 @@ out sources.
 them with ``signoff/prach_top_power.toml``, which the sign-off command reads, so a changed grid
 can't leave the sign-off fed at points off its straps.
 
+Power breakdown
+---------------
+
+``scripts/power_breakdown.py`` (``make power-breakdown``, in ``make checks``) splits the power
+that the sign-off command measured on the workload run into classes and units. It reads the
+command's figures, its table of instances and the activity that the power was computed with,
+and writes ``build/checks/power_lane.rst`` and ``power_top.rst``.
+
+- The SRAMs' fixed share is the configuration's ``macro_mw`` for each macro. Their clock pins
+  take the clock pin's energy per transition in the macro's Liberty times the pin's transitions,
+  and the rest of their internal, switching and leakage power is the other pins and leakage.
+- A register's clock pin takes the internal energy per clock transition of its cell, measured on
+  the registers of that cell whose data and outputs never toggle in the workload. Cells without
+  such a register take the figure of the same cell at another threshold. The figure is an
+  estimate, since the scan input's share is left in it.
+- Cells that the layout adds are classed by the names that the flow gives them: ``clkbuf_`` and
+  the SRAM branches' delay cells are the clock tree, ``hold`` the hold buffers, ``rebuffer``,
+  ``load_slew`` and ``max_length`` the repeaters on long nets, ``input`` and ``output`` the
+  port buffers. Clock gates and registers are classed by their cells, and everything else is
+  combinational logic.
+- Units are those of ``scripts/unit_cells.py``. A cell without a unit in its name joins the unit
+  whose registers it drives, as at synthesis, and the cells that the layout adds are also listed
+  by the unit that they serve.
+- At the top, the lanes are the top's macro figure less its SRAMs, and it must equal eight times
+  the lane's own run within 0.2% when ``--lane-report`` is given.
+
+The classes must add up to the command's total within 0.2%, or the script fails, and it fails on
+an unread line of the activity, a row of the table whose parts do not add up, or an instance
+that the netlist does not hold. ``tests/cases/own_checks/power_case`` is a two-cell lane that
+passes, and ``make check-self-test`` runs it again with its sign-off total changed, which must
+fail.
+
 Running the checks
 ------------------
 
@@ -311,6 +348,7 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
    make check-floorplan-top check-floorplan-final
    make check-fourstate-final check-scan-final
    make bench-fourstate bench-simulators check-bench-lists
+   make power-breakdown
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
 self-test of a simulation:

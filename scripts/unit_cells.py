@@ -308,6 +308,10 @@ class Sizer:
                 reach[name] = frozenset(found)
         return reach
 
+    def is_anonymous(self, name):
+        """An instance whose name does not give its unit."""
+        return name.startswith(("_", "clockgate$"))
+
     def attribute(self, level, keys):
         """Return {instance: key} for every standard cell of the level."""
         units = {}
@@ -316,7 +320,7 @@ class Sizer:
             if master == BLOCK:
                 named[name] = "lane pins"
                 continue
-            anonymous = name.startswith(("_", "clockgate$"))
+            anonymous = self.is_anonymous(name)
             unit = None if anonymous else unit_of(name, keys) or level
             if SRAM.match(master):
                 named[name] = unit or level
