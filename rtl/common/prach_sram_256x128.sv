@@ -2,6 +2,7 @@
 
 module prach_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -9,8 +10,19 @@ module prach_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic gated_clk;
+
+  // Clock the macro only in cycles with an access. Its clock pin draws the same energy in every
+  // clocked cycle, enabled or not, and most cycles have no access.
+  prach_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -235,6 +235,7 @@ module prach_engine
   for (genvar b = 0; b < 2; b++) begin : g_bank
     prach_sram_256x64 u_bank (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),

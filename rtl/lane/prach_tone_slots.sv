@@ -98,6 +98,7 @@ module prach_tone_slots (
 
     prach_sram_256x128 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .enable     (macro_enable[slot]),
       .write      (macro_write[slot]),
       .address    (macro_address[slot]),

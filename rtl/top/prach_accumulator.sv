@@ -2,6 +2,7 @@
 
 module prach_accumulator (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          comb_read,
   input  logic          comb_write,
   input  logic [7:0]    comb_address,
@@ -47,6 +48,7 @@ module prach_accumulator (
 
   prach_sram_256x128 u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (busy | det_read),
     .write      (comb_write),
     .address    (busy ? comb_address : det_address),

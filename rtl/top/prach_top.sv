@@ -343,6 +343,7 @@ module prach_top (
   for (genvar b = 0; b < 8; b++) begin : g_bank
     prach_accumulator u_accumulator (
       .clk          (core_root),
+      .scan_en      (scan_en),
       .comb_read    (comb_read[b]),
       .comb_write   (comb_write[b]),
       .comb_address (comb_address),
