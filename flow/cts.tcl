@@ -15,18 +15,19 @@ set_wire_rc -clock -layer M5
 source flow/sram_clock.tcl
 set plan [planned_offsets $level]
 
-# Take the SRAM clock pins off the clock net, so the tree is balanced on the registers alone
+# Take each SRAM's clock gate off the clock net, so the tree is balanced on the registers alone
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   set offset [planned_offset $plan [$inst getName]]
-  set net [[$inst findITerm clk] getNet]
-  lappend srams $inst $net $offset
-  disconnect_pin [get_nets [$net getName]] [sram_clock_pin $inst]
+  set gate [sram_gate $inst]
+  set net [[$gate findITerm CLK] getNet]
+  lappend srams $inst $gate $net $offset
+  disconnect_pin [get_nets [$net getName]] [gate_clock_pin $gate]
 }
-puts "cts: [expr {[llength $srams] / 3}] SRAM clock pins held back from the tree"
+puts "cts: [expr {[llength $srams] / 4}] SRAM clock gates held back from the tree"
 
 # Build the trees
 source flow/$level/clock.tcl
@@ -57,36 +58,27 @@ estimate_parasitics -placement
 # Time the tree nominally, as the offsets are planned
 nominal_clocks
 
-# Hang each SRAM on the tap of its clock's tree, and the size of a buffer of its own beside
-# the pin, that bring its clock pin nearest its planned offset from the mean register
-# arrival. The buffer keeps the tap's wire short and the pin's slew sharp. Each choice is
-# timed: the taps whose arrival, plus the buffer and the wire to it, comes nearest are tried
-# in turn, each with every size.
-# Make each SRAM's branch: buffer, net and the SRAM's clock pin, first on the tree's root net,
-# which is left out of the taps because its driver is the root multiplexer or the port
+# Hang each SRAM's clock gate on the tap of its clock's tree, at the size, that bring the
+# SRAM's clock pin nearest its planned offset from the mean register arrival. The gate sits
+# beside the pin and drives it alone, which keeps the pin's slew sharp. Each choice is timed:
+# the taps whose arrival, plus the gate and the wire to it, comes nearest are tried in turn,
+# each with every size. Each gate starts on the tree's root net, which is left out of the taps
+# because its driver is the root multiplexer or the port.
 set hung [dict create sram {}]
-foreach {inst net offset} $srams {
+foreach {inst gate net offset} $srams {
   set load [lindex [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] 0]
   set clock_name [get_name [lindex [get_property $load clocks] 0]]
   if {![dict exists $hung taps $clock_name]} {
     dict set hung taps $clock_name [lrange [tree_taps $net] 3 end]
     puts "cts: [expr {[llength [dict get $hung taps $clock_name]] / 3}] taps in the tree of $clock_name below [$net getName]"
   }
+  connect_pin [$net getName] [gate_clock_pin $gate]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   set pin [centre [[$inst findITerm clk] getBBox]]
-  set index [dict size [dict get $hung sram]]
-  set buffer sram_clock_buffer_$index
-  set branch sram_clock_$index
-  make_instance $buffer [lindex $sram_clock_buffers 0]
-  make_net $branch
-  connect_pin [$net getName] $buffer/A
-  connect_pin $branch $buffer/Y
-  connect_pin $branch [sram_clock_pin $inst]
-  [$block findNet $branch] setSigType CLOCK
   set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-  set buffer_inst [$block findInst $buffer]
-  $buffer_inst setLocation [expr {[lindex $pin 0] + $side * round(5.0 * $dbu)}] [lindex $pin 1]
-  $buffer_inst setPlacementStatus PLACED
-  dict set hung sram [$inst getName] [list $buffer_inst $offset $clock_name]
+  $gate setLocation [expr {[lindex $pin 0] + $side * round(5.0 * $dbu)}] [lindex $pin 1]
+  $gate setPlacementStatus PLACED
+  dict set hung sram [$inst getName] [list $gate $offset $clock_name]
 }
 
 # Each branch loads its tap and moves the registers' mean, so choose every SRAM's tap and
@@ -99,30 +91,29 @@ for {set pass 1} {$pass <= $sram_passes} {incr pass} {
     dict set means $clock_name [mean_register_arrival $clock_name]
   }
   dict for {name entry} [dict get $hung sram] {
-    lassign $entry buffer_inst offset clock_name
+    lassign $entry gate offset clock_name
     set inst [$block findInst $name]
-    set buffer [$buffer_inst getName]
     set target [expr {[dict get $means $clock_name] + $offset}]
     set pin [centre [[$inst findITerm clk] getBBox]]
     set ranked {}
     foreach {tap arrival location} [dict get $hung taps $clock_name] {
       set distance [expr {(abs([lindex $location 0] - [lindex $pin 0]) + abs([lindex $location 1] - [lindex $pin 1])) / double($dbu)}]
-      set guess [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
+      set guess [expr {$arrival + $sram_gate_delay + $sram_wire_delay * $distance}]
       lappend ranked [list $tap [expr {abs($guess - $target)}]]
     }
     set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_tap_trials - 1}]]
     puts [format "cts: pass %d, SRAM %s aims at %.1f ps, register mean %.1f ps, first tap %s" $pass $name \
       $target [dict get $means $clock_name] [[lindex $ranked 0 0] getName]]
-    set current [[$buffer_inst findITerm A] getNet]
+    set current [[$gate findITerm CLK] getNet]
     set best ""
     foreach candidate $ranked {
       set tap [lindex $candidate 0]
-      disconnect_pin [$current getName] $buffer/A
-      connect_pin [$tap getName] $buffer/A
+      disconnect_pin [$current getName] [gate_clock_pin $gate]
+      connect_pin [$tap getName] [gate_clock_pin $gate]
       set current $tap
       estimate_parasitics -placement
-      foreach cell $sram_clock_buffers {
-        replace_cell $buffer $cell
+      foreach cell $sram_clock_gates {
+        replace_cell [get_cells [$gate getName]] $cell
         set miss [expr {[pin_arrival $inst clk] - $target}]
         if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
           set best [list $tap $cell $miss]
@@ -130,9 +121,9 @@ for {set pass 1} {$pass <= $sram_passes} {incr pass} {
       }
     }
     lassign $best tap cell miss
-    disconnect_pin [$current getName] $buffer/A
-    connect_pin [$tap getName] $buffer/A
-    replace_cell $buffer $cell
+    disconnect_pin [$current getName] [gate_clock_pin $gate]
+    connect_pin [$tap getName] [gate_clock_pin $gate]
+    replace_cell [get_cells [$gate getName]] $cell
     puts [format "cts: pass %d, SRAM %s on %s through %s, %+.1f ps from plan" $pass $name [$tap getName] $cell $miss]
   }
 }
@@ -142,11 +133,11 @@ estimate_parasitics -placement
 
 # Report each SRAM's offset on the legal placement
 dict for {name entry} [dict get $hung sram] {
-  lassign $entry buffer offset clock_name
+  lassign $entry gate offset clock_name
   set mean [mean_register_arrival $clock_name]
   set arrival [pin_arrival [$block findInst $name] clk]
   puts [format "cts: SRAM %s on %s through %s, arrival %.1f ps, offset %.1f ps from the registers' mean, %+.1f ps from plan" \
-    $name [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] $arrival \
+    $name [[[$gate findITerm CLK] getNet] getName] [[$gate getMaster] getName] $arrival \
     [expr {$arrival - $mean}] [expr {$arrival - $mean - $offset}]]
 }
 

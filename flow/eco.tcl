@@ -16,9 +16,9 @@ report_tns
 
 # Bring each SRAM clock back to its planned offset on extracted wires. The clock tree stage
 # chose the branches on estimated wires, which extraction reads faster on the long branches.
-# A branch more than half the 15 ps window off its plan has its buffer resized to the size
-# that comes nearest. A branch that is still early through the weakest size gets a delay
-# cell ahead of its buffer, beside it, so that the tap's wire and the SRAM pin's slew stay as
+# A branch more than half the 15 ps window off its plan has its SRAM clock gate resized to the
+# size that comes nearest. A branch that is still early through the weakest size gets a delay
+# cell ahead of its gate, beside it, so that the tap's wire and the SRAM pin's slew stay as
 # they are, with the pair of sizes that comes nearest, unless that misses by more. The same rounds balance the lanes' clock pins and the registers on the top's port
 # paths, which must lie within 5% of the period (45.2 ps) of their mean, with 3 ps in hand.
 # The fillers make room, and each round is routed and extracted again.
@@ -91,7 +91,7 @@ proc port_register_outliers {registers window} {
 proc sram_misses {level} {
   set means {}
   lmap branch [sram_branches $level] {
-    lassign $branch buffer sram clock_name offset
+    lassign $branch gate sram clock_name offset
     if {![dict exists $means $clock_name]} {
       dict set means $clock_name [mean_register_arrival $clock_name]
     }
@@ -110,36 +110,36 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
   set changed 0
   remove_fillers
   global_route -start_incremental
-  foreach branch [sram_branches $level] {
-    lassign $branch buffer sram clock_name offset
+  foreach branch [sram_branches $level] index [lsearch -all [sram_branches $level] *] {
+    lassign $branch gate sram clock_name offset
     if {![dict exists $means $clock_name]} {
       dict set means $clock_name [mean_register_arrival $clock_name]
     }
     set target [expr {[dict get $means $clock_name] + $offset}]
-    set original [[$buffer getMaster] getName]
+    set original [[$gate getMaster] getName]
     set best [list $original [expr {[pin_arrival $sram clk] - $target}]]
     if {abs([lindex $best 1]) > $sram_eco_window} {
-      set best [best_cell $buffer $sram_clock_buffers $sram clk $target]
+      set best [best_cell $gate $sram_clock_gates $sram clk $target]
     }
     if {[lindex $best 0] ne $original} {
       incr changed
     }
 
     # Delay a branch that stays early
-    set input [[$buffer findITerm A] getNet]
+    set input [[$gate findITerm CLK] getNet]
     set driver [[lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
     if {[lindex $best 1] < -$sram_eco_window && ![string match HB* [[$driver getMaster] getName]]} {
-      insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell [lindex $sram_delay_cells 0] \
-        -buffer_name [$buffer getName]_delay -net_name [$buffer getName]_delayed
-      set input [[$buffer findITerm A] getNet]
+      insert_buffer -load_pins [gate_clock_pin $gate] -buffer_cell [lindex $sram_delay_cells 0] \
+        -buffer_name sram_clock_delay_$index -net_name sram_clock_delayed_$index
+      set input [[$gate findITerm CLK] getNet]
       set delay [[lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-      $delay setLocation {*}[$buffer getLocation]
+      $delay setLocation {*}[$gate getLocation]
       $delay setPlacementStatus PLACED
       set without $best
       set best ""
       foreach delay_cell $sram_delay_cells {
         replace_cell [get_cells [$delay getName]] $delay_cell
-        lassign [best_cell $buffer $sram_clock_buffers $sram clk $target] cell miss
+        lassign [best_cell $gate $sram_clock_gates $sram clk $target] cell miss
         if {$best eq "" || abs($miss) < abs([lindex $best 2])} {
           set best [list $delay_cell $cell $miss]
         }
@@ -147,11 +147,11 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
       lassign $best delay_cell cell miss
       if {abs($miss) < abs([lindex $without 1])} {
         replace_cell [get_cells [$delay getName]] $delay_cell
-        replace_cell [get_cells [$buffer getName]] $cell
+        replace_cell [get_cells [$gate getName]] $cell
         set best [list "$delay_cell and $cell" $miss]
       } else {
         remove_buffers [get_cells [$delay getName]]
-        replace_cell [get_cells [$buffer getName]] [lindex $without 0]
+        replace_cell [get_cells [$gate getName]] [lindex $without 0]
         set best $without
       }
       incr changed
@@ -213,7 +213,7 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
           break
         }
         set inst [$driver getInst]
-        if {![$inst isDoNotTouch] && ![regexp {^sram_clock_buffer_} [$inst getName]] && $inst ni $candidates} {
+        if {![$inst isDoNotTouch] && $inst ni $candidates} {
           lappend candidates $inst
         }
         set net [[$inst findITerm A] getNet]

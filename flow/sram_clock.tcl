@@ -28,6 +28,20 @@ proc sram_clock_pin {inst} {
   return [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
 }
 
+# The clock gate in front of an SRAM's clock pin
+proc sram_gate {inst} {
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "SRAM [$inst getName] has no clock gate on its clock pin"
+}
+
+proc gate_clock_pin {gate} {
+  return [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+}
+
 proc pin_arrival {inst pin_name} {
   return [get_property [get_pins [get_full_name [get_cells [$inst getName]]]/$pin_name] arrival_max_rise]
 }
@@ -58,22 +72,18 @@ proc nominal_clocks {} {
   }
 }
 
-# Each SRAM's branch buffer, with its SRAM, clock and planned offset
+# Each SRAM's clock gate, with its SRAM, clock and planned offset
 proc sram_branches {level} {
+  global macro_masters
   set plan [planned_offsets $level]
   set branches {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^sram_clock_buffer_\d+$} [$inst getName]]} {
+    if {[[$inst getMaster] getName] ni $macro_masters} {
       continue
     }
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set sram [$iterm getInst]
-      }
-    }
-    set load [get_pins [$inst getName]/A]
-    set clock_name [get_name [lindex [get_property $load clocks] 0]]
-    lappend branches [list $inst $sram $clock_name [planned_offset $plan [$sram getName]]]
+    set gate [sram_gate $inst]
+    set clock_name [get_name [lindex [get_property [gate_clock_pin $gate] clocks] 0]]
+    lappend branches [list $gate $inst $clock_name [planned_offset $plan [$inst getName]]]
   }
   return $branches
 }

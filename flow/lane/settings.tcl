@@ -69,13 +69,15 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_L
 set clock_skew 25
 
-# SRAM clock branches: a buffer beside each clock pin, of one of these sizes, on one of
-# the taps whose arrival lies nearest the target less about 50 ps for the buffer, which
-# drives the SRAM clock pin's 25 fF, and about 0.8 ps for each micron from the tap's driver
-# (run 04, where taps nearest by arrival alone left every SRAM 10 to 35 ps late)
-set sram_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sram_buffer_delay 50.0
+# SRAM clock branches: the SRAM's own clock gate beside each clock pin, at one of these sizes,
+# on one of the taps whose arrival lies nearest the target less about 35 ps for the gate,
+# which drives the SRAM clock pin's 25 fF, and about 0.8 ps for each micron from the tap's
+# driver (run 04, where taps nearest by arrival alone left every SRAM 10 to 35 ps late, and
+# run 08, where a buffer ahead of the gate left every lane SRAM 10 to 26 ps late even on
+# the first tap)
+set sram_clock_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4DC_ASAP7_75t_L
+  ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set sram_gate_delay 35.0
 set sram_wire_delay 0.8
 set sram_tap_trials 16
 set sram_passes 3
