@@ -545,7 +545,11 @@ of their own clock.
 
 Clock gates are the kit's ICG cells behind ``prach_clock_gate``, with the test enable on
 ``scan_en``, so every gate is open in shift mode. Registers are gated by unit where the unit has
-idle cycles. The pass-through and the ingress slices run every cycle and are not gated.
+idle cycles. The pass-through and the ingress slices run every cycle and are not gated. Every
+SRAM wrapper gates its macro's clock with the macro's enable, because the macro's clock pin
+draws 1.345 pJ an edge whether the macro is enabled or not. After a cycle without an access the
+read data then holds its last word, where an ungated macro leaves it unknown, and no logic reads
+it in such a cycle.
 
 Resets
 ~~~~~~
@@ -858,8 +862,8 @@ pins in the same way, and boundary hold is checked flat at FF.
 Scheduled sinks
 ~~~~~~~~~~~~~~~
 
-The 40 SRAM clock pins are scheduled sinks. Each is hung on an earlier tap of its level's tree,
-so that it is clocked early, planned at about -50 ps at SS and set from the first routed timing.
+The 40 SRAM clock pins are scheduled sinks. Each SRAM's clock gate is placed beside its clock
+pin and hung on an earlier tap of its level's tree, so that the SRAM is clocked early, planned at about -50 ps at SS and set from the first routed timing.
 An SRAM's clock-to-output is 218 ps, so its read paths are long, and the early clock moves the
 read data out earlier by the offset.
 The SRAM's input hold is 50 ps (55 ps with the 10% derate of a typical-only view), and the early

@@ -111,7 +111,7 @@ def write_table(path, table, slack, limit):
         "=======================",
         "",
         "The scheduled sinks are the SRAM clock pins. Each hangs on an earlier tap of its level's",
-        "``core_clk`` tree, through a buffer of its own, so that the SRAM is clocked ahead of the",
+        "``core_clk`` tree, through the SRAM's own clock gate, so that the SRAM is clocked ahead of the",
         "registers around it. The lane's rows stand for all eight lanes, because every lane is the same",
         "layout, and the top's rows are its accumulation banks.",
         "",
