@@ -215,74 +215,74 @@ tables here no longer match the synthesized netlists.
      - Area (um2)
    * - ingress FIFO
      - ``u_ingress_fifo``
-     - 1,178
+     - 1,177
      - 707
-     - 261.0
+     - 261.5
    * - decompressor
      - ``u_decompressor``
-     - 4,689
+     - 4,765
      - 1,097
-     - 725.2
+     - 730.0
    * - tone slots
      - ``u_tone_slots``
-     - 1,419
+     - 1,422
      - 687
-     - 274.5
+     - 275.1
    * - root generator with its cosine and sine tables
      - ``u_engine.u_root_gen``, ``u_engine.u_table``
-     - 1,423
+     - 1,447
      - 81
-     - 157.5
+     - 158.8
    * - complex multiplier (correlator and IFFT)
      - ``u_engine.u_cmul``
-     - 3,036
+     - 3,108
      - 354
-     - 442.6
+     - 448.7
    * - IFFT engine: butterfly, twiddles, control, tone and weight registers
      - ``u_engine``
-     - 3,371
+     - 3,414
      - 948
-     - 513.5
+     - 517.2
    * - power and scaling
      - ``u_engine.u_power``
-     - 2,296
+     - 2,382
      - 358
-     - 336.4
+     - 344.0
    * - lane control
      - ``u_control``
-     - 1,410
+     - 1,415
      - 585
-     - 256.9
+     - 257.4
    * - configuration and status registers
      - ``u_regs``
-     - 433
+     - 471
      - 129
-     - 66.7
+     - 67.9
    * - register bridge
      - ``u_reg_bridge``
-     - 457
+     - 464
      - 157
-     - 77.0
+     - 77.4
    * - ring node
      - ``u_ring_node``
-     - 205
+     - 210
      - 67
-     - 33.8
+     - 34.1
    * - port registers and reset fan-out
      -
-     - 166
+     - 165
      - 58
      - 24.2
    * - logic shared by several units
      -
-     - 60
+     - 53
      - 0
-     - 4.1
+     - 3.8
    * - Standard cells
      -
-     - 20,143
+     - 20,493
      - 5,228
-     - 3,173.3
+     - 3,200.2
    * - SRAMs (2 x 256x64, 2 x 256x128)
      -
      - 4
@@ -300,24 +300,24 @@ tables here no longer match the synthesized netlists.
      - Area (um2)
    * - descriptor intake and occasion table
      - ``u_control.u_desc_intake``, ``u_control.u_occasion_table``
-     - 3,786
+     - 3,785
      - 940
-     - 568.2
+     - 567.7
    * - scheduler, time base and event collection
      - ``u_control``
-     - 2,892
+     - 2,893
      - 471
-     - 419.2
+     - 419.6
    * - region allocation
      - ``u_control.u_region_alloc``
-     - 2,314
+     - 2,313
      - 416
      - 319.6
    * - profile allocation and root records
      - ``u_control.u_profile_alloc``
-     - 3,320
+     - 3,282
      - 1,298
-     - 596.3
+     - 592.5
    * - lane ports: commands, events, landing registers (8)
      - ``u_port``
      - 1,208
@@ -325,24 +325,24 @@ tables here no longer match the synthesized netlists.
      - 260.2
    * - combiner adder trees
      - ``u_combiner``
-     - 1,604
+     - 1,599
      - 462
-     - 262.4
+     - 262.3
    * - accumulation loops (8)
      - ``u_accumulator``
-     - 8,360
+     - 8,099
      - 40
-     - 939.2
+     - 913.2
    * - detector
      - ``u_detector``
-     - 5,533
+     - 5,638
      - 928
-     - 790.6
+     - 796.8
    * - report queue
      - ``u_report_queue``
-     - 1,162
+     - 1,160
      - 587
-     - 235.7
+     - 235.4
    * - ingress slices (8)
      - ``u_slice``
      - 1,080
@@ -352,12 +352,12 @@ tables here no longer match the synthesized netlists.
      - ``u_passthrough``
      - 2,052
      - 1,026
-     - 349.4
+     - 344.1
    * - top registers, ring node and register bridge
      - ``u_regs``
-     - 1,344
+     - 1,348
      - 389
-     - 203.6
+     - 204.4
    * - clocks and resets
      - ``u_clock_reset``
      - 69
@@ -370,14 +370,14 @@ tables here no longer match the synthesized netlists.
      - 12.3
    * - logic shared by several units
      -
-     - 55
+     - 54
      - 0
-     - 4.6
+     - 4.5
    * - Standard cells
      -
-     - 34,843
+     - 34,644
      - 7,981
-     - 5,154.5
+     - 5,125.7
    * - SRAMs (8 x 256x128)
      -
      - 8
