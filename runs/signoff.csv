@@ -1,20 +1,20 @@
 name,figure,value
 prach_lane,bench_corr_cycles,6103
-prach_lane,cell_area_um2,3847.25
+prach_lane,cell_area_um2,3798.22
 prach_lane,core_area_um2,14849.5
 prach_lane,die_area_um2,15383.8
 prach_lane,excepted_endpoints,320
 prach_lane,exceptions,12
-prach_lane,hold_slack_ns,0.006992
+prach_lane,hold_slack_ns,0.007446
 prach_lane,max_delays_ns,0.90422
 prach_lane,period_ns,0.90422
-prach_lane,power_mw,26.7529
-prach_lane,setup_slack_ns,0.039994
-prach_lane,synth_cells,20143
+prach_lane,power_mw,17.9972
+prach_lane,setup_slack_ns,0.039613
+prach_lane,synth_cells,20493
 prach_lane,timed_endpoints,22186
-prach_lane,wire_length_um,141809
+prach_lane,wire_length_um,139528
 prach_top,bench_corr_cycles,6103
-prach_top,cell_area_um2,8395.21
+prach_top,cell_area_um2,8304.29
 prach_top,core_area_um2,197105
 prach_top,die_area_um2,199108
 prach_top,excepted_endpoints,188
@@ -22,8 +22,8 @@ prach_top,exceptions,12
 prach_top,hold_slack_ns,0.008634
 prach_top,max_delays_ns,0.90422
 prach_top,period_ns,0.90422
-prach_top,power_mw,286.009
+prach_top,power_mw,193.246
 prach_top,setup_slack_ns,0.008918
-prach_top,synth_cells,34843
+prach_top,synth_cells,34644
 prach_top,timed_endpoints,38030
 prach_top,wire_length_um,1.08507e+06
