@@ -3,10 +3,12 @@ Integration notes
 
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
-below and feed its power from bumps above it. Every layout figure on this page comes from run 05,
-the layouts built from the frozen RTL with fixed outlines and a dense M7 grid over each lane, and
-from that run's sign-off and project checks. Run 06 rebuilt the same layouts from a clean
-checkout, and both levels are signed off there (SIGNOFF PASS); the README lists what stays open.
+below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
+draws 193 mW where release 1.1 drew 285 mW. Its power, IR drop, scheduled offsets and capture
+figures on this page come from run 08, and the other layout figures from run 05, the layouts
+built from the frozen RTL with fixed outlines and a dense M7 grid over each lane, which runs 06
+and 07 rebuilt bit for bit. Release 1.2 changes the layouts only around the SRAM clocks, and the
+README's target table gives its timing and clock figures. The README lists what stays open.
 
 Outline and floorplan
 ---------------------
@@ -758,40 +760,22 @@ shift, every clock root carries ``scan_clk``, so a path between two functional c
 becomes a path of one clock through two trees, and each synchronizer's first stage captures the
 other domain's register like any other flop. The project's flat timing of the whole block in
 shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
-what a capture cycle loads. On the released layouts (run 07) four of these inputs miss hold at
-FF, all in the north lanes, where the ``fh_clk0`` tree reaches the lanes earlier than their
-``core_clk`` tree:
+what a capture cycle loads. On the layouts of release 1.2 (run 08) every one of these inputs
+meets hold, by at least +16.5 ps at FF and +42.2 ps at SS, and setup has more than 8.8 ns to
+spare at the 100 MHz scan clock.
 
-.. list-table:: Functional inputs that miss hold in capture at FF (run 07)
-   :header-rows: 1
-   :widths: 12 60 14
-
-   * - Lane
-     - Flop (first stage of the ingress FIFO's overflow synchronizer)
-     - Hold
-   * - 1
-     - ``u_ingress_fifo.u_overflow_sync.stage1``
-     - -13.1 ps
-   * - 3
-     - ``u_ingress_fifo.u_overflow_sync.stage1``
-     - -6.8 ps
-   * - 0
-     - ``u_ingress_fifo.u_overflow_sync.stage1``
-     - -3.0 ps
-   * - 2
-     - ``u_ingress_fifo.u_overflow_sync.stage1``
-     - -0.9 ps
-
-Each is launched by the lane's ``u_ingress_fifo.overflow_toggle`` in the ``fh_clk`` chain. Every
-other functional input meets hold at FF and SS, including the first stages of the other
-fronthaul and ring synchronizers (the FIFO's pointer synchronizers and the register bridge's
-request and acknowledge), and setup has more than 8.8 ns to spare at the 100 MHz scan clock.
+On the layouts of release 1.1 (run 07) four of them missed hold at FF, down to -13.1 ps: the first
+stages of the ingress FIFO's overflow synchronizer (``u_ingress_fifo.u_overflow_sync.stage1``) in
+lanes 0 to 3, launched by the lane's ``u_ingress_fifo.overflow_toggle`` in the ``fh_clk`` chain,
+where the ``fh_clk0`` tree reached the north lanes earlier than their ``core_clk`` tree. The clock
+tree of release 1.2 reaches them in another balance, and nothing in the block holds that margin
+by design, so a later layout can lose it. The flat timing of each release says which inputs, if
+any, to mask.
 
 For pattern generation:
 
-* Mask the four flops above on unload, and mark them as unknown after capture. They are
-  ``core_clk`` flops, so they sit in the top's chains 0 to 3. The block has no clock enable for
-  a single domain in test, so you can't hold the fronthaul trees off while the core domain
+* No flop needs a mask for hold in capture on release 1.2. The block has no clock enable for a
+  single domain in test, so you can't hold the fronthaul trees off while the core domain
   captures.
 * Hold ``core_rst_n``, ``fh_rst0_n``, ``fh_rst1_n`` and ``ring_rst_n`` high through shift and
   capture. The two stages of each reset synchronizer are not scan flops, and a reset that falls
@@ -799,8 +783,8 @@ For pattern generation:
 * Change ``test_mode`` only as the Clocks section says, because the clock multiplexer is not
   glitch-free.
 
-A capture that needed no masks would need the fronthaul trees balanced to ``core_clk`` at the
-lanes' pins, which is open in the README.
+A capture hold margin that holds by design would need the fronthaul trees balanced to
+``core_clk`` at the lanes' pins, which is open in the README.
 
 Fronthaul arrival rate
 ----------------------
@@ -825,21 +809,23 @@ sign-off's figure at the typical corner (0.7 V) with the activity of the workloa
      - Figure
      - Run
    * - Each lane
-     - 26.75 mW, 20.28 mW of it in the four SRAMs
-     - lane, run 05
+     - 18.00 mW, 11.80 mW of it in the four SRAMs (7.80 mW their fixed share)
+     - lane, run 08
    * - Block, the eight lanes included
-     - 286.8 mW (410 mA at 0.7 V), each lane counted at the 26.75 mW of its own run
-     - top, run 05
+     - 193.2 mW (276 mA at 0.7 V), each lane counted at the 18.00 mW of its own run, the top's own
+       cells and SRAMs 49.3 mW
+     - top, run 08
    * - Static drop inside a lane, from its M6 pins (limit 1.0%)
-     - 0.56% ``VDD`` (3.93 mV), 0.46% ``VSS`` (3.23 mV)
-     - lane, run 05
+     - 0.35% ``VDD`` (2.46 mV), 0.35% ``VSS`` (2.43 mV)
+     - lane, run 08
    * - Static drop at the top, from the bumps to the lanes' pins and the top's cells (limit 2.0%)
-     - 1.70% ``VDD`` (11.9 mV) and 1.55% ``VSS`` (10.9 mV), both at lane 7
-     - top, run 05
+     - 1.36% ``VDD`` (9.54 mV) and 1.38% ``VSS`` (9.67 mV)
+     - top, run 08
 
-The top's analysis draws each lane's whole current at one node at the lane's centre, and its worst
-drop lies there. The top's own cells see at most 1.59% on ``VDD`` (11.1 mV) and 1.48% on ``VSS``
-(10.3 mV). A cell in a lane sees both drops in series, at most 0.56% + 1.70% = 2.26% of ``VDD``.
+Release 1.1 (run 07) drew 26.54 mW a lane and 285.0 mW for the block, with 1.68% ``VDD`` and
+1.54% ``VSS`` at the top, because every SRAM was clocked in every cycle. A cell in a lane sees
+both drops in series, at most 0.35% + 1.38% = 1.73% of the supply. Run 08 gives the power by
+class and by unit.
 
 The power grid assumes bumps on a 70 um square array centred on the block, 9 columns by 5 rows
 (x = 17.594 + 70k um, y = 27.265 + 70k um), with ``VDD`` and ``VSS`` alternating and ``VDD`` at

@@ -752,36 +752,61 @@ The SRAMs are taken at 2.4 mW for each 256x128 and 1.5 mW for each 256x64. A sca
 pin costs about 1 fJ a cycle (internal energy and 0.48 fF of pin in the kit's typical Liberty). A
 logic cell is taken at about 0.8 fJ a transition and 0.15 transitions a cycle.
 
+The measured figures are the sign-off command's at the typical corner on the workload run, for
+release 1.2 (run 08), split by ``scripts/power_breakdown.py``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 15 15 15 15
 
-   * - Part (estimate)
-     - Lane
-     - Top, own
-   * - SRAMs
+   * - Part
+     - Lane, estimate
+     - Lane, measured
+     - Top own, estimate
+     - Top own, measured
+   * - SRAMs, fixed share
      - 7.8 mW
+     - 7.80 mW
      - 19.2 mW
+     - 19.20 mW
+   * - SRAMs, Liberty share (clock pins in cycles with an access, other pins, leakage)
+     -
+     - 3.99 mW
+     -
+     - 1.74 mW
    * - Register clocking (about 5,000 lane registers, half gated, and 3,500 top registers)
      - 2.8 mW
+     - 2.01 mW
      - 3.9 mW
+     - 4.36 mW
    * - Clock tree buffers
      - 1.0 mW
+     - 1.37 mW
      - 1.5 mW
-   * - Logic (about 21,000 lane cells and 12,500 top cells)
+     - 4.78 mW
+   * - Logic (about 21,000 lane cells and 12,500 top cells), with hold and port buffers
      - 2.8 mW
+     - 2.81 mW
      - 1.7 mW
-   * - Pass-through wires (513 nets of about 115 fF, random data)
+     - 3.89 mW
+   * - Pass-through wires (513 nets of about 115 fF, random data), as repeaters on long nets
+     -
      -
      - 8.0 mW
+     - 15.28 mW
    * - Total
      - about 15 mW
+     - 18.00 mW
      - about 34 mW
+     - 49.27 mW
 
-The die then takes about 8 x 15 + 34 = 154 mW, or 220 mA at 0.7 V. The pass-through's share
-depends on the neighbor's data and is the least certain figure. Sign-off measured 26.5 mW for
-each lane (20.3 mW of it in the SRAMs, as sign-off counts them) and 286.8 mW for the die with the lanes
-included, at the typical corner on the workload run (run 05).
+The die then takes about 8 x 15 + 34 = 154 mW by the estimate, or 220 mA at 0.7 V, and 193.2 mW
+(276 mA) measured. Each SRAM wrapper gates its macro's clock, so a macro's clock pin draws only
+in cycles with an access: the scratch banks, which the IFFT accesses in 56% of cycles, draw
+3.35 mW a lane on their clock pins, and the tone slots and the accumulation banks, accessed in
+under 3% of cycles, almost nothing. The pass-through draws 18.9 mW in all (its repeaters
+13.49 mW), and its share depends on the neighbor's data. Release 1.1 drew 26.54 mW a lane and
+285.0 mW for the die, with every macro clocked in every cycle.
 
 Bumps
 ~~~~~

@@ -126,3 +126,285 @@ Causes
 - Register clocking is below the estimate in the lane (1.99 against 2.8), because synthesis
   gates most of the lane's register groups that hold their value. Logic, hold buffers and
   leakage are small at both levels (leakage 0.54 mW a lane and 1.26 mW at the top).
+
+Fix: a clock gate on every SRAM
+-------------------------------
+
+Each SRAM wrapper (``prach_sram_256x128``, ``prach_sram_256x64``) now clocks its macro through a
+``prach_clock_gate`` whose enable is the macro's own enable and whose test enable is ``scan_en``,
+so the macro sees a clock edge only in a cycle with an access, and every edge in scan shift. The
+function is unchanged. A macro without an access does nothing on its edge, and its read data,
+which the kit's model leaves unknown after such a cycle, now holds its last word, which no logic
+reads. The locked testbench passes all 11 runs in both simulators, and equivalence, coverage and
+mutants are at their release 1.1 figures (below).
+
+The scheduled SRAM clocks needed a change of the flow. With the gate beside the pin behind the
+branch buffer of release 1.1, the lane's SRAMs came 10 to 26 ps late of their planned -50 ps even
+on the tree's first tap, because the gate added about 35 ps to the branch. The gate now is the
+branch: the clock tree stage holds it off the tree, places it beside the SRAM's clock pin and
+hangs it on the tap, at the size from ``ICGx2`` to ``ICGx8DC``, that brings the pin nearest its
+offset, and the ECO stage resizes and delays the gate as it did the buffer. The 40 branch
+buffers are gone. Every SRAM ends within 6.9 ps of its plan at SS (doc page Scheduled clock
+offsets).
+
+No other fix was made. The pass-through can't be gated (see Causes), and the top's clock tree is
+sized by the balance of the top's registers to the lanes' clock pins, a working target that three
+attempts have not met; a smaller tree is left for a later run with that target.
+
+Breakdown after the fix
+-----------------------
+
+The same script on the build of ``b527b00`` (the lane's whole sign-off run and the top's
+``--only size,placement,power`` run that recorded its figures), in mW:
+
+.. list-table:: By class, release 1.1 (run 07) and after the fix (run 08)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Class
+     - Lane, 1.1
+     - Lane, 1.2
+     - Top own, 1.1
+     - Top own, 1.2
+   * - SRAMs, fixed share
+     - 7.80
+     - 7.80
+     - 19.20
+     - 19.20
+   * - SRAMs, clock pins
+     - 11.90
+     - 3.43
+     - 23.81
+     - 0.70
+   * - SRAMs, other pins and leakage
+     - 0.57
+     - 0.56
+     - 1.05
+     - 1.04
+   * - Clock tree buffers
+     - 1.42
+     - 1.37
+     - 5.55
+     - 4.78
+   * - Clock gates
+     - 0.15
+     - 0.19
+     - 0.42
+     - 0.38
+   * - Register clock pins
+     - 1.83
+     - 1.82
+     - 4.04
+     - 3.98
+   * - Registers, other
+     - 0.91
+     - 0.91
+     - 1.63
+     - 1.56
+   * - Combinational logic
+     - 1.58
+     - 1.62
+     - 0.83
+     - 0.87
+   * - Hold buffers
+     - 0.06
+     - 0.01
+     - 0.78
+     - 0.56
+   * - Repeaters on long nets
+     - 0.30
+     - 0.26
+     - 14.57
+     - 15.28
+   * - Port buffers
+     - 0.01
+     - 0.01
+     - 0.81
+     - 0.90
+   * - Total
+     - 26.54
+     - 18.00
+     - 72.70
+     - 49.27
+   * - Die, eight lanes and the top
+     -
+     -
+     - 285.01
+     - 193.25
+
+.. list-table:: By unit, where a unit moved by more than 0.1 mW
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Unit
+     - 1.1
+     - 1.2
+   * - Lane, tone slots (with their two SRAMs)
+     - 11.06
+     - 5.22
+   * - Lane, IFFT engine (with the two scratch banks)
+     - 10.60
+     - 8.03
+   * - Top, accumulation loops (with the eight banks)
+     - 44.24
+     - 21.13
+   * - Top, pass-through and the cells that the layout adds for it
+     - 18.39
+     - 18.90
+
+The fix saves 8.54 mW in each lane and 23.43 mW at the top, 91.8 mW on the die (32%). Of the
+SRAMs' clock pins, the scratch banks' 3.35 mW a lane remain, since the IFFT accesses them in 56%
+of cycles, and the tone slots and the top's banks draw 0.11 and 0.70 mW. The top's clock tree
+drew 0.77 mW less: 0.15 mW of it were the branch buffers that the gates replaced, and the tree
+came out with 611 buffers on the new placement against 783. The pass-through's repeaters drew
+0.80 mW more with the top's new routing.
+
+What holds the rest
+~~~~~~~~~~~~~~~~~~~
+
+Of the die's 193.25 mW, 81.6 mW is the SRAMs' fixed share of the specification, 28.1 mW the
+SRAMs' clock pins in cycles with an access, 18.9 mW the pass-through's data (wires, repeaters and
+stage flops, which toggle whenever the neighbor's data do, valid or not), 15.7 mW the clock trees
+and 5.5 mW leakage at the typical corner. The die is 62.8 mW below the aim of 256 mW. Against the
+specification's estimate of 154 mW it is 39 mW over, most of it the scratch banks' clocking
+(26.8 mW over eight lanes, which the estimate left out) and the pass-through (18.9 mW against
+8.0 mW).
+
+Sign-off of release 1.2
+-----------------------
+
+The checkout was cloned at ``b527b00``, and ``make handoff`` built both levels there on 8
+threads, giving the final DEFs of the working build bit for bit (lane ``final.def``
+``1fe24719…``, top ``9e4f6188…``). The power, size, placement, routing and slack figures of that
+build were then recorded with ``signoff run --record`` and ``--only``, because the record check
+holds every run within 2% of ``runs/signoff.csv``, and the checkout moved to ``1a0182b``, which
+adds only those figures and the redrawn pictures. ``make signoff`` then ran the whole sign-off of
+the lane and the top and ``make checks``, and ``signoff run --release`` ran on each level on the
+same builds, beside it. ``make checks`` of that checkout and the top's release run were still
+running when this record was written::
+
+   make signoff, lane:   SIGNOFF PASS prach_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   make signoff, top:    PASS  record       16 of 16 items passed, 0 s
+                         SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   --release, lane:      PASS  faults       1 of 1 items passed, 293 s
+                         SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   --release, top:       (running when this record was written)
+
+Power lines of the sign-off reports::
+
+   lane  power/total  18.0 mW on the run test=workload, mode func, corner TT
+   top   power/total  193.2 mW on the run test=workload, mode func, corner TT
+         note: each prach_lane counts with the 18 mW of its own run
+   top   ir/drop/VDD  1.3631 % (at most 2), 9.54 mV at clkbuf_leaf_29__09635_ (385.668, 211.95)
+   top   ir/drop/VSS  1.382 % (at most 2), 9.67 mV at rebuffer362 (70.416, 333.18)
+   lane  ir/drop/VDD  0.35114 % (at most 1), 2.46 mV at clkbuf_leaf_2_core_clk (35.1, 71.55)
+
+Other targets
+~~~~~~~~~~~~~
+
+.. list-table:: Release 1.1 (run 07) and release 1.2 (run 08)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Figure
+     - Lane, 1.1
+     - Lane, 1.2
+     - Top, 1.1
+     - Top, 1.2
+   * - Setup, func SS (ps)
+     - +40.0
+     - +39.6
+     - +7.8
+     - +10.4
+   * - Hold, func FF (ps)
+     - +7.0
+     - +10.5
+     - +4.4
+     - +6.6
+   * - Hold, shift FF (ps)
+     - +8.5
+     - +7.4
+     - +3.1
+     - +6.6
+   * - ``core_clk`` insertion at SS (ps)
+     - 207.8
+     - 193.8
+     - 522.4
+     - 439.3
+   * - Skew at SS (ps)
+     - 42.4
+     - 19.9
+     - 54.2
+     - 46.6
+   * - Balance of the top's registers to the lanes' (ps, working target 25)
+     -
+     -
+     - 18.3
+     - 22.3
+   * - Scheduled SRAM clocks, worst miss at SS (ps)
+     - 7.2
+     - 5.5
+     - 7.2
+     - 6.9
+   * - SLVT share
+     - 5.0%
+     - 3.8%
+     - 22.0%
+     - 22.0%
+   * - Hold buffers, share of cell area
+     - 3.2%
+     - 1.5%
+     - 6.1%
+     - 5.3%
+   * - Static IR drop, worst rail
+     - 0.56%
+     - 0.35%
+     - 1.68%
+     - 1.36% VDD, 1.38% VSS
+   * - Flat timing, setup at SS / hold at func FF / shift FF (ps)
+     -
+     -
+     - +12.0 / +7.3 / +9.6
+     - +13.6 / +7.8 / +9.7
+   * - Synthesized cells
+     - 20,143
+     - 20,493
+     - 34,843
+     - 34,644
+   * - Mutants caught, all / control
+     - 29 / 16
+     - 29 / 16
+     - 26 / 20
+     - 26 / 20
+
+Five figures got worse. The lane's setup at SS lost 0.4 ps and its shift hold at FF 1.1 ps: the
+lane was synthesized again with four more gates and placed anew. Its worst setup path is now in
+the complex multiplier (``u_engine.weight_im`` to ``u_cmul.ri_low``, +39.6 ps), where release
+1.1's was in the power unit (+40.0 ps), and hold is repaired to the same margin as before. The balance
+of the top's registers to the lanes' clock pins grew from 18.3 to 22.3 ps, within the working
+target, because the top's tree came out with 611 buffers against 783 and reaches the lanes'
+``fh_clk0`` pins 22.3 ps after the top's registers' mean. The lane's synthesized cells grew by
+350 (1.7%): synthesis came out differently in most units (power and scaling +86, decompressor
++76, complex multiplier +72), with the same registers, and the lane's placed cells fell by 812
+with fewer repair buffers.
+
+At the top, the shift-mode setup margin at SS fell from +892.3 to +840.4 ps. Both worst paths
+run from a reset port to its synchronizer's asynchronous reset pins against the port's budget
+(``core_rst_n`` in release 1.1, ``fh_rst1_n`` now), and the new placement moved the
+``fh_clk1`` synchronizer's reset net. Every other top figure is at or better
+than release 1.1's, and the static IR drop fell with the current, to 1.36% on ``VDD`` and 1.38% on
+``VSS`` (1.68% and 1.54% before).
+
+Layout pictures
+~~~~~~~~~~~~~~~
+
+``make images`` of the release build redrew the README's floorplan pictures and the layout and
+congestion pictures in ``doc/images``. The gates sit beside the SRAM clock pins, so the pictures
+differ from release 1.1 only in detail.
+
+Not run
+~~~~~~~
+
+The view agreement of the lane's timing views with flat timing (``make view-agreement``) was not
+run again, so its figure stays that of run 05. No other fix than the SRAM clock gates was tried,
+so the top's clock tree and the pass-through's repeaters are as release 1.1 sized them.

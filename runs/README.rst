@@ -179,3 +179,23 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,395
      - :doc:`07_release`
+   * - 08a
+     - lane
+     - release sign-off
+     - +39.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,798
+     - :doc:`08_power`
+   * - 08b
+     - top
+     - release sign-off
+     - +10.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,304
+     - :doc:`08_power`

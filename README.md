@@ -10,16 +10,15 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.1, signed off.** Both levels are routed to GDS from the frozen RTL with no
-router violations. From a clean checkout of `8000edf`, `make signoff` rebuilt both levels and the
+**Status: release 1.2 in sign-off, release 1.1 signed off.** Release 1.2 gates the clock of
+every SRAM with its own enable, so the die draws 193.2 mW on the workload run where release 1.1
+drew 285.0 mW. From a clean checkout of `b527b00`, moved to `1a0182b` (the recorded sign-off
+figures and pictures only) before the sign-off runs, `make signoff` rebuilt both levels and the
 sign-off command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and
-`make checks` passed; at `079d8de`, which corrects only the name of the lane's planted fault,
-`signoff run --release` passed on each level on those builds. This is run 07 in
-[runs/](runs/README.rst) ([record](runs/07_release.rst)), whose layouts are those of runs 05 and
-06 bit for bit, and the target table's figures come from it unless a row names another run. The
-commits after it change documents and run records, add the check of the sign-off
-configurations' bench lists, and correct a race in the testbench's report checker; none of them
-changes a design, constraint or flow file.
+`signoff run --release` passed on the lane. When this was written, that checkout's `make checks`
+and the top's `signoff run --release` were still running, so release 1.2 is not yet in the list
+below. This is run 08 in [runs/](runs/README.rst) ([record](runs/08_power.rst)), and the target
+table's figures come from it unless a row names another run.
 
 ## Releases
 
@@ -33,41 +32,43 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 ## RTL freeze and outline
 
 The RTL is frozen at commit `af18d65`. The outlines are fixed at their frozen sizes in the flow's
-settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.7% used at
-placement start, and the top's die is 595.188 x 334.530 um (1.78:1). An RTL change needs a reason
-from a report, a review finding or a failing test, named in its commit.
+settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.9% used at
+placement start in release 1.2 (52.7% at the freeze), and the top's die is 595.188 x 334.530 um
+(1.78:1). An RTL change needs a reason from a report, a review finding or a failing test, named in
+its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as theirs.
 
 ## Targets
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup, functional mode, SS / FF | no negative slack | +40.0 / +306.2 ps | +7.8 / +189.3 ps | sign-off `slack`, run 07 |
-| Setup, shift mode, SS / FF | no negative slack | +6,037 / +6,367 ps | +892.3 / +896.8 ps | sign-off `slack`, run 07 |
-| Hold, functional mode, SS / FF | no negative slack | +20.8 / +7.0 ps | +13.0 / +4.4 ps | sign-off `slack`, run 07 |
-| Hold, shift mode, SS / FF | no negative slack | +20.8 / +8.5 ps | +13.0 / +3.1 ps | sign-off `slack`, run 07 |
-| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 07 |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,143 | 34,843 | sign-off `size`, run 07 |
-| Placed cells, whole block | about 224,000 | 23,431 a lane | 252,894 (eight lanes and the top's 65,446) | final DEFs, run 05 |
-| Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 07 |
-| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 07 |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.56% | 1.68% VDD, 1.54% VSS | sign-off `ir`, run 07 |
-| Power, typical corner, workload run | | 26.54 mW | 285.0 mW, lanes included | sign-off `power`, run 07 |
-| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 07 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 07 |
-| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 07 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 07 |
-| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 07 |
-| `core_clk` insertion at SS | 350 ps / 595 ps | 207.8 ps | 522.4 ps | `scripts/check_clock.py`, run 07 |
-| Skew at SS | 80 ps / 100 ps | 42.4 ps | 54.2 ps | `scripts/check_clock.py`, run 07 |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 18.3 ps | `scripts/check_clock.py`, run 07 |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 7.2 ps | 7.2 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 07 |
-| SLVT share of cells | 25% | 5.0% | 22.0% | `scripts/check_slvt.py`, run 07 |
-| Hold buffers, share of cell area | 10% | 3.2% | 6.1% | `scripts/check_hold_buffers.py`, run 07 |
-| Flat timing across the hierarchy, between registers | no negative slack | setup +12.0 ps at SS; hold +7.3 ps (func FF), +9.6 ps (shift FF) | | `scripts/flat_timing.tcl`, run 07 |
+| Setup, functional mode, SS / FF | no negative slack | +39.6 / +316.8 ps | +10.4 / +198.1 ps | sign-off `slack`, run 08 |
+| Setup, shift mode, SS / FF | no negative slack | +6,048 / +6,374 ps | +840.4 / +871.4 ps | sign-off `slack`, run 08 |
+| Hold, functional mode, SS / FF | no negative slack | +28.6 / +10.5 ps | +13.1 / +6.6 ps | sign-off `slack`, run 08 |
+| Hold, shift mode, SS / FF | no negative slack | +21.1 / +7.4 ps | +10.1 / +6.6 ps | sign-off `slack`, run 08 |
+| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 08 |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,493 | 34,644 | sign-off `size`, run 08 |
+| Placed cells, whole block | about 224,000 | 22,619 a lane | 244,778 (eight lanes and the top's 63,826) | final DEFs, run 08 |
+| Utilization at placement start, outline | 53%, frozen outline | 52.9%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 08 |
+| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 08 |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.35% | 1.36% VDD, 1.38% VSS | sign-off `ir`, run 08 |
+| Power, typical corner, workload run, release 1.1 (run 07) | | 26.54 mW | 285.0 mW die, 72.7 mW the top's own | sign-off `power`, run 07 |
+| Power, typical corner, workload run, release 1.2 | die at most 256 mW (aim: 10% below release 1.1) | 18.00 mW | 193.2 mW die, 49.3 mW the top's own | sign-off `power`, `scripts/power_breakdown.py`, run 08 |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 08 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 08 |
+| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 08 |
+| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 08 |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 193.8 ps | 439.3 ps | `scripts/check_clock.py`, run 08 |
+| Skew at SS | 80 ps / 100 ps | 19.9 ps | 46.6 ps | `scripts/check_clock.py`, run 08 |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 22.3 ps | `scripts/check_clock.py`, run 08 |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 5.5 ps | 6.9 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 08 |
+| SLVT share of cells | 25% | 3.8% | 22.0% | `scripts/check_slvt.py`, run 08 |
+| Hold buffers, share of cell area | 10% | 1.5% | 5.3% | `scripts/check_hold_buffers.py`, run 08 |
+| Flat timing across the hierarchy, between registers | no negative slack | setup +13.6 ps at SS; hold +7.8 ps (func FF), +9.7 ps (shift FF) | | `scripts/flat_timing.tcl`, run 08 |
 | Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl`, run 05 |
-| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 07 |
-| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 07 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 07 |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 08 |
+| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 08 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 08 |
 
 The whole block holds 252,894 placed cells against the plan's estimate of about 224,000. As the
 specification gives it (section Units), the number of complex multipliers in each lane is set to
@@ -75,6 +76,14 @@ whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One g
 two about 290,000, so it stays 1.
 
 ## Closed and open
+
+Closed in release 1.2 ([run 08](runs/08_power.rst), in sign-off): the power breakdown asked for by the die's
+285 mW, by class and by unit (`make power-breakdown`), and its main cause, the SRAMs' clock pins,
+which drew 119 mW because every macro was clocked in every cycle. Each SRAM wrapper now gates
+its macro's clock with its enable, and the die draws 193.2 mW (a lane 18.00 mW, the top's own
+cells and SRAMs 49.3 mW), 32% below release 1.1 and within the aim of 256 mW. The top's
+`core_clk` insertion is back at 439.3 ps, and on this layout every functional input meets hold
+in capture, so the four capture masks of release 1.1 are no longer needed.
 
 Closed in release 1.1 ([run 07](runs/07_release.rst)): the `resets` run's failure in the
 four-state simulator, whose cause was a testbench check that read the lanes too late while the
@@ -97,17 +106,19 @@ hand-off views built by `make handoff` and compared with flat timing.
 Open, with their reasons:
 
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
-  (18.3 ps). The spread across both levels is 54.2 ps at the top and 42.4 ps in a lane. Three
-  attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
-- In shift mode the top's `fh_clk0` tree reaches the north lanes earlier than `core_clk`, and
-  the functional D input of each north lane's overflow synchronizer then sees down to -13.1 ps
-  of hold at FF in flat timing (four flops, none at SS). Shift mode captures the scan inputs
-  only, so no specified mode uses that path. Capture is not timed by the sign-off, and the
-  [integration notes](doc/integration.rst) (section Capture) tell the test engineer to mask
-  those four flops. A capture without masks would need the fronthaul trees balanced to
-  `core_clk` at the lanes' pins.
-- The top's `core_clk` insertion rose from 444.8 to 522.4 ps in run 05, when the tree came out
-  with smaller buffers. It stays within 595 ps, and the hold slack at the top is +3.1 ps.
+  (22.3 ps, 18.3 ps in release 1.1). The spread across both levels is 46.6 ps at the top and
+  19.9 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
+- Hold in capture is not held by design. Capture is not timed by the sign-off, and the project's
+  flat timing in shift mode times every scan flop's functional input: on release 1.2 all meet
+  hold (+16.5 ps at FF), on release 1.1 four overflow-synchronizer first stages missed by up to
+  -13.1 ps, because the fronthaul trees are not balanced to `core_clk` at the lanes' pins. A
+  later layout can miss again, and the [integration notes](doc/integration.rst) (section
+  Capture) tell the test engineer to read each release's flat timing.
+- The die's power is 39 mW over the specification's estimate of 154 mW. Of its 193.2 mW,
+  81.6 mW is the SRAMs' fixed share, 28.1 mW the SRAMs' clock pins in cycles with an access
+  (the scratch banks, 56% of cycles), 18.9 mW the pass-through, whose data toggle whether valid
+  or not, as its interface specifies, and 15.7 mW the clock trees, the top's sized by the balance
+  above. None of these was changed in release 1.2.
 - `scripts/ir_breakdown.py` reads VSS up to 30% low against the sign-off IR step, over its own
   15% tolerance, so its VSS split is indicative only.
 - The mutant checks leave five survivors in the lane's draw and four in the top's, within the
@@ -136,7 +147,8 @@ checks (SLVT share, the four-state reset run, every testbench run in the four-st
 the scan shift run through every lane chain, the check that the sign-off configurations run the
 bench of `tests/run_bench.sh`, and each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
 to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
-`make handoff` builds the views alone. Build output goes to `build/`.
+`make handoff` builds the views alone, and `make power-breakdown`, part of `make checks`, splits
+each level's sign-off power by class and by unit. Build output goes to `build/`.
 
 ## Documents
 
