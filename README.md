@@ -10,15 +10,15 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.2 in sign-off, release 1.1 signed off.** Release 1.2 gates the clock of
-every SRAM with its own enable, so the die draws 193.2 mW on the workload run where release 1.1
-drew 285.0 mW. From a clean checkout of `b527b00`, moved to `1a0182b` (the recorded sign-off
-figures and pictures only) before the sign-off runs, `make signoff` rebuilt both levels and the
-sign-off command gave SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and
-`signoff run --release` passed on the lane. When this was written, that checkout's `make checks`
-and the top's `signoff run --release` were still running, so release 1.2 is not yet in the list
-below. This is run 08 in [runs/](runs/README.rst) ([record](runs/08_power.rst)), and the target
-table's figures come from it unless a row names another run.
+**Status: release 1.2, signed off.** Release 1.2 gates the clock of every SRAM with its own
+enable, so the die draws 193.2 mW on the workload run where release 1.1 drew 285.0 mW. From a
+clean checkout of `b527b00`, moved to `1a0182b` (the recorded sign-off figures and pictures only)
+before the sign-off runs, `make signoff` rebuilt both levels and the sign-off command gave
+SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks` passed;
+`signoff run --release` passed on each level on those builds. This is run 08 in
+[runs/](runs/README.rst) ([record](runs/08_power.rst)), and the target table's figures come from
+it unless a row names another run. The commits after `1a0182b` change only documents and run
+records.
 
 ## Releases
 
@@ -28,6 +28,7 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 |---|---|---|---|
 | 1.0 | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
 | 1.1 | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
+| 1.2 | `1a0182b`, built from `b527b00` | `c86682a` | [08](runs/08_power.rst) |
 
 ## RTL freeze and outline
 
@@ -77,7 +78,7 @@ two about 290,000, so it stays 1.
 
 ## Closed and open
 
-Closed in release 1.2 ([run 08](runs/08_power.rst), in sign-off): the power breakdown asked for by the die's
+Closed in release 1.2 ([run 08](runs/08_power.rst)): the power breakdown asked for by the die's
 285 mW, by class and by unit (`make power-breakdown`), and its main cause, the SRAMs' clock pins,
 which drew 119 mW because every macro was clocked in every cycle. Each SRAM wrapper now gates
 its macro's clock with its enable, and the die draws 193.2 mW (a lane 18.00 mW, the top's own
