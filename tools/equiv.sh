@@ -19,12 +19,17 @@ synth_dir=$(dirname "$netlist")/synth
 # Put the inputs one folder below the real working folder, as the checker asks
 mkdir -p "$out/inputs"
 work=$(realpath "$out")
+defines=""
+for define in ${EQUIV_DEFINES:-}; do
+  defines="$defines -D $define"
+done
 echo "equivalence: reference of $top from the RTL"
+# shellcheck disable=SC2086
 gatesyn ref --top "$top" --remove-port scan_out -o "$work/inputs/reference.v" \
   --lib "$lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib" --lib "$lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz" \
   --lib "$lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz" \
   --lib "$lib_dir/fakeram_256x128.lib" --lib "$lib_dir/fakeram_256x64.lib" \
-  --findings "$work/inputs/findings.txt" "$@" > "$work/reference.log" 2>&1
+  --findings "$work/inputs/findings.txt" $defines "$@" > "$work/reference.log" 2>&1
 
 # Copy both netlists without their scan outputs
 echo "equivalence: netlists without their scan outputs"

@@ -68,10 +68,11 @@ fi
 
 # Collect the RTL, the kit cell and SRAM models and the testbench
 if [ $source = rtl ]; then
-  files=("$rtl/common/prach_pkg.sv")
+  files=("$rtl/common/prach_size_pkg.sv" "$rtl/common/prach_pkg.sv")
   while IFS= read -r file; do
     files+=("$file")
-  done < <(find "$rtl" -name '*.sv' ! -path "$rtl/common/prach_pkg.sv" | sort)
+  done < <(find "$rtl" -name '*.sv' ! -path "$rtl/common/prach_pkg.sv" ! -path "$rtl/common/prach_size_pkg.sv" \
+    ! -path "$rtl/dual/*" | sort)
   files+=(tb/models/*.v tests/fourstate/prach_fourstate_tb.sv)
   options=(-D REGISTER_CHECK)
 fi

@@ -57,10 +57,10 @@ done
 for side in original mutant; do
   root=$(realpath rtl)
   [ $side = mutant ] && root=$work/rtl
-  sources=("$root/common/prach_pkg.sv")
+  sources=("$root/common/prach_size_pkg.sv" "$root/common/prach_pkg.sv")
   while IFS= read -r file; do
     sources+=("$file")
-  done < <(find "$root" -name '*.sv' ! -name prach_pkg.sv | sort)
+  done < <(find "$root" -name '*.sv' ! -name prach_pkg.sv ! -name prach_size_pkg.sv ! -path "$root/dual/*" | sort)
   echo "mutant_equiv: synthesizing the $side $unit"
   (cd "$work" && gatesyn --top "$unit" $(printf -- '--lib %s ' "${libraries[@]}") --registers keep --effort 0 \
     --threads "$threads" -o "inputs/$side.v" "${sources[@]}") > "$work/$side.log" 2>&1 \

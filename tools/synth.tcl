@@ -50,6 +50,13 @@ set_clock_gating -cells ICGx2_ASAP7_75t_R
 if {$blackbox ne "-"} {
   read_rtl -blackbox $blackbox
 }
+
+# Name the product's modules (SYNTH_DEFINES, NAME=VALUE words)
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+  }
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 

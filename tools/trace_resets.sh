@@ -11,10 +11,10 @@ build=build/trace
 mkdir -p "$build"
 
 # Collect the design, the bench and the trace top
-files=(rtl/common/prach_pkg.sv)
+files=(rtl/common/prach_size_pkg.sv rtl/common/prach_pkg.sv)
 while IFS= read -r file; do
   files+=("$file")
-done < <(find rtl -name '*.sv' ! -path rtl/common/prach_pkg.sv | sort)
+done < <(find rtl -name '*.sv' ! -path rtl/common/prach_pkg.sv ! -path rtl/common/prach_size_pkg.sv ! -path 'rtl/dual/*' | sort)
 files+=(tb/prach_tb_pkg.sv)
 while IFS= read -r file; do
   files+=("$file")
