@@ -1,6 +1,7 @@
 {
   "top": "prach_lane",
   "files": [
+    "rtl/common/prach_size_pkg.sv",
     "rtl/common/prach_pkg.sv",
     "rtl/common/prach_clock_gate.sv",
     "rtl/common/prach_clock_mux.sv",

@@ -3,7 +3,8 @@
 #
 # Usage: tests/run_bench.sh [TEST...]. BENCH_SIMULATOR names the simulator: verilator (the
 # default), fourstate, or both in turn ("verilator fourstate"), which ends with a table of both
-# verdicts and fails a run whose bench lines differ between them. BENCH_RTL replaces the design files, BENCH_BUILD the folder that holds each
+# verdicts and fails a run whose bench lines differ between them. BENCH_DESIGN names the design
+# file (design.json by default), BENCH_RTL replaces its design files, BENCH_BUILD the folder that holds each
 # simulator's build, BENCH_PLUSARGS is added to every run, and BENCH_TIMEOUT bounds each run in
 # seconds. A failed run whose key (bench-SIMULATOR/TEST) is listed in the file that
 # BENCH_PENDING names is reported but not counted, and a listed run that passes fails.
@@ -98,19 +99,28 @@ is_listed() {
   return 1
 }
 
-# Collect the design files: the package first, then every other source under rtl/.
+# Collect the design files, its defines and the bench files from the design file (BENCH_DESIGN,
+# the planned top's by default)
+design=${BENCH_DESIGN:-design.json}
+listed_files() {
+  python3 -c 'import json, sys
+d = json.load(open(sys.argv[1]))
+part = {"rtl": d["files"], "bench": d["bench"]["files"], "top": [d["top"]],
+        "defines": ["%s=%s" % item for item in (d.get("defines") or {}).items()]}[sys.argv[2]]
+sys.stdout.write("".join(line + "\n" for line in part))' "$design" "$1"
+}
+mapfile -t defines < <(listed_files defines)
+define_options=()
+for define in "${defines[@]}"; do
+  define_options+=("-D$define")
+done
+dut=$(listed_files top)
 if [ -n "${BENCH_RTL:-}" ]; then
   rtl=($BENCH_RTL)
 else
-  rtl=(rtl/common/prach_pkg.sv)
-  while IFS= read -r file; do
-    rtl+=("$file")
-  done < <(find rtl -name '*.sv' ! -path rtl/common/prach_pkg.sv | sort)
+  mapfile -t rtl < <(listed_files rtl)
 fi
-bench=(tb/prach_tb_pkg.sv)
-while IFS= read -r file; do
-  bench+=("$file")
-done < <(find tb -maxdepth 1 -name '*.sv' ! -name prach_tb_pkg.sv | sort)
+mapfile -t bench < <(listed_files bench)
 models=(tb/models/*.v)
 
 # Build the bench once for Verilator. The four-state simulator compiles at each run from a file
@@ -121,14 +131,15 @@ prepare() {
   local start=$EPOCHREALTIME
   mkdir -p "$build"
   if [ "$simulator" = fourstate ]; then
-    printf '%s\n' "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/files.f"
+    { for define in "${defines[@]}"; do echo "+define+$define"; done
+      printf '%s\n' "${rtl[@]}" "${bench[@]}" "${models[@]}"; } > "$build/files.f"
     echo "run_bench: fourstate, ${#rtl[@]} design files and ${#bench[@]} bench files in $build/files.f"
     return 0
   fi
   echo "run_bench: verilator, building ${#rtl[@]} design files and ${#bench[@]} bench files"
   if ! verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
        -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --top-module prach_tb \
-       -Mdir "$build" -o prach_tb "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/build.log" 2>&1; then
+       -Mdir "$build" -o prach_tb "${define_options[@]}" "${rtl[@]}" "${bench[@]}" "${models[@]}" > "$build/build.log" 2>&1; then
     tail -40 "$build/build.log"
     echo "run_bench: verilator build failed (log in $build/build.log)"
     return 1
@@ -146,7 +157,7 @@ simulate() {
   if [ "$simulator" = verilator ]; then
     timeout "$limit" "$build/prach_tb" +verilator+seed+$seed "$@" > "$log" 2>&1
   else
-    timeout "$limit" "$runner" "$log" "$build/files.f" prach_tb prach_top $seed "$@"
+    timeout "$limit" "$runner" "$log" "$build/files.f" prach_tb "$dut" $seed "$@"
   fi
 }
 

@@ -2,8 +2,8 @@
 
 package prach_pkg;
 
-  // size parameter: complex multipliers in each lane (1 or 2)
-  localparam int CMUL_PER_LANE = 1;
+  // size parameter, set by the product's size package
+  localparam int CMUL_PER_LANE = prach_size_pkg::CMUL_PER_LANE;
 
   localparam int LANES = 8;
 

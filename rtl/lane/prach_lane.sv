@@ -1,6 +1,11 @@
 // PRACH lane
 
-module prach_lane
+// Each product names its lane, so that both can stand in one library
+`ifndef PRACH_LANE
+`define PRACH_LANE prach_lane
+`endif
+
+module `PRACH_LANE
   import prach_pkg::*;
 (
   input  logic                     core_clk,

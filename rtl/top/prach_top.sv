@@ -1,6 +1,14 @@
 // PRACH detector top
 
-module prach_top (
+// Each product names its top and its lane, so that both can stand in one library
+`ifndef PRACH_TOP
+`define PRACH_TOP prach_top
+`endif
+`ifndef PRACH_LANE
+`define PRACH_LANE prach_lane
+`endif
+
+module `PRACH_TOP (
   input  logic         core_clk,
   input  logic         fh_clk0,
   input  logic         fh_clk1,
@@ -250,7 +258,7 @@ module prach_top (
       assign chain_in = (l == 4 * g) ? scan_in[6*g +: 6] : lane_scan[g][6*(l - 4*g - 1) +: 6];
       assign lane_scan[g][6*(l - 4*g) +: 6] = chain_out;
 
-      prach_lane u_lane (
+      `PRACH_LANE u_lane (
         .core_clk       (core_root),
         .fh_clk         (fh_root),
         .ring_clk       (ring_root),

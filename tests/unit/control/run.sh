@@ -9,7 +9,8 @@ mkdir -p "$build"
 echo "building the control testbench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module prach_control_tb -Mdir "$build/obj" -o control_tb \
-  "$root/rtl/common/prach_pkg.sv" \
+  "$root"/rtl/common/prach_size_pkg.sv \
+  "$root"/rtl/common/prach_pkg.sv \
   "$root"/rtl/top/prach_control.sv \
   "$root"/rtl/top/prach_desc_intake.sv \
   "$root"/rtl/top/prach_inverse.sv \

@@ -26,14 +26,15 @@ sources="tb/models/fakeram_256x64.v tb/models/asap7_cells.v rtl/common/prach_clo
   rtl/lane/prach_block_exponent.sv rtl/lane/prach_power.sv rtl/lane/prach_ifft_control.sv
   rtl/lane/prach_engine.sv tests/unit/engine/prach_engine_tb.sv"
 
-# build one bench for each multiplier count, the second from a copy of the package, and start
-# every run from a random register state
+# build one bench for each product's size package, and start every run from a random register
+# state
 failed=0
 for multipliers in 1 2; do
   echo "== build with $multipliers multiplier(s) a lane"
-  sed "s/CMUL_PER_LANE = [0-9]*;/CMUL_PER_LANE = $multipliers;/" rtl/common/prach_pkg.sv > "$work/prach_pkg_$multipliers.sv"
+  size_package=rtl/common/prach_size_pkg.sv
+  [ "$multipliers" = 2 ] && size_package=rtl/dual/prach_size_pkg.sv
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --x-initial unique --x-assign unique -j 4 --top-module prach_engine_tb \
-    -Mdir "$work/obj_$multipliers" -o engine_tb "$work/prach_pkg_$multipliers.sv" $sources > "$work/build_$multipliers.log" 2>&1 \
+    -Mdir "$work/obj_$multipliers" -o engine_tb $size_package rtl/common/prach_pkg.sv $sources > "$work/build_$multipliers.log" 2>&1 \
     || { echo "build failed, see $work/build_$multipliers.log"; exit 1; }
   for seed in $seeds; do
     echo "-- seed $seed"

@@ -6,7 +6,7 @@ out=$root/build/lane_io/unit
 mkdir -p "$out"
 status=0
 
-common="$root/rtl/common/prach_pkg.sv $root/rtl/common/prach_clock_gate.sv $root/rtl/common/prach_sync.sv
+common="$root/rtl/common/prach_size_pkg.sv $root/rtl/common/prach_pkg.sv $root/rtl/common/prach_clock_gate.sv $root/rtl/common/prach_sync.sv
   $root/rtl/common/prach_reset_sync.sv $root/rtl/common/prach_sram_256x128.sv $root/tb/models/asap7_cells.v
   $root/tb/models/fakeram_256x128.v"
 

@@ -6,7 +6,7 @@ OUT=${TOP_UNIT_OUT:-$ROOT/build/top_data}
 mkdir -p "$OUT"
 cd "$ROOT"
 
-COMMON="rtl/common/prach_pkg.sv rtl/common/prach_clock_gate.sv rtl/common/prach_sram_256x128.sv tb/models/asap7_cells.v tb/models/fakeram_256x128.v"
+COMMON="rtl/common/prach_size_pkg.sv rtl/common/prach_pkg.sv rtl/common/prach_clock_gate.sv rtl/common/prach_sram_256x128.sv tb/models/asap7_cells.v tb/models/fakeram_256x128.v"
 FAILED=0
 RUNS=0
 

@@ -1,0 +1,8 @@
+// PRACH product size, derivative with two multipliers a lane
+
+package prach_size_pkg;
+
+  // complex multipliers in each lane (1 or 2)
+  localparam int CMUL_PER_LANE = 2;
+
+endpackage
