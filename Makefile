@@ -3,16 +3,39 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE signoff early-top-netlist synth-lane synth-top place-lane place-top views-lane views-top handoff handoff-lane handoff-top view-agreement view-agreement-self-test images early early-lane \
-  early-top equiv-lane check-floorplan ci-flow \
-  $(foreach level,lane top,$(foreach stage,$(STAGES),$(stage)-$(level)))
+.PHONY: FORCE signoff early-top-netlist view-agreement view-agreement-self-test images early ci-flow \
+  signoff-dual handoff-dual images-dual early-dual ci-flow-dual \
+  $(foreach level,$(LEVELS),synth-$(level) place-$(level) views-$(level) handoff-$(level) early-$(level) \
+    $(foreach stage,$(STAGES),$(stage)-$(level))) equiv-lane equiv-lane_dual check-floorplan check-floorplan-dual
 
 FLOW := build/flow
 
+# Levels: the planned block and the derivative with two multipliers a lane, which shares the
+# planned levels' scripts and constraints (base_level) and names its views after itself
+LEVELS := lane top lane_dual top_dual
+base_level = $(patsubst %_dual,%,$(1))
+
 # Sources
-COMMON_RTL := rtl/common/prach_pkg.sv $(filter-out rtl/common/prach_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+COMMON_RTL := rtl/common/prach_size_pkg.sv rtl/common/prach_pkg.sv \
+  $(filter-out rtl/common/prach_size_pkg.sv rtl/common/prach_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
+RTL_lane := $(LANE_RTL)
+RTL_top := $(TOP_RTL)
+RTL_lane_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_pkg.sv,$(LANE_RTL))
+RTL_top_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_pkg.sv,$(TOP_RTL))
+DEFINES_lane :=
+DEFINES_top :=
+DEFINES_lane_dual := PRACH_LANE=prach_lane_dual PRACH_TOP=prach_top_dual
+DEFINES_top_dual := $(DEFINES_lane_dual)
+RESETS_lane := core_rst_n fh_rst_n ring_rst_n
+RESETS_top := core_rst_n fh_rst0_n fh_rst1_n ring_rst_n
+RESETS_lane_dual := $(RESETS_lane)
+RESETS_top_dual := $(RESETS_top)
+BLACKBOX_lane := -
+BLACKBOX_top := prach_lane
+BLACKBOX_lane_dual := -
+BLACKBOX_top_dual := prach_lane_dual
 
 # Rewrite a stamp only when the content of its inputs changed, so that a stage
 # reruns on an edit and not on a touch
@@ -20,51 +43,50 @@ define update_sum
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@echo "threads $(FLOW_THREADS)" >> $@.new
+	@$(if $(STAMP_EXTRA),echo "$(STAMP_EXTRA)" >> $@.new)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis
-$(FLOW)/lane/synth.sum: $(LANE_RTL) $(SYNTH_SCRIPT) constraints/prach_lane_func.sdc FORCE
-	$(update_sum)
+# Synthesis, the top with its lane as a black box
+define synth_rule
+$(FLOW)/$(1)/synth.sum: $(RTL_$(1)) $(SYNTH_SCRIPT) constraints/prach_$(call base_level,$(1))_func.sdc FORCE
+	$$(update_sum)
 
-$(FLOW)/lane/synth/synth.v: $(FLOW)/lane/synth.sum
-	@echo "flow: synthesis of prach_lane"
-	$(SYNTH) $(SYNTH_SCRIPT) prach_lane $(FLOW)/lane/synth constraints/prach_lane_func.sdc \
-	  $(FLOW_THREADS) - "core_rst_n fh_rst_n ring_rst_n" $(LANE_RTL) > $(FLOW)/lane/synth.log 2>&1 \
-	  || (tail -20 $(FLOW)/lane/synth.log; exit 1)
+$(FLOW)/$(1)/synth.sum: STAMP_EXTRA := $(if $(DEFINES_$(1)),defines $(DEFINES_$(1)))
 
-$(FLOW)/top/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) constraints/prach_top_func.sdc FORCE
-	$(update_sum)
+$(FLOW)/$(1)/synth/synth.v: $(FLOW)/$(1)/synth.sum
+	@echo "flow: synthesis of prach_$(1)"
+	SYNTH_DEFINES="$(DEFINES_$(1))" $$(SYNTH) $$(SYNTH_SCRIPT) prach_$(1) $(FLOW)/$(1)/synth \
+	  constraints/prach_$(call base_level,$(1))_func.sdc $$(FLOW_THREADS) $(BLACKBOX_$(1)) "$(RESETS_$(1))" \
+	  $(RTL_$(1)) > $(FLOW)/$(1)/synth.log 2>&1 || (tail -20 $(FLOW)/$(1)/synth.log; exit 1)
 
-$(FLOW)/top/synth/synth.v: $(FLOW)/top/synth.sum
-	@echo "flow: synthesis of prach_top, the lane as a black box"
-	$(SYNTH) $(SYNTH_SCRIPT) prach_top $(FLOW)/top/synth constraints/prach_top_func.sdc \
-	  $(FLOW_THREADS) prach_lane "core_rst_n fh_rst0_n fh_rst1_n ring_rst_n" $(TOP_RTL) \
-	  > $(FLOW)/top/synth.log 2>&1 || (tail -20 $(FLOW)/top/synth.log; exit 1)
-
-synth-lane: $(FLOW)/lane/synth/synth.v
-synth-top: $(FLOW)/top/synth/synth.v
+synth-$(1): $(FLOW)/$(1)/synth/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
 # Layout stages, each from the previous stage's database
 STAGES := floorplan pins pdn scan-swap global-place scan-stitch detail-place cts global-route detail-route eco
 stage_file = $(word $(1),1_floorplan 2_pins 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place \
   8_cts 9_global_route 10_detail_route 11_eco)
-stage_script = $(word $(1),flow/$(2)/floorplan.tcl flow/$(2)/pins.tcl flow/$(2)/pdn.tcl flow/scan_swap.tcl \
+stage_script = $(word $(1),$(addprefix flow/$(call base_level,$(2))/,floorplan.tcl pins.tcl pdn.tcl) flow/scan_swap.tcl \
   flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl flow/cts.tcl flow/global_route.tcl \
   flow/detail_route.tcl flow/eco.tcl)
 stage_input = $(if $(filter 1,$(1)),$(FLOW)/$(2)/synth/synth.v,$(FLOW)/$(2)/$(call stage_file,$(shell expr $(1) - 1)).odb)
 
 # Further inputs of single stages
-STAGE_INPUTS_8 = flow/$(1)/clock.tcl flow/sram_clock.tcl signoff/offsets.toml tools/layout_hooks.tcl
+STAGE_INPUTS_8 = flow/$(call base_level,$(1))/clock.tcl flow/sram_clock.tcl signoff/offsets.toml tools/layout_hooks.tcl
 STAGE_INPUTS_10 = tools/layout_hooks.tcl
 STAGE_INPUTS_11 = flow/sram_clock.tcl signoff/offsets.toml tools/layout_hooks.tcl
 
 LEVEL_INPUTS_lane :=
 LEVEL_INPUTS_top := $(FLOW)/lane/prach_lane.lef $(foreach corner,ss tt ff,$(FLOW)/lane/prach_lane_$(corner).lib)
+LEVEL_INPUTS_lane_dual := flow/lane/settings.tcl
+LEVEL_INPUTS_top_dual := flow/top/settings.tcl $(FLOW)/lane_dual/prach_lane_dual.lef \
+  $(foreach corner,ss tt ff,$(FLOW)/lane_dual/prach_lane_dual_$(corner).lib)
 
 define stage_rule
 $(FLOW)/$(2)/$(call stage_file,$(1)).sum: $(call stage_script,$(1),$(2)) flow/stage.tcl flow/$(2)/settings.tcl \
-  constraints/prach_$(2)_func.sdc $(call stage_input,$(1),$(2)) $(LEVEL_INPUTS_$(2)) \
+  constraints/prach_$(call base_level,$(2))_func.sdc $(call stage_input,$(1),$(2)) $(LEVEL_INPUTS_$(2)) \
   $(call STAGE_INPUTS_$(1),$(2)) FORCE
 	$$(update_sum)
 
@@ -78,10 +100,8 @@ $(FLOW)/$(2)/$(call stage_file,$(1)).odb: $(FLOW)/$(2)/$(call stage_file,$(1)).s
 $(word $(1),$(STAGES))-$(2): $(FLOW)/$(2)/$(call stage_file,$(1)).odb
 endef
 
-$(foreach level,lane top,$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval $(call stage_rule,$(index),$(level)))))
-
-place-lane: $(FLOW)/lane/7_detail_place.odb
-place-top: $(FLOW)/top/7_detail_place.odb
+$(foreach level,$(LEVELS),$(foreach index,1 2 3 4 5 6 7 8 9 10 11,$(eval $(call stage_rule,$(index),$(level)))))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(FLOW)/$(level)/7_detail_place.odb))
 
 # Final database, DEF and netlist, written by the ECO stage
 $(FLOW)/%/final.def $(FLOW)/%/final.v: $(FLOW)/%/11_eco.odb
@@ -97,6 +117,12 @@ $(FLOW)/lane/views_ss.done: $(FLOW)/lane/11_eco.odb flow/views.tcl flow/stage.tc
 $(FLOW)/lane/views_tt.done $(FLOW)/lane/views_ff.done: $(FLOW)/lane/views_ss.done
 $(FLOW)/top/views_ss.done $(FLOW)/top/views_tt.done $(FLOW)/top/views_ff.done: $(FLOW)/top/11_eco.odb \
   flow/views.tcl flow/stage.tcl flow/top/settings.tcl constraints/prach_top_func.sdc
+$(FLOW)/lane_dual/views_ss.done: $(FLOW)/lane_dual/11_eco.odb flow/views.tcl flow/stage.tcl flow/lane_dual/settings.tcl \
+  flow/lane/settings.tcl constraints/prach_lane_func.sdc
+$(FLOW)/lane_dual/views_tt.done $(FLOW)/lane_dual/views_ff.done: $(FLOW)/lane_dual/views_ss.done
+$(FLOW)/top_dual/views_ss.done $(FLOW)/top_dual/views_tt.done $(FLOW)/top_dual/views_ff.done: \
+  $(FLOW)/top_dual/11_eco.odb flow/views.tcl flow/stage.tcl flow/top_dual/settings.tcl flow/top/settings.tcl \
+  constraints/prach_top_func.sdc
 
 $(FLOW)/%.done:
 	@echo "flow: $(*D) views at $(subst views_,,$(*F))"
@@ -106,23 +132,26 @@ $(FLOW)/%.done:
 	$(STAGE_LOG_CHECK) $(FLOW)/$*.log
 	@touch $@
 
-LANE_VIEWS := $(foreach corner,$(CORNERS),$(FLOW)/lane/views_$(corner).done)
-TOP_VIEWS := $(foreach corner,$(CORNERS),$(FLOW)/top/views_$(corner).done)
+level_views = $(foreach corner,$(CORNERS),$(FLOW)/$(1)/views_$(corner).done)
+LANE_VIEWS := $(call level_views,lane)
+TOP_VIEWS := $(call level_views,top)
 $(FLOW)/lane/prach_lane.lef $(foreach corner,$(CORNERS),$(FLOW)/lane/prach_lane_$(corner).lib): $(LANE_VIEWS)
 	@test -f $@
-views-lane: $(LANE_VIEWS)
-views-top: $(TOP_VIEWS)
+$(FLOW)/lane_dual/prach_lane_dual.lef $(foreach corner,$(CORNERS),$(FLOW)/lane_dual/prach_lane_dual_$(corner).lib): \
+  $(call level_views,lane_dual)
+	@test -f $@
+$(foreach level,$(LEVELS),$(eval views-$(level): $(call level_views,$(level))))
 
 # Constraints of both modes, written on the routed database
 define sdc_rule
-$(FLOW)/$(1)/prach_$(1)_$(2).sdc: $(FLOW)/$(1)/11_eco.odb constraints/prach_$(1)_$(2).sdc flow/write_sdc.tcl \
+$(FLOW)/$(1)/prach_$(1)_$(2).sdc: $(FLOW)/$(1)/11_eco.odb constraints/prach_$(call base_level,$(1))_$(2).sdc flow/write_sdc.tcl \
   flow/stage.tcl flow/$(1)/settings.tcl $(LEVEL_INPUTS_$(1))
 	@echo "flow: $(1) constraints of mode $(2)"
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(FLOW)/$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_MODE=$(2) \
 	  $$(PNR_RUN) flow/write_sdc.tcl > $(FLOW)/$(1)/sdc_$(2).log 2>&1 || (tail -20 $(FLOW)/$(1)/sdc_$(2).log; exit 1)
 	$$(STAGE_LOG_CHECK) $(FLOW)/$(1)/sdc_$(2).log
 endef
-$(foreach level,lane top,$(foreach mode,func shift,$(eval $(call sdc_rule,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(eval $(call sdc_rule,$(level),$(mode)))))
 
 # GDS of each level, merged from the final DEF and the cells' layouts; the top takes the
 # lane's abstract and GDS
@@ -138,6 +167,18 @@ $(FLOW)/top/final.gds: $(FLOW)/top/final.def flow/gds.py $(FLOW)/lane/final.gds 
 	GDS_DESIGN=prach_top GDS_DEF=$< GDS_OUT=$@ GDS_BLOCK_LEFS=$(FLOW)/lane/prach_lane.lef \
 	  GDS_BLOCK_GDS=$(FLOW)/lane/final.gds $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW)/top/gds.log 2>&1 \
 	  || (tail -20 $(FLOW)/top/gds.log; exit 1)
+
+$(FLOW)/lane_dual/final.gds: $(FLOW)/lane_dual/final.def flow/gds.py
+	@echo "flow: GDS of prach_lane_dual"
+	GDS_DESIGN=prach_lane_dual GDS_DEF=$< GDS_OUT=$@ $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW)/lane_dual/gds.log 2>&1 \
+	  || (tail -20 $(FLOW)/lane_dual/gds.log; exit 1)
+
+$(FLOW)/top_dual/final.gds: $(FLOW)/top_dual/final.def flow/gds.py $(FLOW)/lane_dual/final.gds \
+  $(FLOW)/lane_dual/prach_lane_dual.lef
+	@echo "flow: GDS of prach_top_dual"
+	GDS_DESIGN=prach_top_dual GDS_DEF=$< GDS_OUT=$@ GDS_BLOCK_LEFS=$(FLOW)/lane_dual/prach_lane_dual.lef \
+	  GDS_BLOCK_GDS=$(FLOW)/lane_dual/final.gds $(KLAYOUT_PYTHON) flow/gds.py > $(FLOW)/top_dual/gds.log 2>&1 \
+	  || (tail -20 $(FLOW)/top_dual/gds.log; exit 1)
 
 # Everything a level hands over, gathered under the level's name in its handoff folder with a
 # list of checksums. The kit's extraction has a single RC model, so the SPEF of every corner
@@ -158,12 +199,10 @@ $(FLOW)/$(1)/handoff/files.sha256: $(call handoff,$(1)) $(2)
 	$(foreach corner,$(CORNERS),cp $(FLOW)/$(1)/final_$(corner).spef $(FLOW)/$(1)/handoff/prach_$(1)_$(corner).spef;)
 	cd $(FLOW)/$(1)/handoff && sha256sum $(call handoff_names,$(1)) > files.sha256.new && mv files.sha256.new files.sha256
 endef
-$(eval $(call handoff_rule,lane,$(LANE_VIEWS)))
-$(eval $(call handoff_rule,top,$(TOP_VIEWS)))
-
-handoff-lane: $(FLOW)/lane/handoff/files.sha256
-handoff-top: $(FLOW)/top/handoff/files.sha256
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level),$(call level_views,$(level)))))
+$(foreach level,$(LEVELS),$(eval handoff-$(level): $(FLOW)/$(level)/handoff/files.sha256))
 handoff: handoff-lane handoff-top
+handoff-dual: handoff-lane_dual handoff-top_dual
 
 # Agreement of the lane's timing views with its layout: the top timed at SS and FF in both
 # modes, flat with the lane's netlist and parasitics under each lane, and on the lane's view.
@@ -229,7 +268,7 @@ $(FLOW)/%.png: flow/image.tcl
 	  $(IMAGE_RUN) flow/image_run.tcl > $(FLOW)/$*_image.log 2>&1 || (tail -20 $(FLOW)/$*_image.log; exit 1)
 	@test -f $@
 
-$(foreach level,lane top,$(foreach picture,placed congestion final,\
+$(foreach level,$(LEVELS),$(foreach picture,placed congestion final,\
   $(eval $(FLOW)/$(level)/$(picture).png: $(FLOW)/$(level)/$(IMAGE_STAGE_$(picture)).odb)))
 
 # Floorplan pictures of the final layouts for the documents. The top's fences are dropped after
@@ -251,9 +290,12 @@ images: $(foreach level,lane top,$(foreach picture,placed congestion final,$(FLO
   doc/images/prach_top_floorplan.png doc/images/prach_lane_floorplan.png
 
 # Equivalence of the stitched lane netlist with the RTL
-equiv-lane: $(FLOW)/lane/6_scan_stitch.odb
-	$(EQUIV_SCRIPT) prach_lane $(FLOW)/lane/6_scan_stitch.v $(FLOW)/lane/equiv $(FLOW_THREADS) \
-	  "core_rst_n fh_rst_n ring_rst_n" $(LANE_RTL)
+define equiv_rule
+equiv-$(1): $(FLOW)/$(1)/6_scan_stitch.odb
+	EQUIV_DEFINES="$(DEFINES_$(1))" $$(EQUIV_SCRIPT) prach_$(1) $(FLOW)/$(1)/6_scan_stitch.v $(FLOW)/$(1)/equiv \
+	  $$(FLOW_THREADS) "$(RESETS_$(1))" $(RTL_$(1))
+endef
+$(foreach level,lane lane_dual,$(eval $(call equiv_rule,$(level))))
 
 # Early sign-off: the lane on its placed layout, the top on its netlist
 EARLY_LANE_DEF ?= $(FLOW)/lane/6_scan_stitch.def
@@ -266,6 +308,19 @@ early-top: $(FLOW)/top/synth/synth.v $(FLOW)/lane/prach_lane.lef $(FLOW)/lane/pr
 
 early: early-lane early-top
 
+# Early sign-off of the derivative: its lane on the placed layout, its top on its netlist
+EARLY_LANE_DUAL_DEF ?= $(FLOW)/lane_dual/6_scan_stitch.def
+
+early-lane_dual: $(EARLY_LANE_DUAL_DEF)
+	$(SIGNOFF) run signoff/prach_lane_dual.toml --early $(EARLY_LANE_DUAL_DEF) --out build/signoff/early_lane_dual
+
+early-top_dual: $(FLOW)/top_dual/synth/synth.v
+	$(SIGNOFF) run signoff/prach_top_dual.toml --early $(FLOW)/top_dual/synth/synth.v --out build/signoff/early_top_dual
+
+early-dual: early-lane_dual early-top_dual
+
+$(EARLY_LANE_DUAL_DEF): $(EARLY_LANE_DUAL_DEF:.def=.odb)
+
 # Early sign-off of the top on its netlist alone, for CI, which builds no routed lane: the lane
 # is then a black box with its RTL's ports, and paths into and out of it are not judged
 early-top-netlist: $(FLOW)/top/synth/synth.v
@@ -277,6 +332,10 @@ $(EARLY_LANE_DEF): $(EARLY_LANE_DEF:.def=.odb)
 check-floorplan: $(FLOW)/lane/7_detail_place.odb
 	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane --settings flow/lane/settings.tcl
 
+check-floorplan-dual: $(FLOW)/lane_dual/7_detail_place.odb $(FLOW)/top_dual/7_detail_place.odb
+	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
+	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top_dual --settings flow/top_dual/settings.tcl
+
 # Sign-off of both levels, the lane first because the top takes its views and its run, then
 # the project's own checks. Every part runs, and the target fails if any of them failed.
 signoff: handoff-lane handoff-top
@@ -284,6 +343,14 @@ signoff: handoff-lane handoff-top
 	$(SIGNOFF) run signoff/prach_lane.toml || status=1; \
 	$(SIGNOFF) run signoff/prach_top.toml || status=1; \
 	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Sign-off of the derivative's two levels, its lane first
+signoff-dual: handoff-lane_dual handoff-top_dual
+	status=0; \
+	$(SIGNOFF) run signoff/prach_lane_dual.toml || status=1; \
+	$(SIGNOFF) run signoff/prach_top_dual.toml || status=1; \
+	$(MAKE) checks-dual || status=1; \
 	exit $$status
 
 # Continuous integration: the lane through stitching after global placement, its
@@ -294,6 +361,18 @@ ci-flow:
 	$(MAKE) early-lane
 	$(MAKE) early-top-netlist
 	$(MAKE) check-floorplan
+
+# Continuous integration of the derivative: its lane through stitching, its equivalence, early
+# sign-off of both levels, and the floorplan check of the placed lane
+ci-flow-dual:
+	$(MAKE) scan-stitch-lane_dual
+	$(MAKE) equiv-lane_dual
+	$(MAKE) early-lane_dual
+	$(MAKE) early-top_dual
+	$(MAKE) check-floorplan-lane_dual
+
+check-floorplan-lane_dual: $(FLOW)/lane_dual/7_detail_place.odb
+	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
 
 # Continuous integration targets
 include ci.mk

@@ -2,11 +2,11 @@
 
 include checks.mk
 
-.PHONY: ci ci-model ci-units ci-bench
+.PHONY: ci ci-model ci-units ci-bench ci-bench-dual
 
 CI_OUT := build/ci
 
-ci: ci-model ci-units ci-bench ci-flow checks-ci
+ci: ci-model ci-units ci-bench ci-flow checks-ci ci-bench-dual ci-flow-dual checks-dual-ci
 
 # Reference model
 ci-model:
@@ -26,3 +26,9 @@ ci-bench:
 	@echo "ci: sign-off of the sources"
 	$(SIGNOFF) run signoff/prach_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top
 	$(SIGNOFF) run signoff/prach_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane
+
+# The derivative's lock, design, bench, coverage and mutant checks
+ci-bench-dual:
+	@echo "ci: sign-off of the derivative's sources"
+	$(SIGNOFF) run signoff/prach_top_dual.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_dual
+	$(SIGNOFF) run signoff/prach_lane_dual.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/lane_dual

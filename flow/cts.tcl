@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $srams] / 4}] SRAM clock gates held back from the tree"
 
 # Build the trees
-source flow/$level/clock.tcl
+source flow/$base_level/clock.tcl
 
 # Give each clock that still drives its registers straight from its source one buffer, so
 # every clock has a tree

@@ -65,9 +65,9 @@ proc mean_register_arrival {clock_name} {
 # the clock ports driven ideally, since the top's arrival at the pins holds the top's drive.
 # The constraints are read again afterwards.
 proc nominal_clocks {} {
-  global level
+  global base_level
   unset_timing_derate
-  if {$level eq "lane"} {
+  if {$base_level eq "lane"} {
     set_drive 0 [get_ports {core_clk fh_clk ring_clk}]
   }
 }

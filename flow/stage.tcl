@@ -5,6 +5,9 @@ set build $::env(FLOW_BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(FLOW_THREADS)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
+# A derivative's level (name ending in _dual) shares its planned level's scripts and constraints
+set design_name prach_$level
+set base_level [regsub {_dual$} $level ""]
 source flow/$level/settings.tcl
 
 # Libraries of one corner in every threshold, the SRAMs' typical views and the hardened blocks'
@@ -96,9 +99,9 @@ proc save_stage {name} {
 # Switch the session to scan shift mode for its hold repair. The functional constraints are
 # dropped on the switch, so a stage calls this after its last functional step.
 proc enter_shift_mode {} {
-  global level
+  global base_level
   set_mode shift
-  read_sdc constraints/prach_${level}_shift.sdc
+  read_sdc constraints/prach_${base_level}_shift.sdc
   set_propagated_clock [all_clocks]
   puts "stage: scan shift mode"
 }

@@ -31,10 +31,10 @@ read_spef $spef
 puts "views: wrote $spef for $corner from the kit's single RC model"
 
 # Write the level's timing view of this corner, and its abstract once
-set view prach_${level}_[string tolower $corner]
-write_timing_model -library_name $view -cell_name prach_$level $build/$view.lib
+set view ${design_name}_[string tolower $corner]
+write_timing_model -library_name $view -cell_name $design_name $build/$view.lib
 puts "views: wrote $build/$view.lib"
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/prach_$level.lef
-  puts "views: wrote $build/prach_$level.lef"
+  write_abstract_lef -bloat_occupied_layers $build/$design_name.lef
+  puts "views: wrote $build/$design_name.lef"
 }

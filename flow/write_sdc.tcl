@@ -2,7 +2,7 @@
 
 source flow/stage.tcl
 set mode $::env(FLOW_MODE)
-set sdc_file constraints/prach_${level}_$mode.sdc
+set sdc_file constraints/prach_${base_level}_$mode.sdc
 
 # Read the mode's constraints as they stand. The flow frees scan_en for its repairs, which
 # would leave the enable's case analysis out of the written file.
@@ -17,7 +17,7 @@ proc read_constraints {} {
 open_stage 11_eco
 
 # Write the file, and check that it holds the mode's selects
-set out $build/prach_${level}_$mode.sdc
+set out $build/${design_name}_$mode.sdc
 write_sdc $out
 set file [open $out]
 set text [read $file]

@@ -26,3 +26,26 @@ instances = "g_bank[*].u_accumulator.u_bank.u_ram"
 offset_ps = -50
 path = "accumulation bank read data to the loop's adder and write-back"
 reason = "read path starts with the SRAM clock-to-output, input hold"
+
+# The derivative with two multipliers a lane: the same groups at its levels
+
+[[sink]]
+level = "lane_dual"
+instances = "u_tone_slots.g_slot[*].u_sram.u_ram"
+offset_ps = -50
+path = "tone slot read data to the correlator multiply"
+reason = "read path starts with the SRAM clock-to-output, input hold"
+
+[[sink]]
+level = "lane_dual"
+instances = "u_engine.g_bank[*].u_bank.u_ram"
+offset_ps = -50
+path = "scratch bank read data to the butterfly"
+reason = "read path starts with the SRAM clock-to-output, input hold"
+
+[[sink]]
+level = "top_dual"
+instances = "g_bank[*].u_accumulator.u_bank.u_ram"
+offset_ps = -50
+path = "accumulation bank read data to the loop's adder and write-back"
+reason = "read path starts with the SRAM clock-to-output, input hold"

@@ -9,7 +9,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_verilog $build/synth/synth.v
-link_design prach_lane
+link_design $design_name
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -9,13 +9,13 @@ foreach library $libraries {
   read_liberty $library
 }
 read_verilog $build/synth/synth.v
-link_design prach_top
+link_design $design_name
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
 # Check the frozen outline against the plan of lanes, channels, spine and edge strips
-set lane_master [$db findMaster prach_lane]
+set lane_master [$db findMaster $lane_design]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 set row_height 0.27
@@ -52,7 +52,7 @@ proc place_fixed {inst x y orientation} {
 # so that both rows turn their inner edge to the spine
 set lanes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "prach_lane" && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+  if {[[$inst getMaster] getName] eq $lane_design && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
     dict set lanes $lane $inst
   }
 }

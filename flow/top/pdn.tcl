@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Give each lane dense M7 straps over its M6 supply pins, so that a pin carries its current
 # at most half a strap pitch to the mesh. With the die's 21.6 um straps alone, 85% of the drop
 # at a lane lay on its M6 pins (run 05).
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells prach_lane \
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells $lane_design \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_stripe -grid lane -layer M7 -width $lane_strap7_width -pitch $lane_strap7_pitch \
   -spacing [expr {$lane_strap7_pitch / 2 - $lane_strap7_width}] -offset $lane_strap7_offset

@@ -40,7 +40,7 @@ proc ports_matching {pattern} {
 # fronthaul clocks at the central channel
 set lane_x {}
 foreach inst [$block getInsts] {
-  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && [[$inst getMaster] getName] eq "prach_lane"} {
+  if {[regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && [[$inst getMaster] getName] eq $lane_design} {
     dict set lane_x $lane [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
   }
 }

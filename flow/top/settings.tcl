@@ -2,10 +2,12 @@
 
 set sdc_file constraints/prach_top_func.sdc
 set macro_masters {fakeram_256x128 fakeram_256x64}
+set lane_level lane
+set lane_design prach_lane
 proc block_views {corner} {
-  return [list $::build/../lane/prach_lane_[string tolower $corner].lib]
+  return [list $::build/../$::lane_level/${::lane_design}_[string tolower $corner].lib]
 }
-set block_lefs [list $build/../lane/prach_lane.lef]
+set block_lefs [list $build/../$lane_level/$lane_design.lef]
 
 # Floorplan: two rows of four lanes around the spine. The outline is frozen at RTL freeze
 # (commit af18d65); the floorplan checks that the lanes, channels and strips below still fill it.
