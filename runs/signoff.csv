@@ -19,11 +19,11 @@ prach_top,core_area_um2,197105
 prach_top,die_area_um2,199108
 prach_top,excepted_endpoints,188
 prach_top,exceptions,12
-prach_top,hold_slack_ns,0.008634
+prach_top,hold_slack_ns,0.006587
 prach_top,max_delays_ns,0.90422
 prach_top,period_ns,0.90422
 prach_top,power_mw,193.246
-prach_top,setup_slack_ns,0.008918
+prach_top,setup_slack_ns,0.010358
 prach_top,synth_cells,34644
 prach_top,timed_endpoints,38030
-prach_top,wire_length_um,1.08507e+06
+prach_top,wire_length_um,1.09536e+06
