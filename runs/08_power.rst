@@ -119,8 +119,9 @@ Causes
   took 115 fF a net without repeaters. The data toggle in half the cycles, valid or not, and
   the interface specification carries idle words unchanged, which the testbench checks, so the
   stages can't be gated on valid.
-- Top clock tree (5.55 mW against 1.5). The tree grew from 121 to 403 buffers in run 05 to
-  balance the top's registers to the lanes' clock pins. Of it, 1.52 mW are the root and the
+- Top clock tree (5.55 mW against 1.5). Its BUFx4 and BUFx8 cells grew from 121 to 403 in run 05 to
+  balance the top's registers to the lanes' clock pins (the tree builder's whole tree of release
+  1.1 has 783 buffers, see the table below). Of it, 1.52 mW are the root and the
   multiplexer's branches, 1.21 mW clock the command broadcast registers beside the lanes and
   0.77 mW the pass-through stages.
 - Register clocking is below the estimate in the lane (1.99 against 2.8), because synthesis
@@ -256,7 +257,8 @@ The fix saves 8.54 mW in each lane and 23.43 mW at the top, 91.8 mW on the die (
 SRAMs' clock pins, the scratch banks' 3.35 mW a lane remain, since the IFFT accesses them in 56%
 of cycles, and the tone slots and the top's banks draw 0.11 and 0.70 mW. The top's clock tree
 drew 0.77 mW less: 0.15 mW of it were the branch buffers that the gates replaced, and the tree
-came out with 611 buffers on the new placement against 783. The pass-through's repeaters drew
+came out with 611 buffers on the new placement against 783 (the tree builder's buffers on all four
+of the top's clocks). The pass-through's repeaters drew
 0.80 mW more with the top's new routing.
 
 What holds the rest
@@ -403,9 +405,73 @@ Layout pictures
 congestion pictures in ``doc/images``. The gates sit beside the SRAM clock pins, so the pictures
 differ from release 1.1 only in detail.
 
+Clock tree buffers
+~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_buffers.py`` walks each clock net of a final DEF from its port and counts the
+buffers that the tree builder inserted (named ``clkbuf_``), which equal the counts in each clock
+tree stage's log. It was run on both levels of both releases after run 08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Lane, 1.1
+     - Lane, 1.2
+     - Top, 1.1
+     - Top, 1.2
+   * - ``core_clk``
+     - 184
+     - 175
+     - 530
+     - 353
+   * - ``fh_clk`` (lane), ``fh_clk0`` (top)
+     - 46
+     - 40
+     - 84
+     - 112
+   * - ``fh_clk1``
+     -
+     -
+     - 109
+     - 96
+   * - ``ring_clk``
+     - 11
+     - 17
+     - 60
+     - 50
+   * - All clocks
+     - 241
+     - 232
+     - 783
+     - 611
+
+Beside these, release 1.1 had 4 SRAM branch buffers in each lane and 8 at the top, release 1.2
+has none, and each release has 2 delay cells on the top's ``core_clk``. ``scan_clk`` has no tree
+of its own: behind the root multiplexers it reaches the functional trees, and its own port and
+repair buffers are 8 and 7. The eight lanes and the top hold 2,711 tree buffers in release 1.1
+and 2,467 in release 1.2. The run 05 record's 121 and 403 count only the BUFx4 and BUFx8 cells on
+the top's clock nets (46 and 75 in run 04, 139 and 264 in run 05), and the release 1.1 top is run
+05's layout, so 403 and 783 describe the same tree.
+
+Follow-up runs
+~~~~~~~~~~~~~~
+
+These ran on the release 1.2 build after its record:
+
+- ``signoff run signoff/prach_top.toml --only slack,routing --record`` renewed the top's rows of
+  ``runs/signoff.csv``, which held run 04's slack: setup +10.358 ps (was +8.918), hold +6.587 ps
+  (was +8.634), wire length 1,095,363 um. The worst setup path runs from lane 4's
+  ``u_port.prof_data[24]`` to ``u_combiner.u_hi_tree.pair_sum[2][22]``, and the worst hold path
+  (FF, both modes) from lane 7's ``u_port.prof_data[47]`` to ``u_port.cmd_data[1]`` (scan input).
+- ``make view-agreement`` on release 1.2's views: ``CHECK view_agreement PASS 0.9 2.0``. The view is
+  at most 0.9 ps optimistic, on lane-to-top hold at FF in both modes (36.6 ps flat, 37.5 ps on the
+  view). The check judges the boundary groups only. The top's own port paths, which it doesn't
+  judge, read up to 7.8 ps better on the view (input hold at FF in shift mode 6.5 ps flat against
+  11.8 ps, ``tone_data[401]`` to lane 6's ingress slice).
+
 Not run
 ~~~~~~~
 
-The view agreement of the lane's timing views with flat timing (``make view-agreement``) was not
-run again, so its figure stays that of run 05. No other fix than the SRAM clock gates was tried,
+No other fix than the SRAM clock gates was tried,
 so the top's clock tree and the pass-through's repeaters are as release 1.1 sized them.
