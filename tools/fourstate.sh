@@ -56,6 +56,16 @@ fail() {
 
 command -v poppy > /dev/null || fail "fourstate: no simulator on PATH" no-simulator
 
+# Read the product's design files, defines and module names from its design description
+design=${CHECK_DESIGN:-design.json}
+mapfile -t design_files < <(python3 scripts/design_files.py "$design" files)
+mapfile -t defines < <(python3 scripts/design_files.py "$design" defines)
+top_module=$(python3 scripts/design_files.py "$design" top)
+lane_module=$(python3 scripts/design_files.py "$design" lane)
+[ ${#design_files[@]} -gt 0 ] && [ -n "$top_module" ] && [ -n "$lane_module" ] \
+  || fail "fourstate: $design not read" unread
+echo "fourstate: $top_module from $design"
+
 # Apply a mutant to a copy of the RTL
 rtl=rtl
 if [ "$self_test" = mutant ]; then
@@ -68,11 +78,10 @@ fi
 
 # Collect the RTL, the kit cell and SRAM models and the testbench
 if [ $source = rtl ]; then
-  files=("$rtl/common/prach_size_pkg.sv" "$rtl/common/prach_pkg.sv")
-  while IFS= read -r file; do
-    files+=("$file")
-  done < <(find "$rtl" -name '*.sv' ! -path "$rtl/common/prach_pkg.sv" ! -path "$rtl/common/prach_size_pkg.sv" \
-    ! -path "$rtl/dual/*" | sort)
+  files=()
+  for file in "${design_files[@]}"; do
+    files+=("$rtl/${file#rtl/}")
+  done
   files+=(tb/models/*.v tests/fourstate/prach_fourstate_tb.sv)
   options=(-D REGISTER_CHECK)
 fi
@@ -89,24 +98,24 @@ if [ $source = netlist ]; then
   for index in 0 1; do
     netlist=${netlists[$index]}
     [ -f "$netlist" ] || fail "fourstate: no netlist $netlist" unread
-    copy=$build/$([ $index -eq 0 ] && echo prach_top || echo prach_lane).v
+    copy=$build/$([ $index -eq 0 ] && echo "$top_module" || echo "$lane_module").v
     grep -v -E '^\s*(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_(L|R|SL)\s+\S+\s*\(\);\s*$' "$netlist" \
       | sed -E 's/^(\s*\w+_ASAP7_75t_)(L|SL) /\1R /' > "$copy"
     echo "fourstate: $copy, $(($(wc -l < "$netlist") - $(wc -l < "$copy"))) physical cells dropped"
     copies+=("$copy")
   done
   files+=("${copies[@]}")
-  grep -q -E '^\s*prach_lane ' "$build/prach_top.v" \
-    || fail "fourstate: no lane instance in ${netlists[0]}" unread
+  grep -q -E "^\\s*$lane_module " "${copies[0]}" \
+    || fail "fourstate: no $lane_module instance in ${netlists[0]}" unread
   files+=(tests/fourstate/prach_fourstate_tb.sv)
   options=(-nospecify)
 fi
 
 # Trace the scan chains of the netlists, whose lengths the flush needs
 if [ $source = netlist ] && [ "$self_test" != reset ]; then
-  echo "fourstate: tracing the scan chains of prach_top"
+  echo "fourstate: tracing the scan chains of $top_module"
   rm -f "$build/chains.f"
-  python3 scripts/scan_chains.py --top prach_top --plusargs "$build/chains.f" "${netlists[@]}" > "$build/chains.log"
+  python3 scripts/scan_chains.py --top "$top_module" --plusargs "$build/chains.f" "${netlists[@]}" > "$build/chains.log"
   traced=$?
   sed 's/^/fourstate: /' "$build/chains.log"
   [ $traced -eq 0 ] || fail "fourstate: scan chains not traced" untraced
@@ -115,7 +124,7 @@ fi
 
 # Tie the scan input of the last flop of the lane's chain 0 to X for the flush self-test
 if [ "$self_test" = flush ]; then
-  python3 - "${copies[1]}" <<'EOF' || fail "fourstate: flush self-test, no chain end cut" unread
+  python3 - "${copies[1]}" "$lane_module" <<'EOF' || fail "fourstate: flush self-test, no chain end cut" unread
 import re
 import sys
 
@@ -123,8 +132,9 @@ sys.path.insert(0, "scripts")
 import scan_chains
 
 path = sys.argv[1]
-module = scan_chains.read_netlists([path])["prach_lane"]
-tracer = scan_chains.Tracer({"prach_lane": module})
+lane = sys.argv[2]
+module = scan_chains.read_netlists([path])[lane]
+tracer = scan_chains.Tracer({lane: module})
 net = "scan_in[0]"
 last = None
 while True:
@@ -134,7 +144,7 @@ while True:
     last = name
     net = module.instances[name][1]["QN"]
 if last is None:
-    sys.exit("chain 0 of prach_lane holds no flop")
+    sys.exit(f"chain 0 of {lane} holds no flop")
 
 lines = open(path).read().split("\n")
 start = next(number for number, line in enumerate(lines) if re.match(rf"^\s*\w+\s+{re.escape(last)}\s*\(", line))
@@ -155,7 +165,8 @@ fi
 plusargs=("+check=$name")
 [ $source = netlist ] && plusargs+=(+unchecked=scan_out)
 [ "$self_test" = reset ] && plusargs+=(+unasserted=core)
-printf '%s\n' "${files[@]}" > "$build/files.f"
+{ for define in "${defines[@]}"; do echo "+define+$define"; done
+  printf '%s\n' "${files[@]}"; } > "$build/files.f"
 [ -f "$build/chains.f" ] && [ "$self_test" != reset ] && cat "$build/chains.f" >> "$build/files.f"
 
 # Simulate, with the bench's progress shown as it runs

@@ -33,6 +33,15 @@ fail() {
   exit 1
 }
 
+# Read the product's design files and defines from its design description
+design=${CHECK_DESIGN:-design.json}
+mapfile -t design_files < <(python3 scripts/design_files.py "$design" files)
+[ ${#design_files[@]} -gt 0 ] || fail "mutant_equiv: $design not read" unread
+define_options=()
+while IFS= read -r define; do
+  define_options+=(-D "$define")
+done < <(python3 scripts/design_files.py "$design" defines)
+
 # Apply the mutant to a copy of the RTL
 rm -rf "$build"
 mkdir -p "$build/inputs"
@@ -57,13 +66,13 @@ done
 for side in original mutant; do
   root=$(realpath rtl)
   [ $side = mutant ] && root=$work/rtl
-  sources=("$root/common/prach_size_pkg.sv" "$root/common/prach_pkg.sv")
-  while IFS= read -r file; do
-    sources+=("$file")
-  done < <(find "$root" -name '*.sv' ! -name prach_pkg.sv ! -name prach_size_pkg.sv ! -path "$root/dual/*" | sort)
+  sources=()
+  for file in "${design_files[@]}"; do
+    sources+=("$root/${file#rtl/}")
+  done
   echo "mutant_equiv: synthesizing the $side $unit"
   (cd "$work" && gatesyn --top "$unit" $(printf -- '--lib %s ' "${libraries[@]}") --registers keep --effort 0 \
-    --threads "$threads" -o "inputs/$side.v" "${sources[@]}") > "$work/$side.log" 2>&1 \
+    --threads "$threads" "${define_options[@]}" -o "inputs/$side.v" "${sources[@]}") > "$work/$side.log" 2>&1 \
     || { tail -5 "$work/$side.log"; fail "mutant_equiv: synthesis of the $side failed" unsynthesized; }
   grep -q "PROOF-001" "$work/$side.log" || fail "mutant_equiv: synthesis gave no proof of the $side netlist" unproved
 done

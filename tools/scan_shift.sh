@@ -47,9 +47,16 @@ for netlist in "${netlists[@]}"; do
   [ -f "$netlist" ] || fail "scan: no netlist $netlist" unread
 done
 
+# Take the product's module names and defines from its design description
+design=${CHECK_DESIGN:-design.json}
+mapfile -t defines < <(python3 scripts/design_files.py "$design" defines)
+module=$(python3 scripts/design_files.py "$design" "$level")
+lane_module=$(python3 scripts/design_files.py "$design" lane)
+[ -n "$module" ] && [ -n "$lane_module" ] || fail "scan: $design not read" unread
+
 # Trace the chains on the netlists as built
-echo "scan: tracing the chains of prach_$level in ${netlists[*]}"
-python3 scripts/scan_chains.py --top "prach_$level" --plusargs "$build/chains.f" "${netlists[@]}" \
+echo "scan: tracing the chains of $module in ${netlists[*]}"
+python3 scripts/scan_chains.py --top "$module" --plusargs "$build/chains.f" "${netlists[@]}" \
   || fail "scan: chains not traced" untraced
 
 # Copy the netlists without physical cells and with every cell in its RVT twin, because the
@@ -68,7 +75,7 @@ done
 # Count the scan flops, each lane netlist once for every instance of it
 flops=$(grep -c -E '^\s*SDFH\w+_ASAP7_75t_R ' "${copies[0]}")
 if [ "$level" = top ]; then
-  lanes=$(grep -c -E '^\s*prach_lane ' "${copies[0]}")
+  lanes=$(grep -c -E "^\\s*$lane_module " "${copies[0]}")
   [ "$lanes" -gt 0 ] || fail "scan: no lane instance in ${netlists[0]}" unread
   flops=$((flops + lanes * $(grep -c -E '^\s*SDFH\w+_ASAP7_75t_R ' "${copies[1]}")))
 fi
@@ -87,6 +94,7 @@ fi
 
 # Simulate the shift, with the bench's progress shown as it runs
 {
+  for define in "${defines[@]}"; do echo "+define+$define"; done
   printf '%s\n' "${models[@]}"
   printf '%s\n' tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
   printf '%s\n' "${copies[@]}" tests/scan/prach_scan_shifter.sv "tests/scan/prach_${level}_scan_tb.sv"
