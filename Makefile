@@ -333,8 +333,8 @@ check-floorplan: $(FLOW)/lane/7_detail_place.odb
 	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane --settings flow/lane/settings.tcl
 
 check-floorplan-dual: $(FLOW)/lane_dual/7_detail_place.odb $(FLOW)/top_dual/7_detail_place.odb
-	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
-	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top_dual --settings flow/top_dual/settings.tcl
+	python3 scripts/check_floorplan.py --level lane_dual --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
+	python3 scripts/check_floorplan.py --level top_dual --build $(FLOW)/top_dual --settings flow/top_dual/settings.tcl
 
 # Sign-off of both levels, the lane first because the top takes its views and its run, then
 # the project's own checks. Every part runs, and the target fails if any of them failed.
@@ -372,7 +372,7 @@ ci-flow-dual:
 	$(MAKE) check-floorplan-lane_dual
 
 check-floorplan-lane_dual: $(FLOW)/lane_dual/7_detail_place.odb
-	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
+	python3 scripts/check_floorplan.py --level lane_dual --build $(FLOW)/lane_dual --settings flow/lane_dual/settings.tcl
 
 # Continuous integration targets
 include ci.mk

@@ -1,61 +1,67 @@
 # Project checks of the targets that sign-off does not measure
+
+# Both products have every check. The planned block's targets read its levels (lane, top) and
+# write into build/checks. The derivative's targets end in -dual, read its levels (lane_dual,
+# top_dual) and write into build/checks_dual. A product's variables end in its level suffix,
+# which is empty for the planned block.
 CHECKS := build/checks
+CHECKS_dual := build/checks_dual
 CHECK_LANE_DEF ?= $(FLOW)/lane/final.def
 CHECK_TOP_DEF ?= $(FLOW)/top/final.def
 CHECK_LANE_NETLIST ?= $(FLOW)/lane/final.v
 CHECK_TOP_NETLIST ?= $(FLOW)/top/final.v
 CHECK_LANE_DB ?= $(FLOW)/lane/11_eco.odb
 CHECK_TOP_DB ?= $(FLOW)/top/11_eco.odb
+CHECK_LANE_DEF_dual ?= $(FLOW)/lane_dual/final.def
+CHECK_TOP_DEF_dual ?= $(FLOW)/top_dual/final.def
+CHECK_LANE_NETLIST_dual ?= $(FLOW)/lane_dual/final.v
+CHECK_TOP_NETLIST_dual ?= $(FLOW)/top_dual/final.v
+CHECK_LANE_DB_dual ?= $(FLOW)/lane_dual/11_eco.odb
+CHECK_TOP_DB_dual ?= $(FLOW)/top_dual/11_eco.odb
+UNIT_LANE_NETLIST ?= $(FLOW)/lane/synth/synth.v
+UNIT_TOP_NETLIST ?= $(FLOW)/top/synth/synth.v
+UNIT_LANE_NETLIST_dual ?= $(FLOW)/lane_dual/synth/synth.v
+UNIT_TOP_NETLIST_dual ?= $(FLOW)/top_dual/synth/synth.v
 # Extracted parasitics of each final layout, by corner (ss, ff)
 check_spef = $(FLOW)/$(1)/final_$(2).spef
+
+# Design descriptions of each product, its top's first. The simulation and equivalence scripts
+# and the bench read the top's, and take the planned block's when none is named.
+DESIGNS := design.json designs/prach_lane.json
+DESIGNS_dual := designs/prach_top_dual.json designs/prach_lane_dual.json
+tool_env = $(if $(PRODUCT),CHECK_DESIGN=$(firstword $(DESIGNS$(PRODUCT))) CHECK_BUILD=$(CHECKS$(PRODUCT)) )
+bench_env = $(if $(PRODUCT),BENCH_DESIGN=$(firstword $(DESIGNS$(PRODUCT))) BENCH_BUILD=$(CHECKS$(PRODUCT))/bench )
+
+BENCH_TESTS ?=
+POWER_RUN ?= this build
+
+PRODUCT_CHECKS := check-slvt check-slvt-final check-fourstate check-mutant-proofs check-scan check-bench-lists \
+  bench-fourstate bench-simulators check-clock offset-table check-offsets check-hold-buffers check-bumps check-flat \
+  check-scan-final check-floorplan-top check-floorplan-final check-fourstate-final unit-sizes check-unit-sizes \
+  power-breakdown port-slack
 
 .PHONY: power-breakdown check-slvt check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps \
   check-fourstate check-scan check-fourstate-final check-scan-final check-self-test checks checks-ci \
   check-fourstate-mutants check-mutant-proofs \
   check-floorplan-top check-floorplan-final offset-table \
-  unit-sizes check-unit-sizes bench-fourstate bench-simulators check-bench-lists
+  unit-sizes check-unit-sizes bench-fourstate bench-simulators check-bench-lists port-slack \
+  $(addsuffix -dual,$(PRODUCT_CHECKS)) checks-dual checks-dual-ci check-product-levels
 
-# Quick checks, for CI: the placed lane and the top's synthesized netlist
-check-slvt:
-	python3 scripts/check_slvt.py --level lane --design $(or $(SLVT_LANE),$(FLOW)/lane/7_detail_place.def)
-	python3 scripts/check_slvt.py --level top --design $(or $(SLVT_TOP),$(FLOW)/top/synth/synth.v)
-
-check-slvt-final: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
-	python3 scripts/check_slvt.py --level lane --design $(CHECK_LANE_DEF)
-	python3 scripts/check_slvt.py --level top --design $(CHECK_TOP_DEF)
-
-check-fourstate:
-	tools/fourstate.sh
+# The planned block's checks, then the derivative's
+PRODUCT :=
+PRODUCT_TARGET :=
+include product_checks.mk
+PRODUCT := _dual
+PRODUCT_TARGET := -dual
+include product_checks.mk
+PRODUCT :=
+PRODUCT_TARGET :=
 
 # Lost resets that the four-state run must show as unknown registers or lane outputs
 check-fourstate-mutants:
 	tools/fourstate.sh --mutant tests/mutants/lane_control_evt_valid_reset.patch
 	tools/fourstate.sh --mutant tests/mutants/block_exponent_range_reset.patch
 	tools/fourstate.sh --mutant tests/mutants/block_exponent_exponent_reset.patch
-
-# Mutant survivors proved to change no output, then one mutant of each kind of proof that does
-check-mutant-proofs:
-	tools/mutant_equiv.sh prach_cmul tests/mutants/cmul_difference_bit_10.patch
-	tools/mutant_equiv.sh prach_control tests/mutants/event_collect_drop_tags.patch rst_n
-	tools/mutant_equiv.sh --differs prach_cmul tests/mutants/cmul_difference_bit_14.patch
-	tools/mutant_equiv.sh --differs prach_control tests/mutants/control_alloc_request.patch rst_n
-
-check-scan: $(FLOW)/lane/6_scan_stitch.odb
-	tools/scan_shift.sh lane $(FLOW)/lane/6_scan_stitch.v
-
-# The sign-off configurations' bench runs and sources against those of tests/run_bench.sh
-check-bench-lists:
-	python3 scripts/check_bench_lists.py design.json designs/prach_lane.json
-
-# Testbench in the four-state simulator, and in both simulators with a table of their verdicts.
-# A run that fails in either fails the target.
-BENCH_TESTS ?=
-
-bench-fourstate:
-	BENCH_SIMULATOR=fourstate BENCH_FOURSTATE=$(BENCH_FOURSTATE) tests/run_bench.sh $(BENCH_TESTS)
-
-bench-simulators:
-	BENCH_SIMULATOR="verilator fourstate" BENCH_FOURSTATE=$(BENCH_FOURSTATE) tests/run_bench.sh $(BENCH_TESTS)
 
 # Run the floorplan check on one of its cases, which must fail with the fault named
 FLOORPLAN_CASES := $(CHECKS)/floorplan_cases
@@ -74,10 +80,18 @@ POWER_CASE := tests/cases/own_checks/power_case
 power_case = python3 scripts/power_breakdown.py --level lane --signoff $(1) --netlist $(1)/final.v \
   --config $(1)/config.toml
 
+# Run the product level check on one of its cases, which must fail with the fault named
+PRODUCT_CASES := $(CHECKS)/product_level_cases
+product_case = $(KLAYOUT_PYTHON) scripts/check_product_levels.py --flow $(PRODUCT_CASES)/$(1)$(if $(filter dual_%,$(1)), --derivative) \
+  > $(PRODUCT_CASES)/$(1).log; test $$? -eq 1 && grep -F '$(2)' $(PRODUCT_CASES)/$(1).log
+
 # Each check must fail on its bad input
 check-self-test: check-fourstate-mutants
 	! python3 scripts/check_slvt.py --level lane --design tests/cases/own_checks/bad_level.def
 	! python3 scripts/check_hold_buffers.py --level lane --design tests/cases/own_checks/bad_level.def
+	@mkdir -p $(CHECKS)
+	python3 scripts/clock_buffers.py --level lane --design tests/cases/own_checks/clock_port_missing.def \
+	  > $(CHECKS)/clock_port_missing.log; test $$? -eq 1 && grep -F 'ERROR no clock port core_clk' $(CHECKS)/clock_port_missing.log
 	! python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
 	! python3 scripts/check_offsets.py --level lane --ss tests/cases/own_checks/lane_ss_bad.csv
 	python3 scripts/check_clock.py --level lane --ss tests/cases/own_checks/lane_ss_good.csv
@@ -140,169 +154,41 @@ check-self-test: check-fourstate-mutants
 	$(call floorplan_case,lane,lane_pin_side,signal pins off the inner (south) edge)
 	$(call floorplan_case,lane,lane_signal_layer,signal wiring above M6 on M7)
 	$(call floorplan_case,lane,lane_unread,CHECK floorplan_lane FAIL unread)
+	$(KLAYOUT_PYTHON) tests/cases/own_checks/product_levels_cases.py --out $(PRODUCT_CASES)
+	$(KLAYOUT_PYTHON) scripts/check_product_levels.py --flow $(PRODUCT_CASES)/planned_good > $(PRODUCT_CASES)/planned_good.log
+	tail -1 $(PRODUCT_CASES)/planned_good.log
+	$(KLAYOUT_PYTHON) scripts/check_product_levels.py --flow $(PRODUCT_CASES)/dual_good --derivative \
+	  > $(PRODUCT_CASES)/dual_good.log
+	tail -1 $(PRODUCT_CASES)/dual_good.log
+	$(call product_case,dual_def_planned_lane,FAIL top DEF: 1 x prach_lane)
+	$(call product_case,dual_netlist_planned_lane,FAIL top netlist: 1 x prach_lane)
+	$(call product_case,dual_gds_planned_lane,FAIL top GDS: structure prach_lane)
+	$(call product_case,dual_lef_planned_macro,FAIL lane LEF: MACRO prach_lane)
+	$(call product_case,dual_liberty_planned_cell,FAIL lane Liberty prach_lane_dual_tt.lib: cell prach_lane)
+	$(call product_case,dual_def_unread,CHECK product_levels FAIL unread)
+	$(call product_case,planned_def_dual_lane,FAIL top DEF: 1 x prach_lane_dual)
 
 checks-ci: check-slvt check-fourstate bench-fourstate check-bench-lists check-scan check-self-test
 
-# Final layouts, after the sign-off command
-$(CHECKS)/clock/lane_%.csv: $(CHECK_LANE_DEF) $(call check_spef,lane,%) constraints/prach_lane_func.sdc scripts/clock_arrivals.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=lane CHECK_CORNER=$* CHECK_DEF=$(CHECK_LANE_DEF) CHECK_SPEF=$(call check_spef,lane,$*) \
-	  CHECK_SDC=constraints/prach_lane_func.sdc CHECK_OUT=$@ \
-	  $(PNR_RUN) scripts/clock_arrivals.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-$(CHECKS)/clock/top_%.csv: $(CHECK_TOP_DEF) $(call check_spef,top,%) constraints/prach_top_func.sdc scripts/clock_arrivals.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=top CHECK_CORNER=$* CHECK_DEF=$(CHECK_TOP_DEF) CHECK_SPEF=$(call check_spef,top,$*) \
-	  CHECK_SDC=constraints/prach_top_func.sdc CHECK_OUT=$@ \
-	  CHECK_BLOCK_LEF=$(FLOW)/lane/prach_lane.lef CHECK_BLOCK_LIB=$(FLOW)/lane/prach_lane_$*.lib \
-	  $(PNR_RUN) scripts/clock_arrivals.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-CLOCK_TABLES := $(foreach level,lane top,$(foreach corner,ss ff,$(CHECKS)/clock/$(level)_$(corner).csv))
-
-check-clock: $(CLOCK_TABLES)
-	python3 scripts/check_clock.py --level lane --ss $(CHECKS)/clock/lane_ss.csv --ff $(CHECKS)/clock/lane_ff.csv
-	python3 scripts/check_clock.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
-	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv
-
-# Slack at the scheduled sinks, on the routed databases, one corner a session. At the top the
-# lane is its timing view.
-$(CHECKS)/offsets/lane_%.csv: $(CHECK_LANE_DB) $(call check_spef,lane,%) constraints/prach_lane_func.sdc \
-  constraints/prach_lane_shift.sdc scripts/offset_slack.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=lane CHECK_CORNER=$* CHECK_DB=$(CHECK_LANE_DB) CHECK_SPEF=$(call check_spef,lane,$*) CHECK_OUT=$@ \
-	  $(PNR_RUN) scripts/offset_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-$(CHECKS)/offsets/top_%.csv: $(CHECK_TOP_DB) $(call check_spef,top,%) constraints/prach_top_func.sdc \
-  constraints/prach_top_shift.sdc $(FLOW)/lane/prach_lane_%.lib scripts/offset_slack.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=top CHECK_CORNER=$* CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(call check_spef,top,$*) CHECK_OUT=$@ \
-	  CHECK_BLOCK_LIB=$(FLOW)/lane/prach_lane_$*.lib \
-	  $(PNR_RUN) scripts/offset_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-OFFSET_SLACK := $(foreach level,lane top,$(foreach corner,ss ff,$(CHECKS)/offsets/$(level)_$(corner).csv))
-
-# Table of scheduled offsets, committed as doc/scheduled_offsets.rst. It fails when any sink of
-# either level misses its plan.
-$(CHECKS)/scheduled_offsets.rst: $(CLOCK_TABLES) $(OFFSET_SLACK) signoff/offsets.toml scripts/check_offsets.py
-	python3 scripts/check_offsets.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
-	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv --slack $(OFFSET_SLACK) --table $@
-
-offset-table: $(CHECKS)/scheduled_offsets.rst
-
-check-offsets: $(CLOCK_TABLES) signoff/offsets.toml $(CHECKS)/scheduled_offsets.rst
-	python3 scripts/check_offsets.py --level lane --ss $(CHECKS)/clock/lane_ss.csv --ff $(CHECKS)/clock/lane_ff.csv
-	python3 scripts/check_offsets.py --level top --ss $(CHECKS)/clock/top_ss.csv --ff $(CHECKS)/clock/top_ff.csv \
-	  --lane-ss $(CHECKS)/clock/lane_ss.csv --lane-ff $(CHECKS)/clock/lane_ff.csv
-	@diff -u doc/scheduled_offsets.rst $(CHECKS)/scheduled_offsets.rst \
-	  || (echo "offsets: doc/scheduled_offsets.rst differs from $(CHECKS)/scheduled_offsets.rst"; exit 1)
-	@echo "offsets: doc/scheduled_offsets.rst matches the final layouts"
-
-check-hold-buffers: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
-	python3 scripts/check_hold_buffers.py --level lane --design $(CHECK_LANE_DEF)
-	python3 scripts/check_hold_buffers.py --level top --design $(CHECK_TOP_DEF)
-
-# The top's bump feed points, which sign-off reads from signoff/prach_top_power.toml, must
-# still lie on the power grid's stripes
-check-bumps: $(FLOW)/top/3_pdn.odb
-	@mkdir -p $(CHECKS)
-	python3 scripts/bump_sources.py $(FLOW)/top/3_pdn.def --out $(CHECKS)/prach_top_power.toml
-	cmp $(CHECKS)/prach_top_power.toml signoff/prach_top_power.toml
-
-# Flat timing runs in OpenROAD, whose Tcl annotates a lane instance by its path
-check-flat: $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-	@mkdir -p $(CHECKS)/flat
-	status=0; for mode in func shift; do for corner in ss ff; do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_SPEF=$(call check_spef,top,$$corner) \
-	  CHECK_LANE_SPEF=$(call check_spef,lane,$$corner) \
-	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
-	  > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(flat|CHECK)' $(CHECKS)/flat/$${mode}_$$corner.log | grep -v 'worst'; \
-	done; done; exit $$status
-
-# Simulations of the final netlists, each followed by its self-test
-check-scan-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	tools/scan_shift.sh lane $(CHECK_LANE_NETLIST)
-	tools/scan_shift.sh lane --self-test $(CHECK_LANE_NETLIST)
-	tools/scan_shift.sh top $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-	tools/scan_shift.sh top --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-
-# Floorplan of the placed top, and of both final layouts
-check-floorplan-top: $(FLOW)/top/7_detail_place.odb
-	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top --settings flow/top/settings.tcl
-
-check-floorplan-final: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
-	python3 scripts/check_floorplan.py --level lane --build $(FLOW)/lane --settings flow/lane/settings.tcl \
-	  --design $(CHECK_LANE_DEF) --routed
-	python3 scripts/check_floorplan.py --level top --build $(FLOW)/top --settings flow/top/settings.tcl \
-	  --design $(CHECK_TOP_DEF) --routed
-
-check-fourstate-final: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	tools/fourstate.sh netlist $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-	tools/fourstate.sh netlist --self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-	tools/fourstate.sh netlist --flush-self-test $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-
-# Size of each unit after synthesis, whose tables the specification holds
-UNIT_LANE_NETLIST ?= $(FLOW)/lane/synth/synth.v
-UNIT_TOP_NETLIST ?= $(FLOW)/top/synth/synth.v
-
-unit-sizes: $(UNIT_LANE_NETLIST) $(UNIT_TOP_NETLIST)
-	@mkdir -p $(CHECKS)
-	python3 scripts/unit_cells.py --lane $(UNIT_LANE_NETLIST) --top $(UNIT_TOP_NETLIST) --out $(CHECKS)/unit_sizes.rst
-
-# The stale copy differs from the netlists in one count, so its comparison must fail
-check-unit-sizes: unit-sizes
-	python3 scripts/unit_cells.py --table $(CHECKS)/unit_sizes.rst --compare doc/specification.rst
-	! python3 scripts/unit_cells.py --table $(CHECKS)/unit_sizes.rst \
-	  --compare tests/cases/own_checks/unit_sizes_stale.rst > $(CHECKS)/unit_sizes_stale.log
-	cat $(CHECKS)/unit_sizes_stale.log
-	grep -q '^CHECK unit_sizes FAIL [1-9]' $(CHECKS)/unit_sizes_stale.log
+# The derivative's quick checks, for CI: its placed lane, its top's synthesized netlist, its RTL
+# and its stitched lane
+checks-dual-ci: check-slvt-dual check-fourstate-dual bench-fourstate-dual check-bench-lists-dual check-scan-dual
 
 checks: check-slvt-final check-hold-buffers check-clock check-offsets check-flat check-bumps check-fourstate check-scan \
   check-fourstate-final check-scan-final check-floorplan check-floorplan-top check-floorplan-final check-unit-sizes \
   bench-simulators check-bench-lists check-mutant-proofs power-breakdown
 
-# Power of both levels by class and by unit, from the sign-off command's power figures and
-# table of instances, and the final netlists for the units
-POWER_RUN ?= this build
-power-breakdown: $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
-	@mkdir -p $(CHECKS)
-	python3 scripts/power_breakdown.py --level lane --signoff build/signoff/prach_lane \
-	  --netlist $(CHECK_LANE_NETLIST) --config signoff/prach_lane.toml --run "$(POWER_RUN)" \
-	  --out $(CHECKS)/power_lane.rst
-	python3 scripts/power_breakdown.py --level top --signoff build/signoff/prach_top \
-	  --netlist $(CHECK_TOP_NETLIST) --config signoff/prach_top.toml \
-	  --lane-report build/signoff/prach_lane/report.json --run "$(POWER_RUN)" --out $(CHECKS)/power_top.rst
+# The derivative's checks, after its sign-off. The product check reads both products' hand-off
+# views, so it runs only here, where both are built.
+checks-dual: check-slvt-final-dual check-hold-buffers-dual check-clock-dual check-offsets-dual check-flat-dual \
+  check-bumps-dual check-fourstate-dual check-scan-dual check-fourstate-final-dual check-scan-final-dual \
+  check-floorplan-dual check-floorplan-final-dual check-unit-sizes-dual bench-simulators-dual check-bench-lists-dual \
+  check-mutant-proofs-dual power-breakdown-dual check-product-levels
 
-# Worst setup and hold slack at each interface of both levels, in both modes, one corner a
-# session. At the top the lane is its timing view, as in sign-off. The last run drops the lane's
-# ring budgets, so its ring ports are untimed and it must fail.
-.PHONY: port-slack
-PORT_SLACK := $(CHECKS)/port_slack
-
-$(PORT_SLACK)/lane_%.csv: $(CHECK_LANE_DB) $(call check_spef,lane,%) constraints/prach_lane_func.sdc \
-  constraints/prach_lane_shift.sdc scripts/port_slack.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=lane CHECK_CORNER=$* CHECK_DB=$(CHECK_LANE_DB) CHECK_SPEF=$(call check_spef,lane,$*) CHECK_OUT=$@ \
-	  $(PNR_RUN) scripts/port_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-$(PORT_SLACK)/top_%.csv: $(CHECK_TOP_DB) $(call check_spef,top,%) constraints/prach_top_func.sdc \
-  constraints/prach_top_shift.sdc $(FLOW)/lane/prach_lane_%.lib scripts/port_slack.tcl
-	@mkdir -p $(@D)
-	CHECK_LEVEL=top CHECK_CORNER=$* CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(call check_spef,top,$*) CHECK_OUT=$@ \
-	  CHECK_BLOCK_LIB=$(FLOW)/lane/prach_lane_$*.lib \
-	  $(PNR_RUN) scripts/port_slack.tcl > $(@:.csv=.log) 2>&1 || (tail -20 $(@:.csv=.log); exit 1)
-
-PORT_SLACK_TABLES := $(foreach level,lane top,$(foreach corner,ss ff,$(PORT_SLACK)/$(level)_$(corner).csv))
-
-port-slack: $(PORT_SLACK_TABLES)
-	head -1 $(PORT_SLACK)/lane_ss.csv > $(CHECKS)/port_slack.csv
-	tail -q -n +2 $(PORT_SLACK_TABLES) >> $(CHECKS)/port_slack.csv
-	cut -d, -f1-8 $(CHECKS)/port_slack.csv
-	@echo "port slack: wrote $(CHECKS)/port_slack.csv"
-	@mkdir -p $(PORT_SLACK)/no_ring
-	grep -v -F '$$ring_outside' constraints/prach_lane_func.sdc > $(PORT_SLACK)/no_ring/prach_lane_func.sdc
-	! CHECK_LEVEL=lane CHECK_CORNER=ss CHECK_MODES=func CHECK_SDC_DIR=$(PORT_SLACK)/no_ring CHECK_DB=$(CHECK_LANE_DB) \
-	  CHECK_SPEF=$(call check_spef,lane,ss) CHECK_OUT=$(PORT_SLACK)/no_ring/lane_ss.csv \
-	  $(PNR_RUN) scripts/port_slack.tcl > $(PORT_SLACK)/no_ring/lane_ss.log 2>&1
-	grep -F 'func ring in has no max path' $(PORT_SLACK)/no_ring/lane_ss.log
+# Each product's top holds eight of its own lanes and none of the other product's, in its final
+# DEF, netlist and GDS, and the lane's abstract and timing views carry the lane's name. It reads
+# the views that make handoff and make handoff-dual build, and has no prerequisites, so that it
+# never rebuilds a released layout.
+check-product-levels:
+	$(KLAYOUT_PYTHON) scripts/check_product_levels.py --flow $(FLOW)
+	$(KLAYOUT_PYTHON) scripts/check_product_levels.py --flow $(FLOW) --derivative

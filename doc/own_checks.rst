@@ -54,8 +54,13 @@ input is missing or can't be read, so a check that can't run never passes.
    * - ``scripts/check_bench_lists.py``
      - The bench runs and sources of each level's design description, which the sign-off
        command reads, against those of ``tests/run_bench.sh``
-     - the same runs in the same order, every source listed
-     - ``design.json``, ``designs/prach_lane.json``, ``tests/run_bench.sh``
+     - the same runs in the same order, every source listed, one size package
+     - ``design.json``, ``designs/*.json``, ``tests/run_bench.sh``
+   * - ``scripts/check_product_levels.py``
+     - The lanes that a product's top holds in its final DEF, netlist and GDS, and the names of
+       the lane's abstract and timing views
+     - eight of the product's own lanes, none of the other product's
+     - the top's final DEF, netlist and GDS, the lane's LEF and Liberty views
    * - ``scripts/power_breakdown.py``
      - Power of a level by class and by unit, from the sign-off command's power figures and its
        table of instances (a report, not a target)
@@ -92,7 +97,10 @@ settings it reads only the keep-outs, the lane's pin order and chains, and it ho
 and the signal layers that they name to the same targets.
 
 Both dies must equal the outlines frozen at RTL freeze to the database unit: 138.294 x 111.240 um
-for the lane and 595.188 x 334.530 um for the top.
+for the lane and 595.188 x 334.530 um for the top. The derivative's lane and top are held to
+144.342 x 115.560 um and 619.380 x 343.170 um. Its settings files source the planned levels' and
+then set their own outline, and the check reads them as the flow does, each later line
+overriding the sourced value.
 
 Utilization at placement start is taken at the scan-swapped database, the first with every final
 cell before global placement: the area of every standard cell, tap and SRAM over the core, which
@@ -295,7 +303,9 @@ The sign-off command runs the bench from each level's design description (``desi
 ``plusargs``. ``scripts/check_bench_lists.py`` (``make check-bench-lists``, in ``make checks`` and
 CI) fails where a description's runs differ from the script's in any run or in their order,
 where its design and bench files leave out a source under ``rtl/`` or a bench file of ``tb/``,
-or where it names a file that does not exist. The cell and SRAM models of ``tb/models/`` are
+or where it names a file that does not exist. Each description must list exactly one size
+package, ``rtl/common/prach_size_pkg.sv`` for the planned block or ``rtl/dual/prach_size_pkg.sv``
+for the derivative. The cell and SRAM models of ``tb/models/`` are
 left out, because the sign-off command brings the kit's own. It fails on
 ``tests/cases/own_checks/bench_lists_bad.json``, which lacks a run, changes another and leaves
 out sources.
@@ -336,6 +346,42 @@ that the netlist does not hold. ``tests/cases/own_checks/power_case`` is a two-c
 passes, and ``make check-self-test`` runs it again with its sign-off total changed, which must
 fail.
 
+Both products
+-------------
+
+Every check also runs on the derivative with two multipliers a lane. Its targets end in
+``-dual`` (``make check-clock-dual``), read its levels ``lane_dual`` and ``top_dual`` in
+``build/flow`` and write into ``build/checks_dual``. The scripts take the derivative's level
+names (``--level top_dual``) and hold them to the limits of the planned level of the same kind.
+The simulation and equivalence scripts in ``tools/`` and the bench read the design files, the
+defines and the module names from the design description that ``CHECK_DESIGN`` (for the bench
+``BENCH_DESIGN``) names, ``designs/prach_top_dual.json`` for the derivative and ``design.json``
+by default. ``make checks-dual`` runs every check of the derivative after its sign-off, and
+``make checks-dual-ci`` runs the quick ones in CI.
+
+Two checks compare a table with a committed page. The derivative's scheduled offsets are compared
+with ``doc/scheduled_offsets_dual.rst``, and its unit sizes with a table in :doc:`specification`
+marked ``make unit-sizes-dual``, once these are committed. Until then the targets write the
+tables into ``build/checks_dual`` and say that nothing was compared.
+
+``scripts/check_product_levels.py`` (``make check-product-levels``) shows that each product's top
+holds its own lanes and never the other product's, which the design review asked for (finding
+DV-3). In the top's final DEF exactly eight components are the product's lane, and no component
+is another module of the project. In the final netlist the top's module holds eight instances of
+the lane and the other product's modules neither appear nor are defined. In the GDS the top cell
+is the product's top alone, the lane's structure is referenced eight times and only from it, and
+no structure has the other product's names. The lane's LEF holds one macro and each of its three
+Liberty views one cell, all named after the lane. The script reads the views that ``make handoff``
+and ``make handoff-dual`` build and has no prerequisites, so that it never rebuilds a released
+layout. It runs on both products, so it is part of ``make checks-dual`` and not of ``make
+checks``, which runs on a checkout that builds the planned block alone.
+
+``make check-self-test`` writes small views of both products with
+``tests/cases/own_checks/product_levels_cases.py``. The check must pass on the two good cases and
+fail on each bad one: a derivative top with one planned lane in its DEF, its netlist or its GDS, a
+derivative lane whose abstract or typical timing view is named ``prach_lane``, a derivative top
+whose DEF has no components, and a planned top with one derivative lane in its DEF.
+
 Running the checks
 ------------------
 
@@ -349,6 +395,7 @@ The Makefile runs these checks after the sign-off command, and CI runs the quick
    make check-fourstate-final check-scan-final
    make bench-fourstate bench-simulators check-bench-lists
    make power-breakdown
+   make checks-dual check-product-levels
 
 To see a check fail, run it on the bad inputs in ``tests/cases/own_checks/``, or use the
 self-test of a simulation:

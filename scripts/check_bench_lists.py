@@ -5,7 +5,9 @@ The runs that tests/run_bench.sh makes (its array ``runs``) are repeated as the 
 ``plusargs`` in each level's design description, for the sign-off command's bench check. This
 check fails where a description's list differs from the script's (a run missing, added, changed
 or moved), where a description's design and bench files leave out a design or bench source
-that the script compiles, or where it names a file that does not exist.
+that the script compiles, or where it names a file that does not exist. Each product has its own
+size package (rtl/common/prach_size_pkg.sv for the planned block, rtl/dual/prach_size_pkg.sv for
+the derivative), and a description must list exactly one of them.
 
 Usage: check_bench_lists.py [--runner tests/run_bench.sh] DESCRIPTION...
 It ends with one line ``CHECK bench_lists PASS|FAIL MISMATCHES 0`` and exits with 1 when a
@@ -39,6 +41,9 @@ def read_runs(runner: Path) -> list[str]:
     return runs
 
 
+SIZE_PACKAGE = "prach_size_pkg.sv"
+
+
 def sources(root: Path) -> list[str]:
     """The design and bench sources that the runner compiles, models of cells and SRAMs aside."""
     found = sorted(str(p.relative_to(root)) for p in (root / "rtl").rglob("*.sv"))
@@ -66,8 +71,11 @@ def check(description: Path, runs: list[str], expected: list[str], root: Path) -
         if not missing and not added:
             errors.append(f"{description}: bench.plusargs holds the runner's runs in another order")
     for source in expected:
-        if source not in listed:
+        if source not in listed and Path(source).name != SIZE_PACKAGE:
             errors.append(f"{description}: {source} is compiled by the runner but not listed")
+    packages = [name for name in listed if Path(name).name == SIZE_PACKAGE]
+    if len(packages) != 1:
+        errors.append(f"{description}: lists {len(packages)} size packages ({', '.join(packages) or 'none'}), not one")
     for name in listed:
         if not (root / name).is_file():
             errors.append(f"{description}: listed file {name} does not exist")
@@ -102,8 +110,9 @@ def main() -> int:
             for error in errors:
                 print(f"check_bench_lists: {error}")
         else:
+            count = sum(Path(source).name != SIZE_PACKAGE for source in expected) + 1
             print(f"check_bench_lists: {description} runs the runner's {len(runs)} runs and lists "
-                  f"its {len(expected)} sources")
+                  f"its {count} sources")
     verdict = "FAIL" if mismatches else "PASS"
     print(f"CHECK bench_lists {verdict} {mismatches} 0")
     return 1 if mismatches else 0

@@ -57,7 +57,7 @@ def level_figures(level, rows, lane_rows):
     """Insertion of core_clk, and skew of every clock, over the sinks of one level."""
     spans = {}
     insertion = None
-    lane = lane_figures(lane_rows) if level == "top" else None
+    lane = lane_figures(lane_rows) if lane_rows is not None else None
     for clock in sorted({row["clock"] for row in rows if row["kind"] == "register"}):
         registers = clock_sinks.arrivals(rows, "register", clock)
         sinks = registers + clock_sinks.arrivals(rows, "sram", clock)
@@ -84,7 +84,7 @@ def level_figures(level, rows, lane_rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["lane", "top"])
+    parser.add_argument("--level", required=True, choices=layout_text.LEVELS)
     parser.add_argument("--ss", required=True, help="arrival table of the level at SS")
     parser.add_argument("--ff", help="arrival table of the level at FF, reported only")
     parser.add_argument("--lane-ss", help="the lane's arrival table at SS, for the top")
@@ -92,27 +92,32 @@ def main():
     parser.add_argument("--insertion-limit", type=float, help="largest core_clk insertion in ps")
     parser.add_argument("--skew-limit", type=float, help="largest skew in ps")
     args = parser.parse_args()
-    insertion_limit = INSERTION_LIMIT_PS[args.level] if args.insertion_limit is None else args.insertion_limit
-    skew_limit = SKEW_LIMIT_PS[args.level] if args.skew_limit is None else args.skew_limit
+    base = layout_text.base_level(args.level)
+    is_top = base == "top"
+    insertion_limit = INSERTION_LIMIT_PS[base] if args.insertion_limit is None else args.insertion_limit
+    skew_limit = SKEW_LIMIT_PS[base] if args.skew_limit is None else args.skew_limit
     names = (f"insertion_{args.level}", f"skew_{args.level}")
+    balance_name = f"balance_{args.level}"
 
     # Read the tables of each corner
     figures = {}
     balances = {}
     try:
-        if args.level == "top" and not (args.lane_ss and (args.lane_ff or not args.ff)):
+        if is_top and not (args.lane_ss and (args.lane_ff or not args.ff)):
             raise layout_text.InputError("the top needs the lane's tables of the same corners")
         for corner, path, lane_path in (("ss", args.ss, args.lane_ss), ("ff", args.ff, args.lane_ff)):
             if not path:
                 continue
             print(f"clock: {args.level} at {corner}")
             rows = clock_sinks.read_arrivals(path, args.level, corner)
-            lane_rows = clock_sinks.read_arrivals(lane_path, "lane", corner) if args.level == "top" else None
+            lane_rows = None
+            if is_top:
+                lane_rows = clock_sinks.read_arrivals(lane_path, layout_text.lane_level(args.level), corner)
             figures[corner] = level_figures(args.level, rows, lane_rows)
-            if args.level == "top":
+            if is_top:
                 balances[corner] = balance_figures(rows, lane_rows)
     except (layout_text.InputError, OSError) as error:
-        for name in names + (("balance_top",) if args.level == "top" else ()):
+        for name in names + ((balance_name,) if is_top else ()):
             layout_text.fail_unread(name, error)
         return 1
 
@@ -129,16 +134,16 @@ def main():
     failed |= layout_text.verdict(names[1], skew <= skew_limit, f"{skew:.1f}", f"{skew_limit:g}")
 
     # Judge the balance between the levels at SS
-    if args.level == "top":
+    if is_top:
         for corner, balance in balances.items():
             for clock, (difference, pin) in sorted(balance.items()):
                 print(f"clock: {corner} {clock:9s} top registers' mean {difference:+6.1f} ps from the lane behind {pin}")
         balance = balances["ss"]
         if not balance:
-            failed |= layout_text.fail_unread("balance_top", "no lane port with a clocked top register")
+            failed |= layout_text.fail_unread(balance_name, "no lane port with a clocked top register")
         else:
             worst = max(abs(difference) for difference, _ in balance.values())
-            failed |= layout_text.verdict("balance_top", worst <= BALANCE_TARGET_PS, f"{worst:.1f}",
+            failed |= layout_text.verdict(balance_name, worst <= BALANCE_TARGET_PS, f"{worst:.1f}",
                                           f"{BALANCE_TARGET_PS:g}")
     return failed
 

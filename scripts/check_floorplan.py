@@ -12,8 +12,10 @@ import layout_text
 PLATFORM = layout_text.PLATFORM
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 
-# Outlines frozen at RTL freeze, die width and height in um
-OUTLINES = {"lane": (138.294, 111.240), "top": (595.188, 334.530)}
+# Outlines frozen at RTL freeze, die width and height in um. The derivative's levels (two
+# multipliers a lane) have their own, sized for the same 53% at placement start.
+OUTLINES = {"lane": (138.294, 111.240), "top": (595.188, 334.530),
+            "lane_dual": (144.342, 115.560), "top_dual": (619.380, 343.170)}
 
 # The specification's 53% lane utilization at placement start, held within 50% to 56%. Three
 # points either way is about 12% of the lane's standard-cell area, because the SRAMs fill a
@@ -46,10 +48,25 @@ ROUTE_WORDS = {"NEW", "RECT", "MASK", "VIRTUAL", "TAPER", "TAPERRULE", "STYLE", 
 FLIPPED_X = ("FN", "MY", "S", "R180")
 
 
-def read_settings(path):
-    """Return the plain 'set NAME VALUE' lines of a settings file."""
-    settings = {}
-    for line in layout_text.open_text(path):
+def read_settings(path, settings=None):
+    """Return the 'set NAME VALUE' lines of a settings file, a braced value as the text inside.
+
+    A line 'source FILE' reads that file's settings at its place, so that the lines after it
+    override them, as they do in the flow."""
+    settings = {} if settings is None else settings
+    lines = iter(layout_text.open_text(path).read().splitlines())
+    for line in lines:
+        source = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if source:
+            read_settings(source.group(1), settings)
+            continue
+        braced = re.match(r"\s*set\s+(\w+)\s+\{(.*)$", line)
+        if braced:
+            text = braced.group(2)
+            while text.count("{") + 1 > text.count("}"):
+                text += "\n" + next(lines, "}")
+            settings[braced.group(1)] = text[:text.rindex("}")]
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -476,7 +493,7 @@ def check_lane(check, args, settings, design, sizes, pin_sides, directions, tech
     halo_y = float(settings["macro_halo_y"])
 
     print("floorplan: outline")
-    check_outline(check, design, "lane", settings)
+    check_outline(check, design, args.level, settings)
 
     print("floorplan: utilization")
     start = read_def(os.path.join(build, "4_scan_swap.def"))
@@ -487,7 +504,7 @@ def check_lane(check, args, settings, design, sizes, pin_sides, directions, tech
     check_rows(check, read_def(os.path.join(build, "3_pdn.def")), boxes, halo_x, halo_y)
 
     print("floorplan: pins")
-    order = re.search(r"set pin_order \{(.*?)\}", open(args.settings).read(), re.S).group(1).split()
+    order = settings["pin_order"].split()
     check_lane_pins(check, design, order, settings["pin_layer"], directions)
     check_supply_pins(check, design, "lane")
 
@@ -497,7 +514,7 @@ def check_lane(check, args, settings, design, sizes, pin_sides, directions, tech
     # The routed ECO adds hold buffers between chain flops, so chains are judged on the
     # stitched placement, and the final netlist's chains by the scan shift run
     print("floorplan: scan chains on the stitched placement")
-    chains = [tuple(chain.split()) for chain in re.findall(r"\{(\S+ scan_in\[\d+\] \S+)\}", open(args.settings).read())]
+    chains = [tuple(chain.split()) for chain in re.findall(r"\{(\S+ scan_in\[\d+\] \S+)\}", settings["scan_chains"])]
     check_chains(check, read_def(os.path.join(build, "6_scan_stitch.def"), with_nets=True), chains)
 
 
@@ -513,12 +530,12 @@ def bank_number(name):
     return int(match.group(1)) if match else None
 
 
-def check_top_lanes(check, design, sizes):
+def check_top_lanes(check, design, sizes, lane_design):
     """Return the lanes' boxes by number, after holding them to the two rows."""
     units = design["units"]
     lanes = {}
     for name, component in design["components"].items():
-        if component[0] == "prach_lane":
+        if component[0] == lane_design:
             number = lane_number(name)
             check.expect(number is not None and number not in lanes, f"lane instance {name} has no lane number")
             lanes[number] = (name, component, placed_box(component, sizes, units))
@@ -678,7 +695,7 @@ def check_top(check, args, settings, design, sizes, pin_sides, directions, tech_
     halo_y = float(settings["macro_halo_y"])
 
     print("floorplan: outline")
-    check_outline(check, design, "top", settings)
+    check_outline(check, design, args.level, settings)
     die = design["die"]
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     check.note(f"outline {ratio:.3f}:1")
@@ -686,7 +703,7 @@ def check_top(check, args, settings, design, sizes, pin_sides, directions, tech_
                  f"outline {ratio:.3f}:1 is not within {OUTLINE_RATIO[0]:g} to {OUTLINE_RATIO[1]:g}")
 
     print("floorplan: lanes and channels")
-    lanes = check_top_lanes(check, design, sizes)
+    lanes = check_top_lanes(check, design, sizes, f"prach_{layout_text.lane_level(args.level)}")
     if lanes is None:
         return
 
@@ -716,7 +733,7 @@ def check_top(check, args, settings, design, sizes, pin_sides, directions, tech_
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["lane", "top"])
+    parser.add_argument("--level", required=True, choices=layout_text.LEVELS)
     parser.add_argument("--build", required=True, help="the level's build folder, for the earlier stages")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--design", help="placed or routed DEF; default the latest placement in the build folder")
@@ -724,18 +741,22 @@ def main():
     args = parser.parse_args()
     name = f"floorplan_{args.level}" + ("_routed" if args.routed else "")
 
+    base = layout_text.base_level(args.level)
+    lane = layout_text.lane_level(args.level)
+    lane_design = f"prach_{lane}"
+
     try:
         settings = read_settings(args.settings)
         lefs = layout_text.kit_lefs()
-        lane_lef = os.path.join(args.build, "..", "lane", "prach_lane.lef")
-        if args.level == "top" and os.path.exists(lane_lef):
+        lane_lef = os.path.join(args.build, "..", lane, f"{lane_design}.lef")
+        if base == "top" and os.path.exists(lane_lef):
             lefs.append(lane_lef)
         sizes, pin_sides = read_lef_sizes(lefs)
-        if args.level == "top":
-            if "prach_lane" in sizes:
+        if base == "top":
+            if lane_design in sizes:
                 print(f"{name}: lane abstract {lane_lef}")
-            sizes.setdefault("prach_lane", OUTLINES["lane"])
-            pin_sides.setdefault("prach_lane", "left")
+            sizes.setdefault(lane_design, OUTLINES[lane])
+            pin_sides.setdefault(lane_design, "left")
         directions, tech_vias = read_tech(TECH_LEF)
 
         design_path = args.design
@@ -749,14 +770,14 @@ def main():
         missing = sorted({c[0] for c in design["components"].values()} - set(sizes))
         if missing:
             raise layout_text.InputError(f"no size for {', '.join(missing[:5])}")
-        if args.level == "top":
-            abstract = sizes["prach_lane"]
-            if abs(abstract[0] - OUTLINES["lane"][0]) > 0.0005 or abs(abstract[1] - OUTLINES["lane"][1]) > 0.0005:
+        if base == "top":
+            abstract = sizes[lane_design]
+            if abs(abstract[0] - OUTLINES[lane][0]) > 0.0005 or abs(abstract[1] - OUTLINES[lane][1]) > 0.0005:
                 print(f"FAIL lane abstract {abstract[0]} x {abstract[1]} um is not the frozen lane outline")
                 return layout_text.verdict(name, False, "lane_abstract", 0)
 
         check = Check()
-        if args.level == "lane":
+        if base == "lane":
             check_lane(check, args, settings, design, sizes, pin_sides, directions, tech_vias)
         else:
             check_top(check, args, settings, design, sizes, pin_sides, directions, tech_vias)

@@ -18,7 +18,7 @@ DELAY_MASTER = re.compile(r"^(BUF|HB\d|CKBUF)\w*_ASAP7_75t_(L|R|SL)$")
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["lane", "top"])
+    parser.add_argument("--level", required=True, choices=layout_text.LEVELS)
     parser.add_argument("--design", required=True, help="DEF or netlist after hold repair")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest share in percent")
     args = parser.parse_args()

@@ -13,7 +13,7 @@ LIMIT_PCT = 25.0
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=["lane", "top"])
+    parser.add_argument("--level", required=True, choices=layout_text.LEVELS)
     parser.add_argument("--design", required=True, help="placed or final DEF, or a synthesized netlist")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest SLVT share in percent")
     args = parser.parse_args()

@@ -10,6 +10,11 @@ set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "clock arrivals: $level at $corner from $def_file"
 
+# The derivative's levels (lane_dual, top_dual) are timed as the planned ones, and its top
+# holds its own lane
+regsub {_dual$} $level "" base_level
+regsub {^top} $level lane lane_level
+
 # Read the views of the corner
 set corner_name [dict get {ss SS ff FF} $corner]
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -25,7 +30,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "top"} {
+if {$base_level eq "top"} {
   read_lef $::env(CHECK_BLOCK_LEF)
   read_liberty $::env(CHECK_BLOCK_LIB)
 }
@@ -34,7 +39,7 @@ read_sdc $sdc_file
 
 # Start a lane's tree at its ports with ideal drive, because the top's own drive is in the
 # top's arrival at the lane's pins
-if {$level eq "lane"} {
+if {$base_level eq "lane"} {
   set_drive 0 [get_ports {core_clk fh_clk ring_clk}]
 }
 
@@ -66,7 +71,7 @@ foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins]] {
 foreach cell [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
   lappend sinks sram [get_pins -of_objects $cell -filter "name == clk"]
 }
-foreach cell [get_cells -quiet -filter "ref_name == prach_lane" *] {
+foreach cell [get_cells -quiet -filter "ref_name == prach_$lane_level" *] {
   foreach port {core_clk fh_clk ring_clk} {
     lappend sinks lane_port [get_pins -of_objects $cell -filter "name == $port"]
   }

@@ -7,10 +7,12 @@ set top_netlist $::env(CHECK_TOP_NETLIST)
 set lane_netlist $::env(CHECK_LANE_NETLIST)
 set top_spef $::env(CHECK_TOP_SPEF)
 set lane_spef $::env(CHECK_LANE_SPEF)
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "top"}]
+regsub {^top} $level lane lane_level
 set sdc_file constraints/prach_top_$mode.sdc
 set platform $::env(FLOW_HOME)/platforms/asap7
 set name flat_${mode}_$corner
-puts "$name: top $top_netlist, lane $lane_netlist"
+puts "$name: prach_$level $top_netlist, prach_$lane_level $lane_netlist"
 
 # Fail at once on an input that is missing
 foreach file [list $top_netlist $lane_netlist $sdc_file $top_spef $lane_spef] {
@@ -43,11 +45,11 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 # Link the lane's netlist into the top's, keeping the hierarchy for the lanes' parasitics
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design -hier prach_top
+link_design -hier prach_$level
 
 # Annotate the top, then each lane instance with the lane's own parasitics. Linking keeps
 # the hierarchy and gives each lane instance a module name of its own.
-set lanes [get_cells -filter "ref_name =~ prach_lane*" *]
+set lanes [get_cells -filter "ref_name =~ prach_$lane_level*" *]
 puts "$name: [llength $lanes] lanes"
 if {[llength $lanes] != 8} {
   puts "CHECK $name FAIL unread -"

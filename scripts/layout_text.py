@@ -13,8 +13,23 @@ PHYSICAL_PATTERN = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)\w*_ASAP7_75t_(
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 
+# Levels of both products. The derivative's levels (with two multipliers a lane) are held to
+# the limits of the planned level that they are named after.
+LEVELS = ("lane", "top", "lane_dual", "top_dual")
+
+
 class InputError(Exception):
     pass
+
+
+def base_level(level):
+    """The planned level whose limits a level takes: lane_dual is held as lane."""
+    return level.removesuffix("_dual")
+
+
+def lane_level(level):
+    """The lane level of a level's product: lane or lane_dual."""
+    return "lane" + level[len(base_level(level)):]
 
 
 def verdict(name, passed, figure, limit):

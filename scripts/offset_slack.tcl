@@ -11,12 +11,15 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set name offset_slack_${level}_$corner
 puts "$name: $db_file with $spef_file, modes $modes"
 
+# The derivative's levels take the planned levels' constraints
+regsub {_dual$} $level "" base_level
+
 # Fail at once on an input that is missing
 set inputs [list $db_file $spef_file]
 foreach mode $modes {
-  lappend inputs constraints/prach_${level}_$mode.sdc
+  lappend inputs constraints/prach_${base_level}_$mode.sdc
 }
-if {$level eq "top"} {
+if {$base_level eq "top"} {
   lappend inputs $::env(CHECK_BLOCK_LIB)
 }
 foreach file $inputs {
@@ -39,7 +42,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "top"} {
+if {$base_level eq "top"} {
   read_liberty $::env(CHECK_BLOCK_LIB)
 }
 
@@ -96,7 +99,7 @@ foreach mode $modes {
   read_spef $spef_file
   report_parasitic_annotation
   set ::clock_tree_built 1
-  read_sdc constraints/prach_${level}_$mode.sdc
+  read_sdc constraints/prach_${base_level}_$mode.sdc
   set_propagated_clock [all_clocks]
   set first 0
   set startpoints [concat [get_pins [all_registers -clock_pins]] [all_inputs -no_clocks]]

@@ -12,6 +12,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set name port_slack_${level}_$corner
 puts "$name: $db_file with $spef_file, modes $modes, constraints from $sdc_dir"
 
+# The derivative's levels have the planned levels' interfaces and constraints
+regsub {_dual$} $level "" base_level
+
 # Interfaces of each level, as port patterns. The top's constraints leave the resets' hold
 # untimed, because the resets are asserted asynchronously there and synchronized inside.
 set interfaces(top) {
@@ -33,7 +36,7 @@ set interfaces(lane) {
   scan {scan_in[*] scan_out[*]}
   resets {core_rst_n fh_rst_n ring_rst_n}
 }
-if {![info exists interfaces($level)]} {
+if {![info exists interfaces($base_level)]} {
   puts "$name: no level $level"
   exit 1
 }
@@ -43,9 +46,9 @@ set hold_untimed(lane) {}
 # Fail at once on an input that is missing
 set inputs [list $db_file $spef_file]
 foreach mode $modes {
-  lappend inputs $sdc_dir/prach_${level}_$mode.sdc
+  lappend inputs $sdc_dir/prach_${base_level}_$mode.sdc
 }
-if {$level eq "top"} {
+if {$base_level eq "top"} {
   lappend inputs $::env(CHECK_BLOCK_LIB)
 }
 foreach file $inputs {
@@ -67,7 +70,7 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-if {$level eq "top"} {
+if {$base_level eq "top"} {
   read_liberty $::env(CHECK_BLOCK_LIB)
 }
 
@@ -97,12 +100,12 @@ foreach mode $modes {
   read_spef $spef_file
   report_parasitic_annotation
   set ::clock_tree_built 1
-  read_sdc $sdc_dir/prach_${level}_$mode.sdc
+  read_sdc $sdc_dir/prach_${base_level}_$mode.sdc
   set_propagated_clock [all_clocks]
   set first 0
 
   # Write the worst setup and hold path into and out of every interface
-  foreach {interface patterns} $interfaces($level) {
+  foreach {interface patterns} $interfaces($base_level) {
     set unmatched [lmap pattern $patterns { expr {[llength [get_ports -quiet $pattern]] ? [continue] : $pattern} }]
     if {[llength $unmatched]} {
       puts "$name: $mode $interface has no port $unmatched"
@@ -117,7 +120,7 @@ foreach mode $modes {
       }
       foreach delay {max min} {
         set worst [worst_path $group $side $delay]
-        if {$worst eq "" && $delay eq "min" && $interface in $hold_untimed($level)} {
+        if {$worst eq "" && $delay eq "min" && $interface in $hold_untimed($base_level)} {
           puts "$name: $mode $interface $direction has no $delay path, as constrained"
           continue
         } elseif {$worst eq ""} {

@@ -45,7 +45,8 @@ CLASSES = [
     "lanes",
 ]
 
-# The specification's estimate (section Power estimate), in mW, against the classes that it covers
+# The specification's estimate (section Power estimate), in mW, against the classes that it covers.
+# The derivative's levels are set against the planned levels' estimate.
 ESTIMATE = {
     "lane": [
         ("SRAMs", ["SRAMs, fixed share", "SRAMs, clock pins", "SRAMs, other pins and leakage"], 7.8),
@@ -218,14 +219,16 @@ def breakdown(level, signoff_dir, netlist, config, lane_report):
 
     # Units from the netlist's names and connections
     cells = unit_cells.read_libraries()
+    base = level.removesuffix("_dual")
+    block = BLOCK + level[len(base):]
     module = unit_cells.read_netlist(netlist, f"prach_{level}")
     for name in list(module.instances):
         master = module.instances[name][0]
         if PHYSICAL.match(master):
             del module.instances[name]
-    row_of = {key: row for row, keys in unit_cells.UNITS[level] for key in keys}
+    row_of = {key: row for row, keys in unit_cells.UNITS[base] for key in keys}
     row_of[unit_cells.SHARED] = unit_cells.SHARED
-    units = PowerSizer(module, cells).attribute(f"prach_{level}", set(row_of))
+    units = PowerSizer(module, cells, block).attribute(f"prach_{base}", set(row_of))
     units = {name.lstrip("\\"): row_of[unit] for name, unit in units.items()}
     netlist_names = {name.lstrip("\\") for name in module.instances}
 
@@ -236,7 +239,7 @@ def breakdown(level, signoff_dir, netlist, config, lane_report):
         by_stem[stem(cell)].append(value)
 
     classes = collections.OrderedDict((label, [0.0, 0.0, 0.0, 0.0]) for label in CLASSES)
-    unit_rows = collections.OrderedDict((row, [0.0, 0.0, 0.0]) for row, _ in unit_cells.UNITS[level])
+    unit_rows = collections.OrderedDict((row, [0.0, 0.0, 0.0]) for row, _ in unit_cells.UNITS[base])
     for label, _ in ADDED:
         unit_rows[label] = [0.0, 0.0, 0.0]
     unit_rows[unit_cells.SHARED] = [0.0, 0.0, 0.0]
@@ -250,7 +253,7 @@ def breakdown(level, signoff_dir, netlist, config, lane_report):
             if total:
                 raise BreakdownError(f"{name}: physical cell {cell} draws {total} mW")
             continue
-        if cell == BLOCK:
+        if cell == block:
             lanes += 1
             continue
         if name not in netlist_names:
@@ -258,7 +261,7 @@ def breakdown(level, signoff_dir, netlist, config, lane_report):
         unit = units.get(name)
         match = unit_cells.SRAM.match(cell)
         if match:
-            unit = row_of[unit_cells.unit_of(name, set(row_of)) or f"prach_{level}"]
+            unit = row_of[unit_cells.unit_of(name, set(row_of)) or f"prach_{base}"]
             if cell not in fixed:
                 raise BreakdownError(f"{cell}: no fixed share in the configuration's [power] macro_mw")
             clock = sram_clock_share(name, cell, internal, activity, energies)
@@ -345,15 +348,16 @@ def tables(level, figures, classes, unit_rows, served, notes, run):
     lines += ["   * - Total", f"     - {figures['internal_power_mw']:.2f}", f"     - {figures['switching_power_mw']:.2f}",
               f"     - {figures['leakage_power_mw']:.2f}", f"     - {figures['power_mw']:.2f}", ""]
 
+    estimates = ESTIMATE[level.removesuffix("_dual")]
     lines += [f".. list-table:: ``prach_{level}`` against the specification's estimate, mW ({run})",
               "   :header-rows: 1", "   :widths: 50 25 25", "",
               "   * - Part", "     - Estimate", "     - Measured"]
-    for part, labels, estimate in ESTIMATE[level]:
+    for part, labels, estimate in estimates:
         if not all(label in classes for label in labels):
             continue
         measured = sum(classes[label][3] for label in labels)
         lines += [f"   * - {part}", f"     - {estimate:.1f}", f"     - {measured:.2f}"]
-    lines += ["   * - Total", f"     - {sum(row[2] for row in ESTIMATE[level]):.1f}",
+    lines += ["   * - Total", f"     - {sum(row[2] for row in estimates):.1f}",
               f"     - {figures['power_mw']:.2f}", ""]
 
     lines += [f".. list-table:: ``prach_{level}`` by unit, mW ({run})", "   :header-rows: 1",
@@ -385,7 +389,7 @@ def tables(level, figures, classes, unit_rows, served, notes, run):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=["lane", "top"], required=True)
+    parser.add_argument("--level", choices=["lane", "top", "lane_dual", "top_dual"], required=True)
     parser.add_argument("--signoff", required=True, help="the level's sign-off folder, with report.json, power/ and activity/")
     parser.add_argument("--netlist", required=True, help="the level's final netlist")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")

@@ -223,9 +223,10 @@ def unit_of(name, keys):
 
 
 class Sizer:
-    def __init__(self, module, cells):
+    def __init__(self, module, cells, block=BLOCK):
         self.module = module
         self.cells = cells
+        self.block = block
         self.block_pins = self.find_block_pins()
         self.drivers = collections.defaultdict(list)
         self.loads = collections.defaultdict(list)
@@ -241,21 +242,21 @@ class Sizer:
         A pin is an output where no cell or input port of the top drives its nets."""
         driven = self.module.port_bits("input")
         for name, (master, connections) in self.module.instances.items():
-            if master not in self.cells and master != BLOCK:
+            if master not in self.cells and master != self.block:
                 raise SizeError(f"{name}: no Liberty view of {master}")
             for pin, expression in connections.items():
                 if master in self.cells and self.cells[master][1].get(pin) == "output":
                     driven.update(self.module.bits(expression))
         pins = {}
         for name, (master, connections) in self.module.instances.items():
-            if master == BLOCK:
+            if master == self.block:
                 for pin, expression in connections.items():
                     bits = self.module.bits(expression)
                     pins[pin] = "output" if bits and not any(bit in driven for bit in bits) else "input"
         return pins
 
     def direction(self, name, master, pin):
-        direction = self.block_pins.get(pin) if master == BLOCK else self.cells[master][1].get(pin)
+        direction = self.block_pins.get(pin) if master == self.block else self.cells[master][1].get(pin)
         if direction is None:
             raise SizeError(f"{name}: {master} has no pin {pin}")
         return direction
@@ -317,7 +318,7 @@ class Sizer:
         units = {}
         named = {}
         for name, (master, _) in self.module.instances.items():
-            if master == BLOCK:
+            if master == self.block:
                 named[name] = "lane pins"
                 continue
             anonymous = self.is_anonymous(name)
@@ -347,13 +348,16 @@ class Sizer:
         return units
 
 
-def measure(netlist, level):
-    """Return the rows {name: [cells, flops, area]}, the SRAMs by size, their area and the lanes."""
+def measure(netlist, level, suffix=""):
+    """Return the rows {name: [cells, flops, area]}, the SRAMs by size, their area and the lanes.
+
+    The derivative's modules carry the suffix _dual and have the planned level's rows."""
     cells = read_libraries()
-    module = read_netlist(netlist, f"prach_{level}")
+    module = read_netlist(netlist, f"prach_{level}{suffix}")
+    block = BLOCK + suffix
     row_of = {key: row for row, keys in UNITS[level] for key in keys}
     row_of[SHARED] = SHARED
-    units = Sizer(module, cells).attribute(f"prach_{level}", set(row_of))
+    units = Sizer(module, cells, block).attribute(f"prach_{level}", set(row_of))
 
     rows = collections.OrderedDict((row, [0, 0, 0.0]) for row, _ in UNITS[level])
     rows[SHARED] = [0, 0, 0.0]
@@ -361,7 +365,7 @@ def measure(netlist, level):
     sram_area = 0.0
     lanes = 0
     for name, (master, _) in module.instances.items():
-        if master == BLOCK:
+        if master == block:
             lanes += 1
             continue
         area = cells[master][0]
@@ -376,13 +380,13 @@ def measure(netlist, level):
     return rows, srams, sram_area, lanes
 
 
-def table(level, rows, srams, sram_area, lanes):
+def table(level, rows, srams, sram_area, lanes, suffix=""):
     """Lines of one level's list-table."""
     instances = {row: ", ".join(f"``{key}``" for key in keys if not key.startswith("prach_"))
                  for row, keys in UNITS[level]}
     instances[SHARED] = ""
     lines = [
-        f".. list-table:: ``prach_{level}`` after synthesis",
+        f".. list-table:: ``prach_{level}{suffix}`` after synthesis",
         "   :header-rows: 1",
         "   :widths: 40 30 10 10 10",
         "",
@@ -409,27 +413,36 @@ def table(level, rows, srams, sram_area, lanes):
     return lines
 
 
-def generate(lane, top):
+def marks(suffix):
+    """The marks around a product's generated text. The derivative's name its own target."""
+    if not suffix:
+        return BEGIN, END
+    return BEGIN.replace("(make unit-sizes)", "(make unit-sizes-dual)"), END.replace("table", "table of the derivative")
+
+
+def generate(lane, top, suffix=""):
     """Text of both levels' tables, between the marks."""
-    text = [BEGIN, ""]
+    begin, end = marks(suffix)
+    text = [begin, ""]
     for level, netlist in (("lane", lane), ("top", top)):
-        print(f"unit cells: reading prach_{level} from {netlist}")
-        rows, srams, sram_area, lanes = measure(netlist, level)
-        print(f"unit cells: prach_{level}, {sum(row[0] for row in rows.values())} standard cells, "
+        print(f"unit cells: reading prach_{level}{suffix} from {netlist}")
+        rows, srams, sram_area, lanes = measure(netlist, level, suffix)
+        print(f"unit cells: prach_{level}{suffix}, {sum(row[0] for row in rows.values())} standard cells, "
               f"{rows[SHARED][0]} of them shared, {sum(srams.values())} SRAMs, {lanes} lanes")
-        text += table(level, rows, srams, sram_area, lanes) + [""]
-    return "\n".join(text + [END]) + "\n"
+        text += table(level, rows, srams, sram_area, lanes, suffix) + [""]
+    return "\n".join(text + [end]) + "\n"
 
 
-def generated_part(path):
+def generated_part(path, suffix=""):
     """The text between the marks in a document, marks included."""
+    begin, end_mark = marks(suffix)
     with open(path) as document:
         text = document.read()
-    start = text.find(BEGIN)
-    end = text.find(END)
+    start = text.find(begin)
+    end = text.find(end_mark, max(start, 0))
     if start < 0 or end < start:
         raise SizeError(f"no generated table in {path}")
-    return text[start:end + len(END)] + "\n"
+    return text[start:end + len(end_mark)] + "\n"
 
 
 def main():
@@ -439,19 +452,22 @@ def main():
     parser.add_argument("--out", help="file to write the generated table to")
     parser.add_argument("--table", help="a table generated before, instead of the netlists")
     parser.add_argument("--compare", help="document whose generated table must match")
+    parser.add_argument("--dual", action="store_true",
+                        help="the derivative's netlists, with modules prach_lane_dual and prach_top_dual")
     args = parser.parse_args()
     if not args.table and not (args.lane and args.top):
         parser.error("give --lane and --top, or --table")
+    suffix = "_dual" if args.dual else ""
 
     try:
-        generated = generated_part(args.table) if args.table else generate(args.lane, args.top)
+        generated = generated_part(args.table, suffix) if args.table else generate(args.lane, args.top, suffix)
         if args.out:
             with open(args.out, "w") as out:
                 out.write(generated)
             print(f"unit cells: table written to {args.out}")
         if not args.compare:
             return 0
-        committed = generated_part(args.compare)
+        committed = generated_part(args.compare, suffix)
     except (SizeError, OSError, StopIteration) as error:
         print(f"unit cells: {error}")
         print("CHECK unit_sizes FAIL unread 0")

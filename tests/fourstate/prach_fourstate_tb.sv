@@ -2,6 +2,11 @@
 
 `timescale 1ps / 10fs
 
+// The derivative's top has a name of its own
+`ifndef PRACH_TOP
+`define PRACH_TOP prach_top
+`endif
+
 module prach_fourstate_tb;
 
   localparam real CORE_HALF = 452.11;
@@ -42,7 +47,7 @@ module prach_fourstate_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
 
-  prach_top dut (
+  `PRACH_TOP dut (
     .core_clk       (core_clk),
     .fh_clk0        (fh_clk0),
     .fh_clk1        (fh_clk1),

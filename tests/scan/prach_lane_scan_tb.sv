@@ -2,6 +2,11 @@
 
 `timescale 1ps / 1ps
 
+// The derivative's lane has a name of its own
+`ifndef PRACH_LANE
+`define PRACH_LANE prach_lane
+`endif
+
 module prach_lane_scan_tb;
 
   logic       scan_clk = 1'b0;
@@ -11,7 +16,7 @@ module prach_lane_scan_tb;
   // Put scan_clk on every clock port, as the top's root multiplexers do in shift mode
   always #5000 scan_clk = ~scan_clk;
 
-  prach_lane dut (
+  `PRACH_LANE dut (
     .core_clk       (scan_clk),
     .fh_clk         (scan_clk),
     .ring_clk       (scan_clk),

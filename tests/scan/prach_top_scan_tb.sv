@@ -2,6 +2,11 @@
 
 `timescale 1ps / 1ps
 
+// The derivative's top has a name of its own
+`ifndef PRACH_TOP
+`define PRACH_TOP prach_top
+`endif
+
 module prach_top_scan_tb;
 
   logic        scan_clk = 1'b0;
@@ -11,7 +16,7 @@ module prach_top_scan_tb;
   // Only scan_clk runs, so every register must take it through its root multiplexer
   always #5000 scan_clk = ~scan_clk;
 
-  prach_top dut (
+  `PRACH_TOP dut (
     .core_clk       (1'b0),
     .fh_clk0        (1'b0),
     .fh_clk1        (1'b0),
