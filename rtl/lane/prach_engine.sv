@@ -34,6 +34,9 @@ module prach_engine
   logic [1:0]            correlate_position;
   logic                  correlate_zero;
   logic                  pass_end;
+  // verilator lint_off UNUSEDSIGNAL
+  logic                  pass_last_write;
+  // verilator lint_on UNUSEDSIGNAL
   logic [8:0]            twiddle_index;
   logic [1:0]            bank_enable;
   logic [1:0]            bank_write;
@@ -46,6 +49,7 @@ module prach_engine
   logic                  read_swap;
   logic                  read_zero;
   logic                  halve;
+  logic                  butterfly_halve;
   logic [3:0]            exponent;
   logic                  out_of_range;
   logic [3:0]            exponent_gap;
@@ -139,6 +143,7 @@ module prach_engine
     .correlate_position (correlate_position),
     .correlate_zero     (correlate_zero),
     .pass_end           (pass_end),
+    .pass_last_write    (pass_last_write),
     .exponent_ready     (exp_valid),
     .twiddle_index      (twiddle_index),
     .slot_read          (slot_read),
@@ -303,7 +308,7 @@ module prach_engine
 
   prach_butterfly u_butterfly (
     .clk            (engine_clk),
-    .halve          (halve),
+    .halve          (butterfly_halve),
     .a_re           (butterfly_a_re),
     .a_im           (butterfly_a_im),
     .b_re           (butterfly_b_re),
@@ -440,6 +445,25 @@ module prach_engine
   );
 
   assign exp_value = exponent;
+
+  // Pass the range check straight to the halving register at a pass's last write-back and in the
+  // cycle after it. With two multipliers the next stage's first butterflies take their inputs
+  // in those two cycles, before the block exponent has registered its decision.
+  if (TONES == 1) begin : g_halve_registered
+    assign butterfly_halve = halve;
+  end else begin : g_halve_bypass
+    logic range_running;
+
+    always_ff @(posedge engine_clk) begin
+      if (!rst_n || (start && !busy) || pass_end) begin
+        range_running <= 1'b0;
+      end else if (write_request && out_of_range) begin
+        range_running <= 1'b1;
+      end
+    end
+
+    assign butterfly_halve = (pass_last_write || pass_end) ? (range_running || (write_request && out_of_range)) : halve;
+  end
 
   // align the bins to the common exponent
   always_ff @(posedge engine_clk) begin

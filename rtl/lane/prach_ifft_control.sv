@@ -22,6 +22,7 @@ module prach_ifft_control
   output logic [1:0]      correlate_position,
   output logic            correlate_zero,
   output logic            pass_end,
+  output logic            pass_last_write,
   output logic            exponent_ready,
   output logic [8:0]      twiddle_index,
 
@@ -63,6 +64,9 @@ module prach_ifft_control
   logic        counter_last;
   logic        drained;
   logic        last_stage;
+  logic        stage_step;
+  logic        gap_done;
+  logic [8:0]  write_span;
 
   logic [8:0]  pair_word;
   logic [8:0]  partner_word;
@@ -78,6 +82,12 @@ module prach_ifft_control
   logic        partner_zero;
 
   localparam int TONES_PER_CYCLE = CMUL_PER_LANE;
+
+  // Cycles from a pass's last count to the next stage's first read with two multipliers. The
+  // correlate pass must have written its last product, and a stage's first butterfly must meet
+  // the range check of the previous stage's last write-back (see the engine's halving bypass).
+  localparam logic [3:0] CORRELATE_GAP = 4'd8;
+  localparam logic [3:0] STAGE_GAP = 4'd4;
 
   // insert a zero bit below the butterfly span into a pair index
   function automatic logic [8:0] spread(input logic [8:0] pair, input logic [8:0] span);
@@ -135,8 +145,18 @@ module prach_ifft_control
         end
       end
       DRAIN: begin
-        if (drained) begin
-          state_next = (last_stage && !correlating) ? EXPONENT : STAGE;
+        if (TONES_PER_CYCLE == 1) begin
+          if (drained) begin
+            state_next = (last_stage && !correlating) ? EXPONENT : STAGE;
+          end
+        end else begin
+          if (last_stage && !correlating) begin
+            if (pass_end) begin
+              state_next = EXPONENT;
+            end
+          end else if (gap_done) begin
+            state_next = STAGE;
+          end
         end
       end
       EXPONENT: begin
@@ -192,7 +212,99 @@ module prach_ifft_control
   end
 
   // step the stage at the end of each pass
-  assign pass_end = state == DRAIN && drained;
+  if (TONES_PER_CYCLE == 1) begin : g_pass_drained
+    assign pass_end = state == DRAIN && drained;
+    assign pass_last_write = 1'b0;
+    assign stage_step = pass_end && state_next == STAGE;
+    assign gap_done = 1'b0;
+    assign write_span = half_span;
+  end else begin : g_pass_overlapped
+    logic [3:0] gap_count;
+    logic [3:0] write_pass;
+    logic [8:0] last_product;
+    logic [8:0] last_pair;
+    logic       write_last;
+
+    // Passes overlap: the read side steps to the next stage after a fixed gap, while the write
+    // side ends a pass at its last write-back. The block exponent takes the pass end.
+    assign stage_step = state == DRAIN && state_next == STAGE;
+    assign last_product = long_sequence ? 9'(NZC_LONG / 2) : 9'(NZC_SHORT / 2);
+    assign last_pair = long_sequence ? 9'(NFFT_LONG / 4 - 1) : 9'(NFFT_SHORT / 4 - 1);
+    assign write_last = write_request && write_count == (correlating ? last_product : last_pair);
+    assign pass_last_write = write_last;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        gap_count <= '0;
+      end else if (state != DRAIN) begin
+        gap_count <= '0;
+      end else begin
+        gap_count <= gap_count + 4'd1;
+      end
+    end
+
+    assign gap_done = gap_count == (correlating ? CORRELATE_GAP : STAGE_GAP) - 4'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass_end <= 1'b0;
+      end else begin
+        pass_end <= write_last;
+      end
+    end
+
+    // follow the write side's pass and butterfly span
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pass <= '0;
+        write_span <= '0;
+      end else if (start && state == IDLE) begin
+        write_pass <= '0;
+        write_span <= start_long ? 9'd256 : 9'd64;
+      end else if (pass_end) begin
+        write_pass <= write_pass + 4'd1;
+        if (write_pass != 4'd0) begin
+          write_span <= write_span >> 1;
+        end
+      end
+    end
+
+`ifndef SYNTHESIS
+    // Judge the overlap only after the first reset, because a random start state breaks the
+    // relations between the read and the write side. Synthesis leaves out this flag.
+    logic reset_seen;
+
+    initial begin
+      reset_seen = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    // A stage's reads start while the previous stage still writes back. Check that at most two
+    // write-backs are on their way, that no read takes their words, and that the first
+    // butterfly, halved three cycles after its read, meets the previous pass's last range check.
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n && state == STAGE && !counter[0] && write_pass != stage && !pass_end) begin
+        assert (write_pass == stage - 4'd1 && write_count >= last_pair - 9'd1);
+        for (int k = 0; k < 2; k++) begin
+          if (write_count + 9'(k) <= last_pair) begin
+            assert (spread(write_count + 9'(k), write_span) != pair_word);
+            assert (spread(write_count + 9'(k), write_span) != partner_word);
+            assert ((spread(write_count + 9'(k), write_span) | write_span) != pair_word);
+            assert ((spread(write_count + 9'(k), write_span) | write_span) != partner_word);
+          end
+        end
+      end
+      if (reset_seen && rst_n && state == STAGE && counter == 10'd3) begin
+        assert (write_pass == stage || (write_pass == stage - 4'd1 && (write_last || pass_end)));
+      end
+    end
+`endif
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,7 +315,7 @@ module prach_ifft_control
       correlating <= 1'b1;
       stage <= '0;
       half_span <= start_long ? 9'd256 : 9'd64;
-    end else if (pass_end && state_next == STAGE) begin
+    end else if (stage_step) begin
       correlating <= 1'b0;
       stage <= stage + 4'd1;
       if (!correlating) begin
@@ -260,8 +372,8 @@ module prach_ifft_control
   assign readout_word = {readout_group, counter[0]};
 
   assign correlate_word = write_count;
-  assign written_pair_word = spread(write_count, half_span);
-  assign written_partner_word = written_pair_word | half_span;
+  assign written_pair_word = spread(write_count, write_span);
+  assign written_partner_word = written_pair_word | write_span;
   assign write_word = correlating ? correlate_word : written_pair_word;
   assign write_swap = ^written_pair_word;
 
