@@ -291,3 +291,88 @@ argument names the logic that masks the mutant.
        both lengths (522,494 parameter sets) and finds no change, while bit 9 forced changes
        127,815 of them. The checker's difference takes parameters that descriptor
        intake never gives, since the detector loads them only at its start.
+
+Derivative with two multipliers a lane
+--------------------------------------
+
+The derivative (``prach_lane_dual``, ``prach_top_dual``) was reviewed with the requirements, the
+plan and its locked limits before its design work (DV-1 to DV-4). Its schedule change was then
+reviewed again, by a reviewer who had not made it, with the requirements, the specification and
+the change. The figures of the last column are those of run 09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DV-1, fused first stage
+     - In the decimation-in-frequency order a first stage fused with the correlation forms
+       two correlation products and the twiddle product, three products a butterfly on two
+       multipliers: 768 cycles for the stage and about 5,550 for the correlation, against the
+       goal of 5,400.
+     - high
+     - Neither of the plan's fixes keeps the derivative equal to the model bit for bit. Stage 1
+       halves its inputs when any correlation product lies outside [-8192, 8191], so its first
+       butterfly needs the range of all 839 products, and moving the stage's twiddles into
+       stage 2 moves the same problem to stage 2's halving. The built schedule keeps a correlate
+       pass at two tones a cycle and starts each stage 6 cycles after the last read of the one
+       before. It takes 5,632 cycles, and the goal stays open.
+     - ``+test=workload`` on the derivative (``corr_cycles`` 5,632), its phases by
+       ``tests/trace/engine_phases.sh``, and the engine's unit bench at two multipliers
+   * - Schedule review, exact fused pass
+     - The change said that no exact schedule fits the goal. One full-precision twiddle product
+       gives both the halved and the unhalved stage-1 output, from adders alone, so a fused
+       correlation and stage 1 can keep both outcomes, with 8 side bits a butterfly (4,096 bits
+       for 1,024 points) in the tone slot's unused words, until the range is known. Its 1,349
+       products take about 686 cycles, about 5,377 cycles a correlation. The reviewer checked
+       its arithmetic against the model's IFFT over 1,200 cases.
+     - high
+     - The specification now gives this pass as the way to the goal. It was not built here: it
+       needs a write path from the engine into the tone slots, a second reference stream that
+       starts at tone M/2, and about 384 flops, and its margin is 23 cycles.
+     - Not covered. The engine's unit bench and the workload run will cover it when it is built.
+   * - Schedule review, write side's pass state
+     - With a stage's first read 6 cycles after the last read of the one before, the last two
+       write-backs of a pass come after the next pass's first read. If the write side took its
+       span and count from the read side, they would land on the next pass's words. A copy built
+       that way failed 17 of the unit bench's 18 cases.
+     - medium
+     - The write side keeps its own span, count and halving decision until its pass's last
+       write-back, and the control asserts the three limits of the overlap.
+     - The engine's unit bench at two multipliers, every root of both lengths
+   * - Schedule review, budget and documents
+     - The budget was counted for the overlapped control before it was built, the Units section
+       still said the correlation was fused into the first stage, and the interface gave the
+       exponent report at stage 9 for both lengths (stage 7 for 256 points).
+     - low
+     - The control was built as budgeted and measured, and both documents were corrected.
+     - ``+test=workload``, ``tests/trace/engine_phases.sh``
+   * - DV-2, outline
+     - The planned lane's outline holds the derivative at 59% at placement start, against the
+       lanes' 53%.
+     - high
+     - The derivative has its own outlines, sized at its first synthesis: the lane 144.342 x
+       115.560 um, 53.0% at placement start, and the top 619.380 x 343.170 um (1.80:1).
+     - ``make check-floorplan-dual`` on the placed and routed lane and top
+   * - DV-3, names
+     - With both products named ``prach_lane`` and ``prach_top``, a script can merge the
+       one-multiplier lane into the derivative's top, and no sign-off check shows it.
+     - medium
+     - Each design file lists its own size package and names the levels by the
+       ``PRACH_LANE`` and ``PRACH_TOP`` defines, so every view carries its level's name.
+       ``scripts/check_product_levels.py`` reads the top's DEF, netlist and GDS and the lane's
+       LEF and timing views of each product. The testbench instantiates ``prach_top``, so the
+       derivative's bench list adds an adapter of that name that holds ``prach_top_dual`` as
+       ``dut``.
+     - ``make check-product-levels`` and its bad cases in ``make check-self-test``, and the
+       planned block's rebuild to release 1.2's final DEFs
+   * - DV-4, pins
+     - The plan froze the lane's pin positions and also let the layout move them.
+     - low
+     - The derivative's lane keeps the planned lane's pin script, so its pins keep their sides
+       and order, placed again on the new edge.
+     - ``make check-floorplan-dual`` (pin sides)

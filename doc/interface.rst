@@ -131,7 +131,8 @@ before use, and every output comes from a register.
    * - ``evt_exp_valid``, ``evt_exp[3:0]``
      - out
      - ``core_clk``
-     - Block exponent at the end of IFFT stage 9, in the same cycle in every lane
+     - Block exponent at the end of the last written IFFT stage (9, or 7 for 256 points), in
+       the same cycle in every lane
    * - ``prof_valid``, ``prof_data[47:0]``
      - out
      - ``core_clk``
@@ -361,8 +362,8 @@ Event bus
      - 3
      - tag [2:0]. The lane holds nothing more of the tag.
 
-``evt_exp_valid`` pulses once in each correlation, at the end of IFFT stage 9, in the same cycle in
-every lane, with the lane's block exponent e (the number of stages whose input was halved, 0 to
+``evt_exp_valid`` pulses once in each correlation, at the end of the last written IFFT stage (9,
+or 7 for 256 points), in the same cycle in every lane, with the lane's block exponent e (the number of stages whose input was halved, 0 to
 10) on ``evt_exp``. The top answers with ``CMD_EXPONENT`` carrying the common exponent, which is
 the largest of the eight lanes' exponents and of the profile's stored exponent.
 

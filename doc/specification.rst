@@ -88,7 +88,7 @@ Block exponent
 ~~~~~~~~~~~~~~
 
 Each lane scales its IFFT stages by a block exponent and reports it on ``evt_exp`` at the end of
-stage 9. The top answers with the largest of the eight exponents and of the profile's stored
+the last written stage (9 for 1,024 points, 7 for 256). The top answers with the largest of the eight exponents and of the profile's stored
 exponent, and every lane shifts its powers to that exponent before readout. Each contribution is
 rounded to leave headroom for eight lanes and 16 repetitions in a 32-bit bin. The profile keeps
 its exponent and is shifted down in the accumulation loop when the exponent grows, and the
@@ -177,12 +177,19 @@ Units
 
 The number of complex multipliers in each lane is the package constant ``CMUL_PER_LANE``, so the
 hardened lane needs no parameter override. With one multiplier the correlator and the IFFT share
-it. With two, the correlation multiply is fused into the first IFFT stage, which removes the
-correlate pass (see Throughput). The constant is planned at 1. After the first synthesis it is
-set to whichever of 1 and 2 brings the whole design nearest 224,000 cells. Counted as placed
-cells, as the introduction counts them, 1 gives 252,894 (run 05) and 2 about 290,000, so the
-constant stays 1. Counted as synthesized cells, 2 would come nearer (about 230,000 against
-195,987).
+it. With two, the correlate pass takes two tones a cycle (see Throughput). The constant is
+planned at 1. After the first synthesis it is set to whichever of 1 and 2 brings the whole design
+nearest 224,000 cells. Counted as placed cells, as the introduction counts them, 1 gives 244,778
+in release 1.2 (run 08) and 2 gives about 285,000 (the derivative's lane placed at 27,704 cells
+in run 09), so the constant stays 1. Counted as synthesized cells, 2 would come nearer (about
+230,000 against 195,987).
+
+Each product lists its own size package, ``rtl/common/prach_size_pkg.sv`` (1) or
+``rtl/dual/prach_size_pkg.sv`` (2), from which ``prach_pkg`` takes the constant. The derivative
+with two multipliers a lane is a second product of the same RTL: its design files
+(``designs/prach_lane_dual.json``, ``designs/prach_top_dual.json``) also set the defines
+``PRACH_LANE`` and ``PRACH_TOP``, so that its lane and top modules, and every view made from them,
+are named ``prach_lane_dual`` and ``prach_top_dual``.
 
 Sizes
 ~~~~~
@@ -431,54 +438,151 @@ Throughput
 
 The scratch banks are single-port and hold two samples a word, so one butterfly a cycle (read a
 word from each bank, then write both back) uses their whole bandwidth. The cycle budget of one
-correlation is:
+correlation with one multiplier is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 12 12 12 12
+   :widths: 64 18 18
 
    * - Step
-     - 1,024, one multiplier
-     - 1,024, two
-     - 256, one
-     - 256, two
+     - 1,024 points
+     - 256 points
    * - Correlate, one tone a cycle into the scratch banks
      - 1,024
-     - 0
      - 256
-     - 0
    * - Stages written back (9 or 7), M/2 butterflies each
      - 4,608
-     - 4,608
-     - 896
      - 896
    * - Last stage fused with power and readout, two bins a cycle
      - 512
-     - 512
-     - 128
      - 128
    * - Pipeline drain (about 12 a stage), exponent exchange and start
      - about 180
-     - about 180
-     - about 156
      - about 156
    * - Total (estimate)
      - about 6,324
-     - about 5,300
      - about 1,436
-     - about 1,180
 
 The requirement is at most 6,400 cycles for each 1,024-point correlation of a lane, with the eight
 lanes in lockstep. With one multiplier the margin is about 76 cycles (1.2%), and it rests on the
-drain staying near 12 cycles a stage. A second multiplier can't speed the stages, because the
-banks are the limit, but it removes the correlate pass and gives about 1,100 cycles of margin. At
-1,105.92 MHz a 1,024-point correlation takes about 5.7 us.
+drain staying near 12 cycles a stage. At 1,105.92 MHz a 1,024-point correlation takes about 5.7 us.
 
 The combiner takes two bins a cycle from every lane. Its single-port bank reads a word of four
 bins in one cycle and writes it back in the next, so each lane delivers the four bins of one bank
 word in two consecutive cycles. The workload run of the testbench (``+test=workload``) prints
 ``FIGURE corr_cycles N``, the mean interval between 1,024-point correlations in steady state, and
 the sign-off goal holds it to 6,400.
+
+Two multipliers
+~~~~~~~~~~~~~~~
+
+With two multipliers a lane (``CMUL_PER_LANE`` = 2), the correlate pass takes two tones a cycle,
+one on each multiplier, and each stage starts its reads before the previous stage has drained. The
+budget below is counted from the RTL's pipeline depths, from the engine's start of one correlation
+to the start of the next:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Step
+     - 1,024 points
+     - 256 points
+     - Butterflies a cycle
+     - Products a cycle
+   * - Start, to the first count of the correlate pass
+     - 1
+     - 1
+     -
+     -
+   * - Correlate pass, two tones a cycle
+     - 420
+     - 70
+     -
+     - 2
+   * - Last products written and range-checked, before stage 1 reads
+     - 8
+     - 8
+     -
+     -
+   * - Stage 1
+     - 512
+     - 128
+     - 1
+     - 1
+   * - Stages 2 to 9 (2 to 7)
+     - 4,096
+     - 768
+     - 1
+     - 1
+   * - Gaps between stages, 4 cycles at each of 8 (6) boundaries
+     - 32
+     - 24
+     -
+     -
+   * - Last write-back of the last written stage, exponent report
+     - 9
+     - 9
+     -
+     -
+   * - Exponent exchange, from the lane's report to ``CMD_EXPONENT`` in the engine
+     - 9
+     - 9
+     -
+     -
+   * - Last stage with power and readout, in the top's window of 2W + 33 cycles
+     - 545
+     - 161
+     - 1
+     -
+   * - Total
+     - 5,632
+     - 1,178
+     -
+     -
+
+The built engine doesn't fuse the correlation into stage 1. Stage 1 halves its inputs when any
+correlation product lies outside [-8192, 8191] (:doc:`interface`, section Datapath arithmetic),
+so its butterflies need the range of all 839 products, and a lane may not guess and repeat, since
+all eight lanes report their exponents in the same cycle (:doc:`interface`, section Event bus).
+The correlate pass therefore writes every product into the banks first and checks its range, as
+with one multiplier, and stage 1 reads them back like any later stage. In the stages the second
+multiplier is idle.
+
+A stage's first read is issued 6 cycles after the previous stage's last read, where the
+one-multiplier engine waits for the pipeline to drain (12 cycles). Three limits set that distance:
+
+- Reads stay on the cycles on which the banks are not written. A write-back reaches the banks 10
+  cycles after its read was issued, so the distance must be even.
+- No word is read before it is written. In the natural pair order, the words that a stage reads
+  first were written well before the previous stage's last write-back. ``check_mapping.py`` in the
+  engine's unit test checks the margin at every stage boundary of both lengths.
+- The halving decision is known when the next stage's first butterfly takes its inputs. The last
+  write-back is range-checked 9 cycles after its read was issued, and a read reaches the halving
+  register 3 cycles after issue, so the distance is at least 6. For the two cycles before the block
+  exponent takes the decision, the engine passes the range check straight to the halving register.
+
+The engine's control asserts all three limits in simulation. Stage 1 waits for the correlate pass
+to write its last product, 8 cycles after its last count. After the last written stage the
+exponent is final one cycle after the last write-back, and the lane reports it then.
+``tests/trace/engine_phases.sh`` measures these phases in the workload run.
+
+The workload run measures ``corr_cycles`` 5,632, as budgeted, 232 cycles over the sign-off goal
+of 5,400, which stays open. The stages after the first are held to 512 cycles by the banks, and
+the exponent exchange and the top's window are fixed, so the goal leaves 750 cycles for the
+start, the correlation, stage 1, the gaps and the last write-back.
+
+A fused pass can still be exact if it keeps both outcomes of stage 1's halving until the range
+is known. One full-precision twiddle product P = (a - b)W gives both results with adders alone:
+the unhalved output is (P + 2^13) >> 14 and the halved one (P + d W + 2^14) >> 15, where d is the
+difference of the parity bits of a and b. The unhalved sum is twice the halved one less the
+number of odd inputs. The pass stores the halved outputs and 8 side bits a butterfly, from which stage 2
+rebuilds the unhalved ones when stage 1 was not halved. Its 1,349 products take about 686 cycles
+on two multipliers, and the correlation about 5,377. The side bits (4,096 for 1,024 points,
+1,024 for 256) fit in the words of the occasion's own tone slot region that its tones leave free.
+The pass needs a write path from the engine into the tone slots, a second reference stream that
+starts at tone M/2, and about 384 flops, and it is not built yet (see :doc:`design_review`, section
+Derivative with two multipliers a lane).
 
 Clocks, modes and resets
 ------------------------
