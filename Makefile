@@ -286,8 +286,25 @@ doc/images/prach_lane_floorplan.png: $(FLOW)/lane/final.def scripts/draw_floorpl
 $(FLOW)/top/1_floorplan.def: $(FLOW)/top/1_floorplan.odb
 	@test -f $@
 
+doc/images/prach_top_dual_floorplan.png: $(FLOW)/top_dual/final.def $(FLOW)/top_dual/1_floorplan.def \
+  $(FLOW)/lane_dual/prach_lane_dual.lef scripts/draw_floorplan.py
+	@echo "flow: floorplan picture of prach_top_dual"
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py --level top_dual --design $(FLOW)/top_dual/final.def \
+	  --regions $(FLOW)/top_dual/1_floorplan.def --lef $(FLOW)/lane_dual/prach_lane_dual.lef --out $@
+
+doc/images/prach_lane_dual_floorplan.png: $(FLOW)/lane_dual/final.def scripts/draw_floorplan.py
+	@echo "flow: floorplan picture of prach_lane_dual"
+	$(KLAYOUT_PYTHON) scripts/draw_floorplan.py --level lane_dual --design $(FLOW)/lane_dual/final.def --width 900 \
+	  --out $@
+
+$(FLOW)/top_dual/1_floorplan.def: $(FLOW)/top_dual/1_floorplan.odb
+	@test -f $@
+
 images: $(foreach level,lane top,$(foreach picture,placed congestion final,$(FLOW)/$(level)/$(picture).png)) \
   doc/images/prach_top_floorplan.png doc/images/prach_lane_floorplan.png
+
+images-dual: $(foreach level,lane_dual top_dual,$(foreach picture,placed congestion final,$(FLOW)/$(level)/$(picture).png)) \
+  doc/images/prach_top_dual_floorplan.png doc/images/prach_lane_dual_floorplan.png
 
 # Equivalence of the stitched lane netlist with the RTL
 define equiv_rule

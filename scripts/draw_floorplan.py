@@ -39,6 +39,11 @@ LEVELS = {
     },
 }
 
+# The derivative's levels, drawn as the planned ones
+LEVELS["lane_dual"] = LEVELS["lane"]
+LEVELS["top_dual"] = dict(LEVELS["top"], blocks=[("prach_lane_dual",) + LEVELS["top"]["blocks"][0][1:],
+                                                  LEVELS["top"]["blocks"][1]])
+
 # Colours (RGB) and the opacity at full coverage
 WHITE = (255, 255, 255)
 DIE_FILL = (250, 250, 248)
