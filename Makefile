@@ -26,7 +26,7 @@ RTL_lane_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_p
 RTL_top_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_pkg.sv,$(TOP_RTL))
 DEFINES_lane :=
 DEFINES_top :=
-DEFINES_lane_dual := PRACH_LANE=prach_lane_dual PRACH_TOP=prach_top_dual
+DEFINES_lane_dual := PRACH_DUAL=1 PRACH_LANE=prach_lane_dual PRACH_TOP=prach_top_dual
 DEFINES_top_dual := $(DEFINES_lane_dual)
 RESETS_lane := core_rst_n fh_rst_n ring_rst_n
 RESETS_top := core_rst_n fh_rst0_n fh_rst1_n ring_rst_n

@@ -153,6 +153,7 @@
     "documents": []
   },
   "defines": {
+    "PRACH_DUAL": "1",
     "PRACH_LANE": "prach_lane_dual",
     "PRACH_TOP": "prach_top_dual"
   }

@@ -363,7 +363,8 @@ the change. The figures of the last column are those of run 09.
        one-multiplier lane into the derivative's top, and no sign-off check shows it.
      - medium
      - Each design file lists its own size package and names the levels by the
-       ``PRACH_LANE`` and ``PRACH_TOP`` defines, so every view carries its level's name.
+       ``PRACH_DUAL`` define, which selects the derivative's module names written out in the RTL,
+       so every view carries its level's name.
        ``scripts/check_product_levels.py`` reads the top's DEF, netlist and GDS and the lane's
        LEF and timing views of each product. The testbench instantiates ``prach_top``, so the
        derivative's bench list adds an adapter of that name that holds ``prach_top_dual`` as

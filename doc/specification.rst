@@ -187,9 +187,11 @@ in run 09), so the constant stays 1. Counted as synthesized cells, 2 would come 
 Each product lists its own size package, ``rtl/common/prach_size_pkg.sv`` (1) or
 ``rtl/dual/prach_size_pkg.sv`` (2), from which ``prach_pkg`` takes the constant. The derivative
 with two multipliers a lane is a second product of the same RTL: its design files
-(``designs/prach_lane_dual.json``, ``designs/prach_top_dual.json``) also set the defines
-``PRACH_LANE`` and ``PRACH_TOP``, so that its lane and top modules, and every view made from them,
-are named ``prach_lane_dual`` and ``prach_top_dual``.
+(``designs/prach_lane_dual.json``, ``designs/prach_top_dual.json``) also set the define
+``PRACH_DUAL``, under which the lane and top modules, and every view made from them, are named
+``prach_lane_dual`` and ``prach_top_dual``. Both names are written out in the RTL, so that every
+tool finds the module of each name. The defines ``PRACH_LANE`` and ``PRACH_TOP`` give the names to
+the project's own scan and four-state benches.
 
 Sizes
 ~~~~~

@@ -1,11 +1,11 @@
 // PRACH lane
 
 // Each product names its lane, so that both can stand in one library
-`ifndef PRACH_LANE
-`define PRACH_LANE prach_lane
+`ifdef PRACH_DUAL
+module prach_lane_dual
+`else
+module prach_lane
 `endif
-
-module `PRACH_LANE
   import prach_pkg::*;
 (
   input  logic                     core_clk,

@@ -1,14 +1,11 @@
 // PRACH detector top
 
 // Each product names its top and its lane, so that both can stand in one library
-`ifndef PRACH_TOP
-`define PRACH_TOP prach_top
+`ifdef PRACH_DUAL
+module prach_top_dual (
+`else
+module prach_top (
 `endif
-`ifndef PRACH_LANE
-`define PRACH_LANE prach_lane
-`endif
-
-module `PRACH_TOP (
   input  logic         core_clk,
   input  logic         fh_clk0,
   input  logic         fh_clk1,
@@ -258,7 +255,11 @@ module `PRACH_TOP (
       assign chain_in = (l == 4 * g) ? scan_in[6*g +: 6] : lane_scan[g][6*(l - 4*g - 1) +: 6];
       assign lane_scan[g][6*(l - 4*g) +: 6] = chain_out;
 
-      `PRACH_LANE u_lane (
+`ifdef PRACH_DUAL
+      prach_lane_dual u_lane (
+`else
+      prach_lane u_lane (
+`endif
         .core_clk       (core_root),
         .fh_clk         (fh_root),
         .ring_clk       (ring_root),
