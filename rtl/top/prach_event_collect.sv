@@ -95,13 +95,29 @@ module prach_event_collect
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the event order only after the first reset, because a random start state leaves
+  // ready events and held tags unrelated. Synthesis leaves out this flag.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a lane never raises a ready event while its previous one waits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int lane = 0; lane < LANES; lane++) begin
         assert (!(ready_next[lane] && hold_valid[lane] && !serve[lane]));
       end
     end
   end
+`endif
 
 endmodule
