@@ -430,12 +430,28 @@ module prach_ifft_control
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge the port rule only after the first reset, because a random start state leaves the
+  // write side and the read side unrelated. Synthesis leaves out this flag.
+  logic reset_observed;
+
+  initial begin
+    reset_observed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_observed <= 1'b1;
+    end
+  end
+
   // a write-back never meets a read issue
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_observed && rst_n) begin
       assert (!(write_request && state == STAGE && !counter[0]));
     end
   end
+`endif
 
   // align the twiddle index with the second butterfly stage
   always_ff @(posedge clk) begin
