@@ -377,3 +377,19 @@ the change. The figures of the last column are those of run 09.
      - The derivative's lane keeps the planned lane's pin script, so its pins keep their sides
        and order, placed again on the new edge.
      - ``make check-floorplan-dual`` (pin sides)
+
+Mutant survivors of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top draw (run 09) catches 26 of 30 and 20 of 20 in control. Two of its four
+survivors are the planned top's 10 and 20 (event collection's ``drop_tags``, the shift list's
+``d_third``), answered above. The third, bit 2 of ``ii`` inverted in the second multiplier's
+``rr - ii``, is of the kind of the planned top's 19 but in another bit, and is not answered yet: no
+proof was run on it. The fourth is the planned top's 14, ``write_valid`` taken as 1 in lane 6's tone slots' ``entry_load``,
+whose argument rested on one multiplier a lane. For the derivative it reads: the engine reads the
+slot that it correlates only on even counts of the correlate pass, so a buffered write to that slot
+waits at most one cycle, while the decompressor delivers at most one word every 2.8 core cycles
+(8-bit samples, a word each fronthaul cycle). The buffer therefore still holds at most two entries,
+the reloaded tail entry is never valid when it is overwritten, and only the SRAMs' pins differ in
+cycles without a write. The lane draw's survivors (29 of 30 and 16 of 20 caught) are listed as
+open in run 09; one of them is the planned lane's 102.
