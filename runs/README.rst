@@ -199,3 +199,23 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,304
      - :doc:`08_power`
+   * - 09a
+     - lane_dual
+     - sign-off
+     - +27.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 4,505
+     - :doc:`09_derivative`
+   * - 09b
+     - top_dual
+     - sign-off in parts, not finished
+     - +12.3 (router)
+     - 0
+     - +5.2 (router)
+     - 0
+     - 0
+     - n/a
+     - :doc:`09_derivative`

@@ -17,22 +17,28 @@ before the sign-off runs, `make signoff` rebuilt both levels and the sign-off co
 SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks` passed;
 `signoff run --release` passed on each level on those builds. This is run 08 in
 [runs/](runs/README.rst) ([record](runs/08_power.rst)), and the target table's figures come from
-it unless a row names another run. The commits after `1a0182b` change only documents and run
-records.
+it unless a row names another run. Later commits add the derivative below and leave the planned block's
+synthesized netlists and final DEFs as release 1.2 built them (rebuilt in run 09).
+
+**The derivative with two multipliers a lane** (`prach_lane_dual`, `prach_top_dual`) builds from
+the same tree and is at its first full pass, not signed off. Its section below says what is
+closed and open for it. Release 1.2 stays the signed-off product.
 
 ## Releases
 
 A release is the commit of its sign-off run, rebuilt from a clean checkout, and its run record.
 
-| Release | Sign-off run's commit | Record's commit | Run |
-|---|---|---|---|
-| 1.0 | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
-| 1.1 | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
-| 1.2 | `1a0182b`, built from `b527b00` | `c86682a` | [08](runs/08_power.rst) |
+| Release | RTL | Sign-off run's commit | Record's commit | Run |
+|---|---|---|---|---|
+| 1.0 | `af18d65` | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
+| 1.1 | `af18d65` | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
+| 1.2 | `58469fc` (SRAM clock gates) | `1a0182b`, built from `b527b00` | `c86682a` | [08](runs/08_power.rst) |
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit `af18d65`. The outlines are fixed at their frozen sizes in the flow's
+The planned block's RTL was frozen at commit `af18d65` and changed once since, for release 1.2's
+SRAM clock gates (`58469fc`). Later commits name the products' modules and size packages and leave
+its synthesized netlists byte-identical. The outlines are fixed at their frozen sizes in the flow's
 settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.9% used at
 placement start in release 1.2 (52.7% at the freeze), and the top's die is 595.188 x 334.530 um
 (1.78:1). An RTL change needs a reason from a report, a review finding or a failing test, named in
@@ -66,15 +72,16 @@ its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as
 | SLVT share of cells | 25% | 3.8% | 22.0% | `scripts/check_slvt.py`, run 08 |
 | Hold buffers, share of cell area | 10% | 1.5% | 5.3% | `scripts/check_hold_buffers.py`, run 08 |
 | Flat timing across the hierarchy, between registers | no negative slack | setup +13.6 ps at SS; hold +7.8 ps (func FF), +9.7 ps (shift FF) | | `scripts/flat_timing.tcl`, run 08 |
-| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl`, run 05 |
+| Lane views against flat timing | view at most 2 ps optimistic | | 0.9 ps | `scripts/view_agreement.tcl`, on release 1.2 after run 08 |
 | Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 08 |
 | Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 08 |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 08 |
 
-The whole block holds 252,894 placed cells against the plan's estimate of about 224,000. As the
-specification gives it (section Units), the number of complex multipliers in each lane is set to
-whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One gives 252,894 and
-two about 290,000, so it stays 1.
+The whole block holds 244,778 placed cells in release 1.2 against the plan's estimate of about
+224,000. As the specification gives it (section Units), the number of complex multipliers in each
+lane is set to whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One gives
+244,778 and two about 285,000 (the derivative's lane placed at 27,704 cells in run 09), so it
+stays 1.
 
 ## Closed and open
 
@@ -131,6 +138,80 @@ Open, with their reasons:
 - The four-state reset run can't show a lost reset of the engine sequencer's `read_single`
   (lane draw 102), because the RTL decodes its idle state from unknown values.
 
+## The derivative with two multipliers a lane
+
+The derivative is the same detector with two complex multipliers in each lane
+(`CMUL_PER_LANE` = 2, from `rtl/dual/prach_size_pkg.sv`), for integrators who need the
+faster correlation. Its function, ports, clocks, modes, resets, 40 SRAMs, port budgets and targets
+are the planned block's, and its bench goal is 5,400 cycles a 1,024-point correlation. Its levels
+are `prach_lane_dual` and `prach_top_dual`, and every view of them (netlist module, LEF macro, GDS
+structure, Liberty cell) carries that name, so both products can stand in one chip library.
+`make handoff-dual` builds its hand-off views, `make signoff-dual` its sign-off, and
+`make checks-dual` its project checks. Its figures below come from run 09
+([record](runs/09_derivative.rst)): the layouts were built from the RTL of `f513e46`, and the
+later RTL commits (`3756038`, `1899a30`, `70cd136`) change only module naming and assertions and
+leave every synthesized netlist byte-identical.
+
+**RTL freeze.** The derivative's RTL is frozen at `70cd136`. Its outlines are fixed in
+`flow/lane_dual/settings.tcl` and `flow/top_dual/settings.tcl`: the lane's die is 144.342 x
+115.560 um around a core of 142.182 x 113.400 um, 53.0% used at placement start, and the top's die
+is 619.380 x 343.170 um (1.80:1). A later change of its RTL needs a reason from a report, a review
+or a failing test. The exact fused pass below has one, from the schedule's review.
+
+| Target | Limit | Lane | Top | Source |
+|---|---|---|---|---|
+| Correlation interval, 1,024 points | at most 5,400 cycles | 5,632 (open) | 5,632 (open) | bench `+test=workload` |
+| Setup, functional mode, SS / FF | no negative slack | +27.1 / +313.8 ps | pass (45 of 45, stopped run) | sign-off `slack` |
+| Setup, shift mode, SS | no negative slack | +6,059 ps | pass (stopped run) | sign-off `slack` |
+| Hold, functional / shift mode, FF | no negative slack | +8.6 / +10.3 ps | pass (stopped run) | sign-off `slack` |
+| Synthesized cells | 1.5 x 62,000 / 1.5 x 32,000 | 24,946 | 34,392 | sign-off `size` |
+| Placed cells | | 27,704 a lane | 284,576 (eight lanes and the top's 62,944) | final DEFs |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.36% VDD, 0.43% VSS | not judged yet | sign-off `ir` |
+| Power, typical corner, workload run | | 19.82 mW | not judged yet | sign-off `power` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, lines / branches | 90% | 99.8% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
+| DRC and LVS | clean | pass | DRC pass, LVS not judged yet | sign-off `drc`, `lvs` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and power, IR, LVS, routing and clocks are not judged yet (run 09) | `signoff run` |
+| Utilization at placement start | 53% | 53.0% | | floorplan stage, `make check-floorplan-dual` |
+| SLVT share of cells | 25% | 4.64% | 21.97% | `scripts/check_slvt.py` |
+| Hold buffers, share of cell area | 10% | 2.02% | 5.07% | `scripts/check_hold_buffers.py` |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 222.1 ps | 477.2 ps | `scripts/check_clock.py` |
+| Skew at SS | 80 ps / 100 ps | 36.2 ps | 60.3 ps | `scripts/check_clock.py` |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 20.0 ps | `scripts/check_clock.py` |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 3.9 ps | 8.8 ps | `scripts/check_offsets.py` |
+| Flat timing, worst hold between registers | no negative slack | | +5.1 ps (func FF) | `scripts/flat_timing.tcl` |
+| Scan chains flushed, outputs known after reset | every bit, none unknown | pass | pass | `tools/scan_shift.sh`, `tools/fourstate.sh` |
+| Each top holds only its own product's lanes | DEF, netlist, GDS, LEF, Liberty | | pass, both products | `scripts/check_product_levels.py` |
+
+Closed for the derivative: its own outlines at 53% (the plan's review, DV-2), its names in every
+view and the check that its top holds only its own lanes (DV-3), the planned lane's pin sides and
+order (DV-4), a schedule that starts each IFFT stage before the previous one drains (5,683 to
+5,632 cycles), both levels through the flow to GDS with no overflow and no routing violation, and
+SIGNOFF PASS of its lane (28 checks, both modes, SS, TT and FF).
+
+Open for the derivative, with their reasons:
+
+- The bench goal of 5,400 cycles is missed by 232. The model halves a stage's input when any
+  value of the previous pass is out of range, so the correlation can't simply be fused into the
+  first IFFT stage (DV-1). The schedule's review found a fused pass that keeps both outcomes of the
+  halving exactly (about 5,377 cycles, see the specification, section Throughput). It needs a
+  write path from the engine into the tone slots and about 384 flops, and it is not built yet.
+- The top is not signed off. Its bench goal fails (above), and its sign-off ran in parts, of
+  which the layout checks (power, IR drop, LVS, routing, clocks and constraints) had not finished
+  at this record; lock, design, bench, coverage, mutants, gatesim, equivalence, structure,
+  crossings, RTL, slack, DRC and levels passed (run 09).
+- The mutant survivors are not all answered: the lane's draw leaves five (29 of 30 and 16 of 20
+  caught, within the bars) and the top's four (26 of 30, 20 of 20). The top's two that the planned
+  top shares and its tone-slot survivor are answered in the [design review](doc/design_review.rst);
+  the others are listed in run 09.
+- The derivative's release runs (`--release`), its power breakdown by unit and its view agreement
+  were not run, and the top's sign-off figures are not recorded in `runs/signoff.csv`.
+- The testbench instantiates `prach_top`, so the derivative's bench list adds an adapter of that
+  name (`tests/dual/prach_top.sv`) that holds `prach_top_dual` as `dut`; the design stands in the
+  bench as `dut.dut`.
+- The floorplan check of the derivative's top needs a routed lane's abstract, so it runs in
+  `make checks-dual` and not in CI.
+
 ## Building and testing
 
 You need the sign-off command `signoff`, Verilator, OpenROAD, OpenSTA and KLayout, Python 3.11
@@ -149,11 +230,17 @@ the scan shift run through every lane chain, the check that the sign-off configu
 bench of `tests/run_bench.sh`, and each check's run on its bad input). `make signoff` rebuilds every level from a clean checkout
 to GDS and the hand-off views, runs the whole sign-off of both levels and then `make checks`.
 `make handoff` builds the views alone, and `make power-breakdown`, part of `make checks`, splits
-each level's sign-off power by class and by unit. Build output goes to `build/`.
+each level's sign-off power by class and by unit. For the derivative, CI adds the sign-off
+command's lock, design, bench, coverage and mutant checks of both its levels, its lane's flow
+through stitched placement with its equivalence proof, early sign-off of both its levels, the
+floorplan check of its placed lane, and its quick project checks (`make checks-dual-ci`). The
+floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
+`make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
+output goes to `build/`.
 
 ## Documents
 
 The specification, interface, scheduling rules, registers, resets, integration notes and the
 design review table are in [doc/](doc/index.rst). The runs that decided the flow are recorded in
-[runs/](runs/README.rst). Open misses of the sign-off command would be listed in
-`signoff/pending`, which this release does not need.
+[runs/](runs/README.rst). The list of open misses is the locked `tb/pending`, which holds one
+row and can't take the derivative's, so its open items are listed in this README and in run 09.
