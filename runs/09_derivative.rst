@@ -281,12 +281,13 @@ structure, equiv, crossings, electrical, parasitics, corners, slack (45 of 45) a
    PASS  levels       1 of 1 items passed (the lane's run above)
 
 A run of the top's layout checks at ``70cd136`` (placement, macros, grid, routing, power, ir,
-lvs, clocks, sdc, constrained, exceptions) and a run of its slack had passed placement (4 of 4)
-and grid (7 of 7) when this record was written, and the rest of them had not finished. Their
+lvs, clocks, sdc, constrained, exceptions) and a run of its slack had passed placement (4 of 4),
+grid (7 of 7) and lvs (7 of 7) when this record was written, and the rest of them had not
+finished. Their
 layout is the one whose slack (45 of 45) and drc the stopped whole run passed, and the router's
 own figures on it were setup +12.3 ps and hold +5.2 ps. The top is therefore not signed off:
-its bench goal fails, and its power, IR drop, LVS, routing and clock checks on this layout are
-not yet judged.
+its bench goal fails, and its power, IR drop, routing and clock checks on this layout are not
+yet judged.
 The top's figures were not recorded in ``runs/signoff.csv``, so its record check has nothing to
 compare yet.
 
@@ -298,6 +299,13 @@ settings, and the RTL names its modules under ``PRACH_DUAL``. The planned lane a
 synthesized again from this tree, and their netlists are byte-identical to release 1.2's. The
 planned lane and top were laid out again, and their final DEFs are release 1.2's: the lane
 ``1fe24719...``, the top ``9e4f6188...``. So the planned block's sign-off was not run again.
+
+CI
+~~
+
+A fresh clone of ``70cd136`` passed ``.ci/run`` with an empty HOME in 4,298 s (72 minutes), with
+three sign-off runs on the same machine (load 20 to 40 on 15 cores). An earlier CI run of
+``1899a30`` was stopped by a stray process kill during the derivative lane's early sign-off.
 
 Not run
 ~~~~~~~

@@ -170,7 +170,7 @@ or a failing test. The exact fused pass below has one, from the schedule's revie
 | Power, typical corner, workload run | | 19.82 mW | not judged yet | sign-off `power` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
-| DRC and LVS | clean | pass | DRC pass, LVS not judged yet | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and power, IR, LVS, routing and clocks are not judged yet (run 09) | `signoff run` |
 | Utilization at placement start | 53% | 53.0% | | floorplan stage, `make check-floorplan-dual` |
 | SLVT share of cells | 25% | 4.64% | 21.97% | `scripts/check_slvt.py` |
@@ -197,9 +197,9 @@ Open for the derivative, with their reasons:
   halving exactly (about 5,377 cycles, see the specification, section Throughput). It needs a
   write path from the engine into the tone slots and about 384 flops, and it is not built yet.
 - The top is not signed off. Its bench goal fails (above), and its sign-off ran in parts, of
-  which the layout checks (power, IR drop, LVS, routing, clocks and constraints) had not finished
+  which the layout checks (power, IR drop, routing, clocks and constraints) had not finished
   at this record; lock, design, bench, coverage, mutants, gatesim, equivalence, structure,
-  crossings, RTL, slack, DRC and levels passed (run 09).
+  crossings, RTL, slack, DRC, LVS, placement, grid and levels passed (run 09).
 - The mutant survivors are not all answered: the lane's draw leaves five (29 of 30 and 16 of 20
   caught, within the bars) and the top's four (26 of 30, 20 of 20). The top's two that the planned
   top shares and its tone-slot survivor are answered in the [design review](doc/design_review.rst);
@@ -236,7 +236,9 @@ through stitched placement with its equivalence proof, early sign-off of both it
 floorplan check of its placed lane, and its quick project checks (`make checks-dual-ci`). The
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
-output goes to `build/`.
+output goes to `build/`. A fresh clone of `70cd136` passed `.ci/run` with an empty HOME in 72
+minutes, while three sign-off runs shared the machine, so the aim of about 40 minutes for both
+products is not shown.
 
 ## Documents
 
