@@ -171,7 +171,7 @@ or a failing test. The exact fused pass below has one, from the schedule's revie
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and power, IR, LVS, routing and clocks are not judged yet (run 09) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and power, IR, routing and clocks are not judged yet (run 09) | `signoff run` |
 | Utilization at placement start | 53% | 53.0% | | floorplan stage, `make check-floorplan-dual` |
 | SLVT share of cells | 25% | 4.64% | 21.97% | `scripts/check_slvt.py` |
 | Hold buffers, share of cell area | 10% | 2.02% | 5.07% | `scripts/check_hold_buffers.py` |
