@@ -280,12 +280,12 @@ structure, equiv, crossings, electrical, parasitics, corners, slack (45 of 45) a
    FAIL  goals        bench_corr_cycles: 5632 (at most 5400)
    PASS  levels       1 of 1 items passed (the lane's run above)
 
-A run of the top's layout checks at ``70cd136`` (placement, macros, grid, routing, power, ir,
-lvs, clocks, sdc, constrained, exceptions) and a run of its slack had passed placement (4 of 4),
-grid (7 of 7) and lvs (7 of 7) when this record was written, and the rest of them had not
-finished. Their
-layout is the one whose slack (45 of 45) and drc the stopped whole run passed, and the router's
-own figures on it were setup +12.3 ps and hold +5.2 ps. The top is therefore not signed off:
+A slack run at ``70cd136`` passed (45 of 45): setup +9.877 ps at SS, from ``pt_in_data[496]`` to
+the pass-through's first stage, and hold +5.049 ps at FF in both modes, from the report queue's
+``rpt_data[5]`` to a queue entry's scan input. A run of the top's layout checks (placement, macros,
+grid, routing, power, ir, lvs, clocks, sdc, constrained, exceptions) had passed placement (4 of
+4), grid (7 of 7), lvs (7 of 7) and macros (11 of 11) when this record was written, and the rest
+had not finished. The top is therefore not signed off:
 its bench goal fails, and its power, IR drop, routing and clock checks on this layout are not
 yet judged.
 The top's figures were not recorded in ``runs/signoff.csv``, so its record check has nothing to

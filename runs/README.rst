@@ -212,9 +212,9 @@ the worst of both modes and all corners. Area is the standard-cell area without 
    * - 09b
      - top_dual
      - sign-off in parts, not finished
-     - +12.3 (router)
+     - +9.9
      - 0
-     - +5.2 (router)
+     - +5.0
      - 0
      - 0
      - n/a

@@ -161,9 +161,9 @@ or a failing test. The exact fused pass below has one, from the schedule's revie
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
 | Correlation interval, 1,024 points | at most 5,400 cycles | 5,632 (open) | 5,632 (open) | bench `+test=workload` |
-| Setup, functional mode, SS / FF | no negative slack | +27.1 / +313.8 ps | pass (45 of 45, stopped run) | sign-off `slack` |
-| Setup, shift mode, SS | no negative slack | +6,059 ps | pass (stopped run) | sign-off `slack` |
-| Hold, functional / shift mode, FF | no negative slack | +8.6 / +10.3 ps | pass (stopped run) | sign-off `slack` |
+| Setup, functional mode, SS / FF | no negative slack | +27.1 / +313.8 ps | +9.9 / +191.4 ps | sign-off `slack` |
+| Setup, shift mode, SS | no negative slack | +6,059 ps | +5,341 ps | sign-off `slack` |
+| Hold, functional / shift mode, FF | no negative slack | +8.6 / +10.3 ps | +5.0 / +5.0 ps | sign-off `slack` |
 | Synthesized cells | 1.5 x 62,000 / 1.5 x 32,000 | 24,946 | 34,392 | sign-off `size` |
 | Placed cells | | 27,704 a lane | 284,576 (eight lanes and the top's 62,944) | final DEFs |
 | Static IR drop from the bumps | 1.0% / 2.0% | 0.36% VDD, 0.43% VSS | not judged yet | sign-off `ir` |
@@ -199,7 +199,7 @@ Open for the derivative, with their reasons:
 - The top is not signed off. Its bench goal fails (above), and its sign-off ran in parts, of
   which the layout checks (power, IR drop, routing, clocks and constraints) had not finished
   at this record; lock, design, bench, coverage, mutants, gatesim, equivalence, structure,
-  crossings, RTL, slack, DRC, LVS, placement, grid and levels passed (run 09).
+  crossings, RTL, slack, DRC, LVS, placement, grid, macros and levels passed (run 09).
 - The mutant survivors are not all answered: the lane's draw leaves five (29 of 30 and 16 of 20
   caught, within the bars) and the top's four (26 of 30, 20 of 20). The top's two that the planned
   top shares and its tone-slot survivor are answered in the [design review](doc/design_review.rst);
