@@ -284,10 +284,10 @@ A slack run at ``70cd136`` passed (45 of 45): setup +9.877 ps at SS, from ``pt_i
 the pass-through's first stage, and hold +5.049 ps at FF in both modes, from the report queue's
 ``rpt_data[5]`` to a queue entry's scan input. A run of the top's layout checks (placement, macros,
 grid, routing, power, ir, lvs, clocks, sdc, constrained, exceptions) had passed placement (4 of
-4), grid (7 of 7), lvs (7 of 7) and macros (11 of 11) when this record was written, and the rest
-had not finished. The top is therefore not signed off:
-its bench goal fails, and its power, IR drop, routing and clock checks on this layout are not
-yet judged.
+4), grid (7 of 7), lvs (7 of 7), macros (11 of 11) and power (7 of 7, each lane counted with its
+own run's 19.82 mW) when this record was written, and the rest had not finished. The top is therefore not signed off:
+its bench goal fails, and its IR drop, routing, clock and constraint checks on this layout
+are not yet judged.
 The top's figures were not recorded in ``runs/signoff.csv``, so its record check has nothing to
 compare yet.
 

@@ -167,11 +167,11 @@ or a failing test. The exact fused pass below has one, from the schedule's revie
 | Synthesized cells | 1.5 x 62,000 / 1.5 x 32,000 | 24,946 | 34,392 | sign-off `size` |
 | Placed cells | | 27,704 a lane | 284,576 (eight lanes and the top's 62,944) | final DEFs |
 | Static IR drop from the bumps | 1.0% / 2.0% | 0.36% VDD, 0.43% VSS | not judged yet | sign-off `ir` |
-| Power, typical corner, workload run | | 19.82 mW | not judged yet | sign-off `power` |
+| Power, typical corner, workload run | | 19.82 mW | passed (7 of 7); total not read at this record | sign-off `power` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.8% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and power, IR, routing and clocks are not judged yet (run 09) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not signed off: the bench goal fails, and IR, routing and clocks are not judged yet (run 09) | `signoff run` |
 | Utilization at placement start | 53% | 53.0% | | floorplan stage, `make check-floorplan-dual` |
 | SLVT share of cells | 25% | 4.64% | 21.97% | `scripts/check_slvt.py` |
 | Hold buffers, share of cell area | 10% | 2.02% | 5.07% | `scripts/check_hold_buffers.py` |
@@ -197,9 +197,9 @@ Open for the derivative, with their reasons:
   halving exactly (about 5,377 cycles, see the specification, section Throughput). It needs a
   write path from the engine into the tone slots and about 384 flops, and it is not built yet.
 - The top is not signed off. Its bench goal fails (above), and its sign-off ran in parts, of
-  which the layout checks (power, IR drop, routing, clocks and constraints) had not finished
+  which the layout checks of IR drop, routing, clocks and constraints had not finished
   at this record; lock, design, bench, coverage, mutants, gatesim, equivalence, structure,
-  crossings, RTL, slack, DRC, LVS, placement, grid, macros and levels passed (run 09).
+  crossings, RTL, slack, DRC, LVS, placement, grid, macros, power and levels passed (run 09).
 - The mutant survivors are not all answered: the lane's draw leaves five (29 of 30 and 16 of 20
   caught, within the bars) and the top's four (26 of 30, 20 of 20). The top's two that the planned
   top shares and its tone-slot survivor are answered in the [design review](doc/design_review.rst);
