@@ -43,3 +43,15 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at the derivative's RTL freeze: 144.342 x 115.560 um, sized at 53% utilization at
+# placement start
+[[goal]]
+figure = "die_area_um2"
+min = 16679
+max = 16681
+
+[[goal]]
+figure = "die_width_um"
+min = 144.34
+max = 144.35

@@ -110,3 +110,15 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_corr_cycles"
 max = 5400
+
+# Outline fixed at the derivative's RTL freeze: 619.380 x 343.170 um (1.80:1), two rows of four
+# lanes around the spine
+[[goal]]
+figure = "die_area_um2"
+min = 212551
+max = 212554
+
+[[goal]]
+figure = "die_width_um"
+min = 619.37
+max = 619.39
