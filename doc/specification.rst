@@ -671,10 +671,11 @@ the sign-off goal holds it to 6,400.
 Two multipliers
 ~~~~~~~~~~~~~~~
 
-With two multipliers a lane (``CMUL_PER_LANE`` = 2), the correlate pass takes two tones a cycle,
-one on each multiplier, and each stage starts its reads before the previous stage has drained. The
-budget below is counted from the RTL's pipeline depths, from the engine's start of one correlation
-to the start of the next:
+With two multipliers a lane (``CMUL_PER_LANE`` = 2), a 1,024-point correlation fuses the
+correlation with stage 1, and a 256-point correlation keeps a correlate pass at two tones a cycle
+followed by written stages. In both, each written stage starts its reads before the previous stage
+has drained. The budget below is counted from the RTL's pipeline depths, from the engine's start
+of one correlation to the start of the next:
 
 .. list-table::
    :header-rows: 1
@@ -690,18 +691,23 @@ to the start of the next:
      - 1
      -
      -
-   * - Correlate pass, two tones a cycle
-     - 420
+   * - Correlate pass, two tones a cycle (tones 0 to 327 for 1,024 points)
+     - 164
      - 70
      -
      - 2
-   * - Last products written and range-checked, before stage 1 reads
-     - 8
-     - 8
-     -
-     -
-   * - Stage 1
+   * - Fused pass, tones 328 to 839 one a cycle, with stage 1
      - 512
+     -
+     - 1
+     - 2
+   * - Last products written and range-checked, before the first written stage reads
+     - 12
+     - 8
+     -
+     -
+   * - Stage 1 (256 points)
+     -
      - 128
      - 1
      - 1
@@ -710,8 +716,8 @@ to the start of the next:
      - 768
      - 1
      - 1
-   * - Gaps between stages, 4 cycles at each of 8 (6) boundaries
-     - 32
+   * - Gaps between stages, 4 cycles at each of 7 (6) boundaries
+     - 28
      - 24
      -
      -
@@ -731,20 +737,134 @@ to the start of the next:
      - 1
      -
    * - Total
-     - 5,632
+     - 5,376
      - 1,178
      -
      -
 
-The built engine doesn't fuse the correlation into stage 1. Stage 1 halves its inputs when any
-correlation product lies outside [-8192, 8191] (:doc:`interface`, section Datapath arithmetic),
-so its butterflies need the range of all 839 products, and a lane may not guess and repeat, since
-all eight lanes report their exponents in the same cycle (:doc:`interface`, section Event bus).
-The correlate pass therefore writes every product into the banks first and checks its range, as
-with one multiplier, and stage 1 reads them back like any later stage. In the stages the second
-multiplier is idle.
+The budget leaves 24 cycles of the sign-off goal of 5,400 for 1,024 points.
+``tests/trace/engine_phases.sh`` measures these phases in the workload run.
 
-A stage's first read is issued 6 cycles after the previous stage's last read, where the
+Stage 1 halves its inputs when any correlation product lies outside [-8192, 8191]
+(:doc:`interface`, section Datapath arithmetic), so its butterflies need the range of all 839
+products, and a lane may not guess and repeat, since all eight lanes report their exponents in
+the same cycle (:doc:`interface`, section Event bus). The fused pass therefore computes both
+outcomes of stage 1's halving and keeps them until the range is known.
+
+Fused pass
+^^^^^^^^^^
+
+For butterfly j of stage 1 (0 to 511), with inputs a = Z[j] and b = Z[j + 512] (zero from
+j = 328), let d = p(a) - p(b), where p is the parity of each component, and P = (a - b) W the
+full-precision twiddle product. Both outcomes follow from one product with adders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Output
+     - Stage 1 not halved
+     - Stage 1 halved
+   * - Sum
+     - S = a + b
+     - S' = (S + k) / 2, with k = p(a) + p(b)
+   * - Twiddled difference
+     - T = (P + 2^13) >> 14
+     - T' = (P + d W + 2^14) >> 15
+
+so that S = 2S' - k and T = 2T' + e, with e = T - 2T' between -2 and 2. The pass writes S' and T'
+into the scratch banks, in the places where stage 1 writes its outputs, and keeps k and e of
+every butterfly as 10 side bits (k in two bits and e in three, for each component). It checks the
+range of the products, of S and T, and of S' and T'. At its end the block exponent takes both
+decisions at once: stage 1 was halved if a product lay outside the range (h1), and stage 2 halves
+if the outputs of the chosen outcome do (h2). The exponent grows by h1 + h2. When stage 1 was not
+halved, stage 2 rebuilds 2S' - k and 2T' + e from the side bits before its own halving.
+
+The pass runs in three parts over one tone stream from tone 0 to tone 839 (the pad tone, taken as
+zero), so the reference generator runs as for the correlate pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - Part
+     - Tones
+     - Cycles
+     - Work
+   * - Correlate
+     - 0 to 327
+     - 164
+     - Both multipliers form products a = Z[j], written into the scratch banks as the correlate
+       pass does.
+   * - Fused, no partner
+     - 328 to 511
+     - 184
+     - The second multiplier forms a = Z[j] for j = 328 to 511 (b = 0), the first multiplier
+       forms the butterfly's twiddle product.
+   * - Fused, with partner
+     - 512 to 839
+     - 328
+     - The second multiplier forms b = Z[j + 512] for j = 0 to 327, the butterfly reads a = Z[j]
+       back from the scratch banks, the first multiplier forms the twiddle product.
+
+In the fused parts, a tone's product leaves the second multiplier 8 cycles after its count, the
+butterfly forms its sum and difference 2 cycles later, the twiddle product takes 3 more, and the
+second butterfly of each pair writes both outputs into the banks 1 cycle after that. A fused
+butterfly's write-back thus comes 14 cycles after its count and 5 cycles later than a written
+stage's. The scratch reads of the part with a partner are issued 5 cycles after the tone's count,
+on even counts, and the write-backs on odd counts, so a bank never sees a read and a write in one
+cycle. The last butterfly is written and its range checked 13 cycles after the last count, the
+block exponent takes its decision one cycle later, and stage 2's first butterfly takes the
+decision 3 cycles after its read, so stage 2 reads from 12 cycles after the last count.
+
+Side bits
+^^^^^^^^^
+
+The side bits are kept in the occasion's own tone slot, in the 46 words (210 to 255) of the whole
+slot that a long region's 210 words of tones leave free. They are packed 12 butterflies to a
+128-bit word, in two streams: the lower stream (j = 0 to 255) in words 212 to 233, and the upper
+stream (j = 256 to 511) in words 234 to 255. The fused parts end their words on multiples of 12
+butterflies (the part boundary falls at j = 328, or 72 in the upper stream), so that no word is
+written twice. Stage 2 reads lower stream entries 2c and 2c + 1 and upper stream entries 2c and
+2c + 1 at count c of each half, the sums' bits in the first half and the twiddled differences' in
+the second, and reads each word twice.
+
+The tone slot is single-port. The engine's accesses always win, and ingress writes wait in their
+four-entry buffer, as for the correlate pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Access
+     - Cycles
+   * - Tone reads
+     - Every second count of the correlate part, every fourth count of the fused parts
+   * - Side writes
+     - One word every 12 butterflies, in a cycle that no tone read takes
+   * - Side reads in stage 2
+     - Two words every 12 cycles, never in consecutive cycles, and the first two in the gap
+       before stage 2
+   * - Ingress writes
+     - Any other cycle. The engine never takes its slot in two cycles in a row, so an ingress
+       write to that slot waits at most one cycle, and writes to the other slot never wait.
+
+A long region's words 210 to 255 are written by no section, so only a new region in the same slot
+could overwrite live side bits. A region is freed once every root has correlated it, which the
+scheduler counts at ``CMD_EXPONENT``, after stage 2, or once its tag is released. The lane
+therefore holds ``EVT_RELEASED`` (and the events queued behind it) while side bits may be live,
+from the start of a fused correlation to the end of its stage 2, about 1,200 cycles, so a released
+slot is never armed again before its side bits are read. The next root's correlation of the same
+region starts only when the engine is idle, after stage 2. Both rules are asserted in simulation.
+
+A 256-point correlation doesn't fuse. Its side bits (1,280 bits for 128 butterflies) would not fit in the one free
+word of a short region, and the goal is on 1,024-point correlations. It keeps the correlate pass
+at two tones a cycle into the scratch banks, and stage 1 reads them back like any later stage.
+
+Overlapped stages
+^^^^^^^^^^^^^^^^^
+
+A written stage's first read is issued 6 cycles after the previous stage's last read, where the
 one-multiplier engine waits for the pipeline to drain (12 cycles). Three limits set that distance:
 
 - Reads stay on the cycles on which the banks are not written. A write-back reaches the banks 10
@@ -757,27 +877,10 @@ one-multiplier engine waits for the pipeline to drain (12 cycles). Three limits 
   register 3 cycles after issue, so the distance is at least 6. For the two cycles before the block
   exponent takes the decision, the engine passes the range check straight to the halving register.
 
-The engine's control asserts all three limits in simulation. Stage 1 waits for the correlate pass
-to write its last product, 8 cycles after its last count. After the last written stage the
-exponent is final one cycle after the last write-back, and the lane reports it then.
-``tests/trace/engine_phases.sh`` measures these phases in the workload run.
-
-The workload run measures ``corr_cycles`` 5,632, as budgeted, 232 cycles over the sign-off goal
-of 5,400, which stays open. The stages after the first are held to 512 cycles by the banks, and
-the exponent exchange and the top's window are fixed, so the goal leaves 750 cycles for the
-start, the correlation, stage 1, the gaps and the last write-back.
-
-A fused pass can still be exact if it keeps both outcomes of stage 1's halving until the range
-is known. One full-precision twiddle product P = (a - b)W gives both results with adders alone:
-the unhalved output is (P + 2^13) >> 14 and the halved one (P + d W + 2^14) >> 15, where d is the
-difference of the parity bits of a and b. The unhalved sum is twice the halved one less the
-number of odd inputs. The pass stores the halved outputs and 8 side bits a butterfly, from which stage 2
-rebuilds the unhalved ones when stage 1 was not halved. Its 1,349 products take about 686 cycles
-on two multipliers, and the correlation about 5,377. The side bits (4,096 for 1,024 points,
-1,024 for 256) fit in the words of the occasion's own tone slot region that its tones leave free.
-The pass needs a write path from the engine into the tone slots, a second reference stream that
-starts at tone M/2, and about 384 flops, and it is not built yet (see :doc:`design_review`, section
-Derivative with two multipliers a lane).
+The engine's control asserts all three limits in simulation. In a 256-point correlation stage 1
+waits for the correlate pass to write its last product, 8 cycles after its last count. After the
+last written stage the exponent is final one cycle after the last write-back, and the lane
+reports it then.
 
 Clocks, modes and resets
 ------------------------
