@@ -261,15 +261,27 @@ IMAGE_STAGE_placed := 7_detail_place
 IMAGE_STAGE_congestion := 9_global_route
 IMAGE_STAGE_final := 11_eco
 
-$(FLOW)/%.png: flow/image.tcl
+# The picture tool exits with 0 even on an error, so only a new picture counts as success.
+$(FLOW)/%.png: flow/image.tcl flow/image_run.tcl
 	@echo "flow: picture $*"
+	@rm -f $@
 	FLOW_LEVEL=$(*D) FLOW_BUILD=$(FLOW)/$(*D) FLOW_THREADS=$(FLOW_THREADS) \
 	  FLOW_IMAGE_STAGE=$(IMAGE_STAGE_$(*F)) FLOW_IMAGE=$(abspath $@) \
+	  $(if $(filter %_gcells.csv,$^),FLOW_IMAGE_GCELLS=$(filter %_gcells.csv,$^)) \
 	  $(IMAGE_RUN) flow/image_run.tcl > $(FLOW)/$*_image.log 2>&1 || (tail -20 $(FLOW)/$*_image.log; exit 1)
 	@test -f $@
 
 $(foreach level,$(LEVELS),$(foreach picture,placed congestion final,\
   $(eval $(FLOW)/$(level)/$(picture).png: $(FLOW)/$(level)/$(IMAGE_STAGE_$(picture)).odb)))
+
+# The congestion picture draws the router's usage and capacity by GCell from its global route
+# database. Only the router reads that database, so a short session of it writes them out.
+$(foreach level,$(LEVELS),$(eval $(FLOW)/$(level)/congestion.png: $(FLOW)/$(level)/9_global_route_gcells.csv))
+
+$(FLOW)/%/9_global_route_gcells.csv: $(FLOW)/%/9_global_route.odb scripts/gcell_usage.tcl
+	@echo "flow: $* usage by GCell"
+	FLOW_BUILD=$(FLOW)/$* FLOW_THREADS=$(FLOW_THREADS) FLOW_IMAGE_STAGE=9_global_route FLOW_IMAGE_GCELLS=$@ \
+	  $(PNR_RUN) scripts/gcell_usage.tcl > $(FLOW)/$*/gcell_usage.log 2>&1 || (tail -20 $(FLOW)/$*/gcell_usage.log; exit 1)
 
 # Floorplan pictures of the final layouts for the documents. The top's fences are dropped after
 # global placement, so they are read from its floorplan.

@@ -1,4 +1,8 @@
 # Picture session
 
-source flow/image.tcl
+# Leave on any error, because the offscreen window would otherwise wait for input for ever
+if {[catch {source flow/image.tcl} message]} {
+  puts "image: $message"
+  exit 1
+}
 exit
