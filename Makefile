@@ -22,8 +22,11 @@ LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(LANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 RTL_lane := $(LANE_RTL)
 RTL_top := $(TOP_RTL)
-RTL_lane_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_pkg.sv,$(LANE_RTL))
-RTL_top_dual := rtl/dual/prach_size_pkg.sv $(filter-out rtl/common/prach_size_pkg.sv,$(TOP_RTL))
+# The derivative keeps its own versions of the units that its fused pass changes
+DUAL_UNITS := $(filter-out rtl/dual/prach_size_pkg.sv,$(sort $(wildcard rtl/dual/*.sv)))
+DUAL_REPLACED := rtl/common/prach_size_pkg.sv $(subst rtl/dual/,rtl/lane/,$(DUAL_UNITS))
+RTL_lane_dual := rtl/dual/prach_size_pkg.sv $(filter-out $(DUAL_REPLACED),$(LANE_RTL)) $(DUAL_UNITS)
+RTL_top_dual := rtl/dual/prach_size_pkg.sv $(filter-out $(DUAL_REPLACED),$(TOP_RTL)) $(DUAL_UNITS)
 DEFINES_lane :=
 DEFINES_top :=
 DEFINES_lane_dual := PRACH_DUAL=1 PRACH_LANE=prach_lane_dual PRACH_TOP=prach_top_dual

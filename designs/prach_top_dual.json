@@ -13,17 +13,17 @@
     "rtl/common/prach_sync.sv",
     "rtl/lane/prach_block_exponent.sv",
     "rtl/lane/prach_butterfly.sv",
-    "rtl/lane/prach_cmul.sv",
+    "rtl/dual/prach_cmul.sv",
     "rtl/lane/prach_decompressor.sv",
-    "rtl/lane/prach_engine.sv",
-    "rtl/lane/prach_ifft_control.sv",
+    "rtl/dual/prach_engine.sv",
+    "rtl/dual/prach_ifft_control.sv",
     "rtl/lane/prach_ingress_fifo.sv",
     "rtl/lane/prach_lane.sv",
-    "rtl/lane/prach_lane_control.sv",
+    "rtl/dual/prach_lane_control.sv",
     "rtl/lane/prach_lane_regs.sv",
     "rtl/lane/prach_power.sv",
     "rtl/lane/prach_root_gen.sv",
-    "rtl/lane/prach_tone_slots.sv",
+    "rtl/dual/prach_tone_slots.sv",
     "rtl/lane/prach_twiddle.sv",
     "rtl/lane/prach_twiddle_table.sv",
     "rtl/lane/prach_zc_table.sv",

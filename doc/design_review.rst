@@ -378,6 +378,127 @@ the change. The figures of the last column are those of run 09.
        and order, placed again on the new edge.
      - ``make check-floorplan-dual`` (pin sides)
 
+Fused pass of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The exact fused pass of the correlation and stage 1 (specification, section Throughput, Fused
+pass) changed the derivative's frozen RTL, because the goals check of run 09 measured 5,632
+cycles against 5,400 and the schedule review had found this pass. Its four faults below were
+found by reading the interface and the specification. The change was then reviewed before it was
+built, by a reviewer who had not made it, with the requirements, the specification, the interface
+and the change (rows F1 to F9). The reviewer checked the arithmetic in Python against the model's
+IFFT over 1,234 cases (501 without stage-1 halving, 187 in which stage 2's halving differs between
+the two outcomes), with no mismatch, and built a cycle model of the schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Short regions
+     - A 256-point correlation's side bits (1,280 bits) don't fit in its region's one free word.
+     - high
+     - Only 1,024-point correlations fuse. 256-point correlations keep the correlate pass and
+       written stages, and their budget column is unchanged (1,178 cycles).
+     - The engine's unit bench at two multipliers, both lengths, both halving outcomes
+   * - Lifetime of the side bits
+     - ``CMD_RELEASE`` of the running tag, then ``CMD_ALLOC`` of short parts 5 and 6 of the same
+       slot (words 180 to 250), written by ingress while the fused pass still runs. The side bits
+       are lost, and, worse, the engine's later side writes land in the new regions' tones.
+     - high
+     - A region is freed only after ``CMD_EXPONENT`` of its last root (after stage 2) or by a
+       release, and a released tag's correlation is discarded by the top. So a release of the
+       running tag stops that correlation's side writes, and the lost bits only spoil a discarded
+       result. The next root of the same region starts when the engine is idle, after stage 2.
+       The tone slots assert that no section word lands on words 210 to 255 of the engine's slot
+       while its side bits are live and not stopped, and the engine that its side writes take
+       only words 210 and up. Holding ``EVT_RELEASED`` instead was rejected (F1).
+     - The lane's unit bench, release case; the assertions in every bench run
+   * - Port sharing
+     - In the same cycles the pass reads tones, writes side words, and stage 2 reads them back,
+       while ingress may write the other regions of the slot.
+     - medium
+     - Tone reads take the cycle after counts divisible by 4, side writes the cycle 16 after a
+       word's last count (3 modulo 4), stage 2's side reads two cycles apart, so the engine
+       never takes the slot in two cycles in a row, and an ingress write waits at most one
+       cycle. The engine asserts that a side write never meets a read.
+     - The engine's unit bench (port checks of the slot model), ``check_mapping.py``
+   * - Margin
+     - 5,377 was an estimate with 23 cycles left.
+     - medium
+     - The budget by phase was written into the specification from the RTL's depths before
+       the RTL (5,376, corrected to 5,375 by F2), and measured after.
+     - ``+test=workload`` (``corr_cycles`` 5,375), ``tests/trace/engine_phases.sh``
+   * - F1, holding ``EVT_RELEASED``
+     - The change first held ``EVT_RELEASED`` and the events behind it while side bits were live.
+       The top keeps one waiting ``EVT_READY`` a lane, so two ready events sent back to back
+       after the hold lose the first, and the lane's 16-entry event queue bound no longer holds.
+     - high
+     - The hold was dropped for the stop of the side writes above.
+     - The lane's unit bench, release case
+   * - F2, gap parity
+     - A 12-cycle gap puts stage 2's first read on the cycle of the last fused write-back's
+       request. The write wins, the read is lost and the engine hangs.
+     - medium
+     - The gap is 11 cycles, on the free parity, and the control asserts that a fused pass's
+       last write-back is the only one pending at stage 2's first read.
+     - ``+test=workload``, the engine's unit bench
+   * - F3, unbudgeted depths
+     - Any register added for T', the rebuild or the reference step costs two cycles of a
+       25-cycle margin.
+     - medium
+     - T' is formed in the multiplier's last stage beside T, and the rebuild ahead of the halving
+       register in the butterfly's input cycle, so no depth was added.
+     - ``corr_cycles`` 5,375, as budgeted
+   * - F4, lifetime assertions
+     - The planned assertions checked the mechanism, not the hazard.
+     - medium
+     - The tone slots' assertion checks the hazard: a section word on a live side word.
+     - Every bench run with assertions
+   * - F5, area
+     - The pass's logic was not estimated against the frozen outline.
+     - medium
+     - The specification estimates about 640 flops, and run 10 gives the synthesized cells and
+       the utilization at placement start. The planned block keeps its netlists because the
+       changed units of the derivative are kept apart (below).
+     - Run 10
+   * - F6, stage 2's registers
+     - The holding registers of the side words were not specified.
+     - low
+     - Two registers of 12 decoded corrections (144 flops), loaded from the tone word register
+       and the slot's output register, are specified.
+     - The engine's unit bench
+   * - F7, unstated engine changes
+     - The reference generator steps two tones at once, and the multipliers' rounding, the
+       twiddle order, the write order and the exponent step were not described.
+     - low
+     - The specification lists them.
+     - The engine's unit bench
+   * - F8, port claims
+     - A side write next to a tone read would take the slot two cycles running, and the write
+       buffer is in order, so an entry for the other slot can wait behind one for this slot.
+     - low
+     - Side writes were moved one cycle to 3 modulo 4, and the specification states the
+       in-order wait.
+     - ``check_mapping.py``
+   * - F9, numbers
+     - "At most about 1,200 cycles" was no bound, and the lane port table's "never held back"
+       contradicted the hold.
+     - low
+     - Moot with the hold dropped.
+     -
+
+The planned block must rebuild to its released netlists and layouts bit for bit, and synthesis
+of the planned lane gave a different netlist as soon as the shared units carried the derivative's
+changes, even with the planned path's logic unchanged. The derivative therefore keeps its own
+engine, IFFT control, multiplier, tone slots and lane control in ``rtl/dual``, listed by its
+design files in place of the planned ones, and the lane's few new connections stand under the
+``PRACH_DUAL`` define.
+
 Mutant survivors of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

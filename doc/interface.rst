@@ -336,9 +336,8 @@ cycle.
      - 4
      - tag [2:0]. Disarms every region of the tag and drops the rest of any section of the tag
        that is being written. The lane then answers ``EVT_RELEASED`` behind its older events.
-       With two multipliers a lane, the answer waits while a 1,024-point correlation is between
-       its start and the end of its stage 2 (at most about 1,200 cycles), because that
-       correlation keeps side bits in its tone slot.
+       With two multipliers a lane, a release of the running correlation's tag also stops that
+       correlation's writes into its tone slot (its result is discarded by the top).
 
 A region number is {slot, part}: slot [3], part [2:0]. Part 7 is the whole slot (a long
 repetition, 210 words from word 0); parts 0 to 6 are short regions of 35 words from word 36 x part.

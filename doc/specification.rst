@@ -702,7 +702,7 @@ of one correlation to the start of the next:
      - 1
      - 2
    * - Last products written and range-checked, before the first written stage reads
-     - 12
+     - 11
      - 8
      -
      -
@@ -737,12 +737,13 @@ of one correlation to the start of the next:
      - 1
      -
    * - Total
-     - 5,376
+     - 5,375
      - 1,178
      -
      -
 
-The budget leaves 24 cycles of the sign-off goal of 5,400 for 1,024 points.
+The budget leaves 25 cycles of the sign-off goal of 5,400 for 1,024 points. The workload run
+measures 5,375.
 ``tests/trace/engine_phases.sh`` measures these phases in the workload run.
 
 Stage 1 halves its inputs when any correlation product lies outside [-8192, 8191]
@@ -808,26 +809,54 @@ zero), so the reference generator runs as for the correlate pass:
        back from the scratch banks, the first multiplier forms the twiddle product.
 
 In the fused parts, a tone's product leaves the second multiplier 8 cycles after its count, the
-butterfly forms its sum and difference 2 cycles later, the twiddle product takes 3 more, and the
-second butterfly of each pair writes both outputs into the banks 1 cycle after that. A fused
-butterfly's write-back thus comes 14 cycles after its count and 5 cycles later than a written
-stage's. The scratch reads of the part with a partner are issued 5 cycles after the tone's count,
-on even counts, and the write-backs on odd counts, so a bank never sees a read and a write in one
-cycle. The last butterfly is written and its range checked 13 cycles after the last count, the
-block exponent takes its decision one cycle later, and stage 2's first butterfly takes the
-decision 3 cycles after its read, so stage 2 reads from 12 cycles after the last count.
+butterfly forms its sum and difference 2 cycles later, and the twiddle product takes 3 more, so
+the second butterfly of a pair requests its write-back 13 cycles after its own count, and both
+outputs reach the banks 1 cycle after that. The scratch reads of the part with a partner are
+issued 5 cycles after their even counts, and reach the banks on the parity that the write-backs
+leave free. The last write-back is requested and range-checked 13 cycles after the last count,
+and the block exponent takes its decision at the edge after it. Stage 2 reads from 12 cycles
+after the last count (11 cycles of gap), because a read issued 13 cycles after it would meet the
+last write-back's request, and its first butterfly takes the registered decision 3 cycles after
+its read.
+
+The engine changes for the fused parts are these:
+
+- The reference generator steps once for each pair of tones, every second count, and the second
+  multiplier takes the even tone's weight from the first table and the odd tone's from its own.
+- The second multiplier forms correlation products at 2^-15, and the first multiplier twiddle
+  products at 2^-14, with T' from a second sum beside T (P + d W + 2^14 with d W formed from the
+  parities and the twiddle), both in the multiplier's last stage.
+- The twiddle of butterfly j is index j of the 1,024-point table, taken 5 cycles after the count.
+- The pairs are written in the order j = 328 to 511, then 0 to 327, and the write count continues
+  from the correlate part's 164 words, so the last write-back is count 419, as for the correlate
+  pass.
+- The block exponent takes h2 at the fused pass's end, and the lane reports its exponent plus
+  h1. Both fit the exponent's four bits (at most 10).
+- Stage 2 rebuilds 2S' - k and 2T' + e ahead of the halving register, in the cycle in which the
+  butterfly takes its inputs, so its pipeline keeps its depth.
+
+The fused pass adds about 640 flops to the lane: the fused pipeline's flags (about 50), the side
+word buffer (120) and its entry registers (20), stage 2's two entry registers (144), the first
+multiplier's d W pipeline and T' register (about 100), and the parities, sums' k and range flags
+(about 30), with the range checks, the rebuild adders and the tone slots' write path. Run 10
+gives the synthesized figure and the utilization at placement start in the frozen outline.
 
 Side bits
 ^^^^^^^^^
 
 The side bits are kept in the occasion's own tone slot, in the 46 words (210 to 255) of the whole
 slot that a long region's 210 words of tones leave free. They are packed 12 butterflies to a
-128-bit word, in two streams: the lower stream (j = 0 to 255) in words 212 to 233, and the upper
+128-bit word (k of butterfly 12w + i in bits [10i + 3:10i], e in [10i + 9:10i + 4]), in two
+streams: the lower stream (j = 0 to 255) in words 212 to 233, and the upper
 stream (j = 256 to 511) in words 234 to 255. The fused parts end their words on multiples of 12
 butterflies (the part boundary falls at j = 328, or 72 in the upper stream), so that no word is
 written twice. Stage 2 reads lower stream entries 2c and 2c + 1 and upper stream entries 2c and
 2c + 1 at count c of each half, the sums' bits in the first half and the twiddled differences' in
-the second, and reads each word twice.
+the second, and reads each word twice. A window of six counts uses one word of each stream. The
+lower stream's word is read 3 cycles before the window's first read and held in the tone word
+register, the upper stream's 1 cycle before it and held in the tone slot's output register, and
+at the window's first count both are decoded into two registers of 12 corrections (72 bits each),
+which step by two entries each count.
 
 The tone slot is single-port. The engine's accesses always win, and ingress writes wait in their
 four-entry buffer, as for the correlate pass:
@@ -839,23 +868,29 @@ four-entry buffer, as for the correlate pass:
    * - Access
      - Cycles
    * - Tone reads
-     - Every second count of the correlate part, every fourth count of the fused parts
+     - Every second count of the correlate part, every fourth count of the fused parts (the
+       access 1 cycle after a count divisible by 4)
    * - Side writes
-     - One word every 12 butterflies, in a cycle that no tone read takes
+     - One word every 12 butterflies, 16 cycles after the count of its last butterfly, which
+       is 3 modulo 4, so two cycles from the tone reads on either side
    * - Side reads in stage 2
-     - Two words every 12 cycles, never in consecutive cycles, and the first two in the gap
-       before stage 2
+     - Two words every 12 cycles, two cycles apart, and the first two in the gap before stage 2
    * - Ingress writes
      - Any other cycle. The engine never takes its slot in two cycles in a row, so an ingress
-       write to that slot waits at most one cycle, and writes to the other slot never wait.
+       write waits at most one cycle for it. The write buffer is in order, so an entry for the
+       other slot behind a waiting entry waits that cycle too.
 
-A long region's words 210 to 255 are written by no section, so only a new region in the same slot
-could overwrite live side bits. A region is freed once every root has correlated it, which the
-scheduler counts at ``CMD_EXPONENT``, after stage 2, or once its tag is released. The lane
-therefore holds ``EVT_RELEASED`` (and the events queued behind it) while side bits may be live,
-from the start of a fused correlation to the end of its stage 2, about 1,200 cycles, so a released
-slot is never armed again before its side bits are read. The next root's correlation of the same
-region starts only when the engine is idle, after stage 2. Both rules are asserted in simulation.
+A long region's words 210 to 255 are written by no section (a long section fills 210 words), and
+short parts can't be armed in a slot whose whole-slot region is busy, so only a new region in the
+same slot could overwrite live side bits. A region is freed once every root has correlated it,
+which the scheduler counts at ``CMD_EXPONENT``, after stage 2, or once its tag is released. A
+released tag's correlation in flight is discarded by the top, so its side bits may be lost, but
+the engine's own side writes must not land in a new region of the slot. When ``CMD_RELEASE``
+names the tag of the running correlation, the lane therefore stops that correlation's side
+writes, and ``EVT_RELEASED`` keeps its timing. The next root's correlation of the same region
+starts only when the engine is idle, after stage 2. In simulation, the tone slots assert that no
+section word lands on words 210 to 255 of the engine's slot while side bits are live and not
+stopped, and the engine asserts that its side writes take only words 210 and up.
 
 A 256-point correlation doesn't fuse. Its side bits (1,280 bits for 128 butterflies) would not fit in the one free
 word of a short region, and the goal is on 1,024-point correlations. It keeps the correlate pass

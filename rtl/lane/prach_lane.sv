@@ -94,6 +94,12 @@ module prach_lane
   logic                          slot_select;
   logic [7:0]                    slot_address;
   logic [127:0]                  slot_data;
+`ifdef PRACH_DUAL
+  logic                          slot_write;
+  logic [127:0]                  slot_write_data;
+  logic                          side_live;
+  logic                          side_stop;
+`endif
   logic                          engine_prof_valid;
   logic [PROF_DATA_BITS-1:0]     engine_prof_data;
   logic                          engine_busy;
@@ -215,6 +221,11 @@ module prach_lane
     .write_address (write_address),
     .write_data    (write_data),
     .write_flush   (write_flush),
+`ifdef PRACH_DUAL
+    .engine_write  (slot_write),
+    .engine_write_data (slot_write_data),
+    .side_live     (side_live),
+`endif
     .write_done    (write_done)
   );
 
@@ -233,6 +244,9 @@ module prach_lane
     .region_rep         (region_rep),
     .release_valid      (release_valid),
     .release_tag        (release_tag),
+`ifdef PRACH_DUAL
+    .side_stop          (side_stop),
+`endif
     .claim_valid        (claim_valid),
     .claim_region       (claim_region),
     .start              (start),
@@ -266,6 +280,12 @@ module prach_lane
     .slot_select  (slot_select),
     .slot_address (slot_address),
     .slot_data    (slot_data),
+`ifdef PRACH_DUAL
+    .slot_write   (slot_write),
+    .slot_write_data (slot_write_data),
+    .side_live    (side_live),
+    .side_stop    (side_stop),
+`endif
     .exp_valid    (exp_valid),
     .exp_value    (exp_value),
     .exp_start    (exp_start),

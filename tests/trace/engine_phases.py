@@ -9,7 +9,7 @@ by default, which is in steady state in the workload run).
 
 import sys
 
-STATES = ("idle", "correlate", "drain", "stage", "exponent", "readout", "finish")
+STATES = ("idle", "correlate", "drain", "stage", "exponent", "readout", "finish", "fused")
 
 
 def events(path):
@@ -49,9 +49,13 @@ def phases(correlation):
                 first.setdefault(state if state != "drain" else "gap", cycle)
         else:
             first.setdefault(what[0], cycle)
-    result = [("start", first["correlate"] - first["start"]),
-              ("correlate pass", first["gap"] - first["correlate"]),
-              ("gap before stage 1", stages[0][1] - first["gap"])]
+    result = [("start", first["correlate"] - first["start"])]
+    if "fused" in first:
+        result += [("correlate part", first["fused"] - first["correlate"]),
+                   ("fused pass with stage 1", first["gap"] - first["fused"])]
+    else:
+        result.append(("correlate pass", first["gap"] - first["correlate"]))
+    result.append((f"gap before stage {stages[0][0]}", stages[0][1] - first["gap"]))
     for (stage, begin, end), following in zip(stages, stages[1:] + [None]):
         result.append((f"stage {stage}", end - begin))
         if following:
