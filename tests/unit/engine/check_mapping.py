@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Scratch bank mapping of the IFFT"""
+"""Scratch bank mapping and schedules of the IFFT"""
 
+import argparse
 import sys
 
 
@@ -84,28 +85,42 @@ SCHEDULES = {
         "decision_delay": 0},
 }
 
+# Fused pass of 1,024 points with two multipliers, in cycles from a tone's count: the product
+# leaves the second multiplier, the butterfly forms sum and difference, the twiddle product, the
+# write-back of the pair's second butterfly. Partner reads are issued on even counts.
+FUSED = {
+    "correlate_tones": 328,
+    "product": 8,
+    "butterfly": 2,
+    "twiddle": 3,
+    "write": 1,
+    "partner_read": 5,
+    "to_stage_2": 12,
+    "decision_delay": 1,
+}
 
-def schedule(points, multipliers):
-    """Bank accesses and range checks of one correlation, pass by pass, in cycles."""
-    rules = SCHEDULES[multipliers]
-    tones = 839 if points == 1024 else 139
+# Side bits in the tone slot, and the tone slot's read latency
+SIDE_FIRST_WORD = 210
+SIDE_LOWER_WORD = 212
+SIDE_UPPER_WORD = 234
+SIDE_ENTRIES = 12
+SLOT_READ_LATENCY = 2
+
+# Short parts 5 and 6 of a slot, which a released long region's slot may be armed with
+REARMED_WORDS = range(180, 251)
+
+
+def sequence_length(points):
+    return 839 if points == 1024 else 139
+
+
+def written_stages(start, points, first_stage, spacing, passes):
+    """Stages from first_stage to the last written one, in natural pair order."""
     stages = points.bit_length() - 1
     pairs = points // 4
-    passes = []
-
-    # correlate pass: one word a write-back, into one bank
-    words = (tones + 1) // 2
-    writes = []
-    for word in range(words):
-        count = word if rules["tones_a_count"] == 2 else 2 * word + 1
-        writes.append((count + rules["correlate_check"] + 1, word))
-    last_check = writes[-1][0] - 1
-    passes.append({"reads": [], "halvings": [], "writes": writes, "last_check": last_check})
-
-    # stages written back, in natural pair order
-    start = last_check + rules["after_correlate"]
-    half_span = points // 4
-    for stage in range(1, stages):
+    words = (sequence_length(points) + 1) // 2
+    half_span = points // 4 >> (first_stage - 1)
+    for stage in range(first_stage, stages):
         reads = []
         halvings = []
         writes = []
@@ -119,43 +134,344 @@ def schedule(points, multipliers):
             halvings += [issue + READ_TO_HALVING, issue + READ_TO_HALVING + 1]
             writes += [(issue + READ_TO_WRITE, first), (issue + READ_TO_WRITE, second)]
         last_issue = start + 2 * (pairs - 1)
-        passes.append({"reads": reads, "halvings": halvings, "writes": writes,
-                       "last_check": last_issue + READ_TO_CHECK})
-        start = last_issue + rules["stage_spacing"]
+        passes.append({"name": f"stage {stage}", "reads": reads, "halvings": halvings, "writes": writes,
+                       "checks": [last_issue + READ_TO_CHECK], "first_issue": start,
+                       "last_issue": last_issue})
+        start = last_issue + spacing
         half_span //= 2
-    return passes, rules
+    return passes
 
 
-def check_schedule(points, multipliers):
-    """Bank conflicts, reads before their write-back and halving before the decision."""
-    passes, rules = schedule(points, multipliers)
+def schedule(points, multipliers):
+    """Bank and tone slot accesses and range checks of one unfused correlation, in cycles."""
+    rules = SCHEDULES[multipliers]
+    tones = sequence_length(points)
+
+    # correlate pass: one word a write-back, into one bank
+    words = (tones + 1) // 2
+    writes = []
+    for word in range(words):
+        count = word if rules["tones_a_count"] == 2 else 2 * word + 1
+        writes.append((count + rules["correlate_check"] + 1, word))
+    last_check = writes[-1][0] - 1
+    counts_a_word = 4 // rules["tones_a_count"]
+    tone_reads = [(1 + counts_a_word * word, "tone read", word) for word in range((tones + 3) // 4)]
+    passes = [{"name": "correlate", "reads": [], "halvings": [], "writes": writes, "checks": [last_check]}]
+
+    # stages written back, in natural pair order
+    written_stages(last_check + rules["after_correlate"], points, 1, rules["stage_spacing"], passes)
+    for current in passes[1:]:
+        current["decision_delay"] = rules["decision_delay"]
+    return {"passes": passes, "slot": tone_reads, "side": None}
+
+
+def fused_schedule(broken=()):
+    """Bank and tone slot accesses, range checks and side bit lifetime of a fused 1,024-point
+    correlation, in cycles from its start. broken names faults to put in on purpose."""
+    rules = dict(FUSED)
+    if "partner reads on odd counts" in broken:
+        rules["partner_read"] -= 1
+    if "stage 2 two cycles early" in broken:
+        rules["to_stage_2"] -= 2
+    points = 1024
+    tones = sequence_length(points) + 1
+    first_fused = rules["correlate_tones"] // 2
+    last_count = first_fused + tones - rules["correlate_tones"] - 1
+    check_delay = rules["product"] + rules["butterfly"] + rules["twiddle"]
+    write_delay = check_delay + rules["write"]
+
+    def cycle(count):
+        return 1 + count
+
+    def tone_of(count):
+        return count + first_fused
+
+    # correlate part: two tones a count, one word a count into the banks
+    correlate_delay = rules["product"] + (400 if "correlate part written late" in broken else 0)
+    correlate_writes = []
+    product_checks = []
+    for count in range(first_fused):
+        correlate_writes.append((cycle(count + correlate_delay + 1), count))
+        product_checks.append(cycle(count + rules["product"]))
+    passes = [{"name": "correlate part", "reads": [], "halvings": [], "writes": correlate_writes,
+               "checks": product_checks}]
+
+    # fused parts: butterfly j takes a = Z[j] and b = Z[j + 512]
+    reads = []
+    writes = []
+    checks = []
+    side_ready = {}
+    for count in range(first_fused, last_count + 1):
+        tone = tone_of(count)
+        j = tone if tone < 512 else tone - 512
+        checks.append(cycle(count + rules["product"]))
+        if tone >= 512 and count % 2 == 0:
+            reads.append((cycle(count + rules["partner_read"]) + READ_TO_BANK, j // 2))
+        if count % 2 == 1:
+            checks.append(cycle(count + check_delay))
+            writes.append((cycle(count + write_delay), j // 2))
+            writes.append((cycle(count + write_delay), j // 2 + 256))
+
+        # a side word is complete with the last butterfly of its 12
+        entries = 8 if "side words closed every 8 butterflies" in broken else SIDE_ENTRIES
+        stream_base = SIDE_LOWER_WORD if j < 256 else SIDE_UPPER_WORD
+        entry = j % 256
+        if entry % entries == entries - 1 or entry == 255 or j == 511 or j == 327:
+            word = stream_base + entry // SIDE_ENTRIES
+            side_ready.setdefault(word, []).append(cycle(count + write_delay))
+    passes.append({"name": "fused stage 1", "reads": reads, "halvings": [], "writes": writes, "checks": checks,
+                   "decision_delay": None})
+
+    # written stages from stage 2
+    stage_2 = cycle(last_count + rules["to_stage_2"])
+    written_stages(stage_2, points, 2, SCHEDULES[2]["stage_spacing"], passes)
+    passes[2]["decision_delay"] = rules["decision_delay"]
+    for current in passes[3:]:
+        current["decision_delay"] = SCHEDULES[2]["decision_delay"]
+
+    # tone reads: every second count of the correlate part, every fourth of the fused parts
+    slot = []
+    for word in range(tones // 4):
+        first_tone = 4 * word
+        count = first_tone // 2 if first_tone < rules["correlate_tones"] else first_tone - first_fused
+        slot.append((cycle(count), "tone read", word))
+
+    # side reads: two words every 12 cycles of each half of stage 2, the first two in the gap
+    side_reads = []
+    uses = {}
+    pairs = points // 4
+    for pair in range(pairs):
+        count = pair % (pairs // 2)
+        issue = stage_2 + 2 * pair
+        lower = SIDE_LOWER_WORD + 2 * count // SIDE_ENTRIES
+        upper = SIDE_UPPER_WORD + 2 * count // SIDE_ENTRIES
+        if 2 * count % SIDE_ENTRIES == 0:
+            gap = 3 if "side reads in consecutive cycles" in broken else 4
+            side_reads.append((issue - gap, "side read", lower))
+            side_reads.append((issue - 2, "side read", upper))
+        for word in (lower, upper):
+            uses.setdefault(word, []).append(issue + READ_TO_HALVING)
+    slot += side_reads
+
+    # side writes: the first cycle that leaves a free cycle either side
+    taken = {entry[0] for entry in slot}
+    side_writes = []
+    delay = 80 if "side writes 80 cycles late" in broken else 0
+    for word, ready_cycles in sorted(side_ready.items()):
+        for ready in ready_cycles:
+            at = ready + delay
+            if "side writes on tone reads" in broken:
+                at = min((entry[0] for entry in slot if entry[1] == "tone read" and entry[0] >= at), default=at)
+            else:
+                while at in taken or at - 1 in taken or at + 1 in taken:
+                    at += 1
+            taken.add(at)
+            side_writes.append((at, "side write", word))
+    slot += side_writes
+    slot.sort()
+
+    # the lane holds a release from the start to the end of stage 2, then a new region may write
+    stage_2_end = passes[2]["last_issue"] + READ_TO_WRITE
+    live_end = cycle(last_count + write_delay) if "hold ends with the fused pass" in broken else stage_2_end
+    ingress = [(live_end + 1 + n, "ingress write", word) for n, word in enumerate(REARMED_WORDS)]
+    side = {"live": (0, live_end), "uses": uses, "ingress": ingress, "stage_2": stage_2,
+            "stage_2_end": stage_2_end}
+    return {"passes": passes, "slot": slot, "side": side}
+
+
+def bank_faults(passes):
+    """Single-port banks: one access a bank a cycle, and every read after the previous pass's
+    write-back of its word and before its own pass overwrites it."""
     faults = 0
-    written = {}
+    accesses = {}
     for number, current in enumerate(passes):
-        if number > 0:
-            previous = passes[number - 1]
-
-            # a bank is never read and written in the same cycle
-            write_cycles = {(cycle, parity(word)) for cycle, word in previous["writes"] + current["writes"]}
-            conflicts = sum(1 for cycle, word in current["reads"] if (cycle, parity(word)) in write_cycles)
-
-            # every word is read after the previous pass wrote it back
-            margin = min(cycle - written[word] for cycle, word in current["reads"])
-
-            # the first butterfly meets the previous pass's last range check
-            decision = previous["last_check"] + rules["decision_delay"]
-            halving = min(current["halvings"]) - decision
-            if conflicts or margin < 1 or halving < 0:
-                faults += 1
-            print(f"  {points} points, {multipliers} multiplier(s), stage {number}: {conflicts} bank conflicts, "
-                  f"reads {margin} or more cycles after their write-back, first halving {halving} "
-                  f"cycles after the decision")
+        for cycle, word in current["reads"]:
+            accesses.setdefault((cycle, parity(word)), []).append("read")
         for cycle, word in current["writes"]:
-            written[word] = cycle
+            accesses.setdefault((cycle, parity(word)), []).append("write")
+    conflicts = sum(1 for kinds in accesses.values() if len(kinds) > 1)
+    faults += conflicts
+
+    writes_of = {}
+    for number, current in enumerate(passes):
+        for cycle, word in current["writes"]:
+            writes_of.setdefault(word, []).append((cycle, number))
+    margin = None
+    early = 0
+    for number, current in enumerate(passes):
+        for cycle, word in current["reads"]:
+            before = [entry for entry in writes_of.get(word, []) if entry[0] < cycle]
+            if not before or max(before)[1] != number - 1:
+                early += 1
+                continue
+            distance = cycle - max(before)[0]
+            margin = distance if margin is None else min(margin, distance)
+    faults += early
+    return faults, [f"bank ports: {conflicts} cycles with two accesses to a bank, {early} reads before their "
+                    f"write-back, reads {margin} or more cycles after it"]
+
+
+def halving_faults(passes):
+    """Each stage's first halving takes the block exponent's decision on the pass before."""
+    faults = 0
+    lines = []
+    for number in range(1, len(passes)):
+        current = passes[number]
+        if not current["halvings"]:
+            continue
+        previous = passes[number - 1]
+        decision = max(previous["checks"]) + current["decision_delay"]
+        distance = min(current["halvings"]) - decision
+        if distance < 0:
+            faults += 1
+        lines.append(f"{current['name']}: first halving {distance} cycles after the decision on {previous['name']}")
+    return faults, lines
+
+
+def slot_faults(slot):
+    """Engine accesses of its tone slot: one a cycle, and never two cycles in a row, so an ingress
+    write waits at most one cycle."""
+    per_cycle = {}
+    for cycle, kind, _ in slot:
+        per_cycle.setdefault(cycle, []).append(kind)
+    doubled = sum(1 for kinds in per_cycle.values() if len(kinds) > 1)
+    worst_wait = 0
+    for cycle in per_cycle:
+        run = 0
+        while cycle + run in per_cycle:
+            run += 1
+        worst_wait = max(worst_wait, run)
+    counts = {}
+    for _, kind, _ in slot:
+        counts[kind] = counts.get(kind, 0) + 1
+    kinds = [kind for kind in ("tone read", "side write", "side read") if kind in counts]
+    summary = ", ".join(f"{counts[kind]} {kind}s" for kind in kinds)
+    return {"slot": doubled, "wait": int(worst_wait > 1)}, [
+        f"tone slot: {summary}; {doubled} cycles with two engine accesses, worst ingress wait {worst_wait} cycle(s)"]
+
+
+def side_faults(slot, side):
+    """Side words: each written once, inside the release hold, before stage 2 needs it, and
+    written by nobody again until stage 2's last read of it."""
+    faults = 0
+    writes = {}
+    reads = {}
+    for cycle, kind, word in slot + side["ingress"]:
+        if kind == "side write" or (kind == "ingress write" and word >= SIDE_FIRST_WORD):
+            writes.setdefault(word, []).append((cycle, kind))
+        if kind == "side read":
+            reads.setdefault(word, []).append(cycle)
+    live_start, live_end = side["live"]
+    expected = set(range(SIDE_LOWER_WORD, 256))
+    engine_words = {word for word, entries in writes.items() if any(kind == "side write" for _, kind in entries)}
+    twice = 0
+    unread = 0
+    late = 0
+    clobbered = 0
+    outside = 0
+    for word in sorted(engine_words | set(reads)):
+        engine = [cycle for cycle, kind in writes.get(word, []) if kind == "side write"]
+        word_reads = reads.get(word, [])
+        if len(engine) != 1 or not word_reads:
+            twice += len(engine) != 1
+            unread += not word_reads
+            continue
+        written = engine[0]
+        last_read = max(word_reads)
+        if not live_start <= written <= live_end or last_read > live_end:
+            outside += 1
+
+        # every use needs a read of this correlation's word that has returned
+        for use in side["uses"].get(word, []):
+            served = [cycle for cycle in word_reads if written < cycle and cycle + SLOT_READ_LATENCY <= use]
+            if not served:
+                late += 1
+                break
+        if any(written < cycle <= last_read for cycle, _ in writes[word]):
+            clobbered += 1
+    missing = len(expected - engine_words) + len(engine_words - expected)
+    faults = twice + unread + late + clobbered + outside + missing
+    return faults, [f"side bits: {len(engine_words)} words, {twice} not written exactly once, {unread} never read, "
+                    f"{missing} outside words {SIDE_LOWER_WORD} to 255 or missing, {late} needed before their read "
+                    f"returns, {clobbered} written again before stage 2's last read, {outside} outside the hold "
+                    f"(cycles {live_start} to {live_end})"]
+
+
+def schedule_faults(points, multipliers, broken=(), quiet=False):
+    """Faults of one schedule by check, printing each check's findings."""
+    label = f"{points} points, {multipliers} multiplier(s)"
+    if multipliers == 2 and points == 1024:
+        label += ", fused"
+        result = fused_schedule(broken)
+    else:
+        result = schedule(points, multipliers)
+    passes = result["passes"]
+    count, lines = bank_faults(passes)
+    checks = [({"bank": count}, lines), slot_faults(result["slot"])]
+    count, lines = halving_faults(passes)
+    checks.append(({"halving": count}, lines))
+    if result["side"] is not None:
+        count, lines = side_faults(result["slot"], result["side"])
+        checks.append(({"side": count}, lines))
+    faults = {}
+    for counts, lines in checks:
+        faults.update(counts)
+        if not quiet or any(counts.values()):
+            for line in lines:
+                print(f"  {label}: {line}")
+    if not quiet:
+        if result["side"] is not None:
+            print(f"  {label}: stage 2 reads from cycle {result['side']['stage_2']} and ends at "
+                  f"{result['side']['stage_2_end']}")
+        print(f"  {label}: last write-back of the last written stage at cycle "
+              f"{passes[-1]['last_issue'] + READ_TO_WRITE}")
     return faults
 
 
+# Each broken fused schedule and the check that must catch it
+SELF_TESTS = [
+    ("partner reads on odd counts", "bank"),
+    ("correlate part written late", "bank"),
+    ("side writes on tone reads", "slot"),
+    ("side reads in consecutive cycles", "wait"),
+    ("side words closed every 8 butterflies", "side"),
+    ("side writes 80 cycles late", "side"),
+    ("hold ends with the fused pass", "side"),
+    ("stage 2 two cycles early", "halving"),
+]
+
+
+def self_test():
+    """Every check must fail on a schedule broken for it."""
+    missed = 0
+    for fault, check_name in SELF_TESTS:
+        print(f"checking that a broken schedule is caught: {fault}")
+        faults = schedule_faults(1024, 2, broken=(fault,), quiet=True)
+        caught = [name for name, count in faults.items() if count]
+        if check_name in caught:
+            print(f"  caught by the {check_name} check")
+        else:
+            print(f"  NOT caught by the {check_name} check")
+            missed += 1
+
+    # the unfused schedules' stage spacing
+    print("checking that a stage spacing two cycles short is caught")
+    SCHEDULES[2]["stage_spacing"] -= 2
+    faults = schedule_faults(256, 2, quiet=True)
+    SCHEDULES[2]["stage_spacing"] += 2
+    if faults["halving"]:
+        print("  caught by the halving check")
+    else:
+        print("  NOT caught by the halving check")
+        missed += 1
+    return missed
+
+
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--self-test", action="store_true", help="also run the checks on broken schedules")
+    args = parser.parse_args()
+
     faults = 0
     for points in (1024, 256):
         faults += check(points)
@@ -169,15 +485,11 @@ def main():
     print("checking the schedules of both multiplier counts")
     for multipliers in (1, 2):
         for points in (1024, 256):
-            faults += check_schedule(points, multipliers)
+            faults += sum(schedule_faults(points, multipliers).values())
 
-    # the schedule check must reject stages that start two cycles sooner
-    print("checking that a stage spacing two cycles short is caught")
-    SCHEDULES[2]["stage_spacing"] -= 2
-    caught = check_schedule(256, 2)
-    SCHEDULES[2]["stage_spacing"] += 2
-    if caught == 0:
-        print("MAPPING FAIL: the short spacing was not caught")
+    missed = self_test() if args.self_test else 0
+    if missed:
+        print(f"MAPPING FAIL: {missed} broken schedules not caught")
         return 1
     if faults:
         print(f"MAPPING FAIL: {faults} faults")

@@ -101,6 +101,123 @@ def last_write_tones(long, seed):
                 return root, tones
 
 
+def stage_1(x, twiddles):
+    """Stage 1's sums and twiddled differences, in place, with the model's arithmetic."""
+    m = len(x)
+    wr_table, wi_table = twiddles
+    a = x[:m // 2]
+    b = x[m // 2:]
+    dr = a[:, 0] - b[:, 0]
+    di = a[:, 1] - b[:, 1]
+    wr = wr_table[:m // 2]
+    wi = wi_table[:m // 2]
+    out = np.empty_like(x)
+    out[:m // 2] = a + b
+    out[m // 2:, 0] = (dr * wr - di * wi + (1 << 13)) >> 14
+    out[m // 2:, 1] = (dr * wi + di * wr + (1 << 13)) >> 14
+    return out
+
+
+def outside(values):
+    return (values < -model.HALVING_LIMIT - 1) | (values > model.HALVING_LIMIT)
+
+
+def classify(tones, uinv, long):
+    """Stage 1's halving (h1), stage 2's halving for the outcome taken and for the other, and the
+    butterflies and products that decide them. Checks the fused pass's identities on the way:
+    the halved outcome's sums and twiddled differences follow from the full-precision ones."""
+    n, m = model.sizes(long)
+    twiddles = tuple(np.array(table, dtype=np.int64) for table in model.twiddle_table(m))
+    x = np.array(model.correlate(tones, uinv, long), dtype=np.int64)
+    full = stage_1(x, twiddles)
+    halved = stage_1((x + 1) >> 1, twiddles)
+
+    # sums: S' = (S + k) / 2, twiddled differences: T' = (P + dW + 2^14) >> 15
+    half = m // 2
+    a = x[:half]
+    b = x[half:]
+    k = (a & 1) + (b & 1)
+    d = (a & 1) - (b & 1)
+    wr = twiddles[0][:half]
+    wi = twiddles[1][:half]
+    difference = a - b
+    product = np.stack([difference[:, 0] * wr - difference[:, 1] * wi,
+                        difference[:, 0] * wi + difference[:, 1] * wr], axis=1)
+    correction = np.stack([d[:, 0] * wr - d[:, 1] * wi, d[:, 0] * wi + d[:, 1] * wr], axis=1)
+    sums = (full[:half] + k) >> 1
+    differences = (product + correction + (1 << 14)) >> 15
+    e = full[half:] - 2 * halved[half:]
+    if ((full[:half] + k) % 2).any() or (sums != halved[:half]).any() or (differences != halved[half:]).any() \
+            or (full[:half] != 2 * halved[:half] - k).any() or e.min() < -2 or e.max() > 2:
+        raise AssertionError("the fused pass's identities do not hold")
+
+    h1 = bool(outside(x).any())
+    taken, other = (halved, full) if h1 else (full, halved)
+    wide = outside(taken).any(axis=1)
+    butterflies = np.flatnonzero(wide[:half] | wide[half:])
+    products = np.flatnonzero(outside(x[:n]).any(axis=1))
+    return {
+        "h1": h1,
+        "h2": bool(wide.any()),
+        "differs": bool(wide.any()) != bool(outside(other).any()),
+        "last product": list(products) == [n - 1],
+        "last pair": long and len(butterflies) > 0 and set(butterflies) <= {n - 1 - half, n - half},
+    }
+
+
+def place_product(tones, k, target, uinv, long):
+    """Set tone k so that its correlation product is target exactly in I and nearest in Q."""
+    cosines, sines = model.reference(uinv, long)
+    c = cosines[k]
+    s = sines[k]
+    scale = (1 << 15) / (c * c + s * s)
+    re0 = round((target[0] * c - target[1] * s) * scale)
+    im0 = round((target[0] * s + target[1] * c) * scale)
+    best = None
+    for re in range(re0 - 4, re0 + 5):
+        for im in range(im0 - 4, im0 + 5):
+            zr = (re * c + im * s + (1 << 14)) >> 15
+            zi = (im * c - re * s + (1 << 14)) >> 15
+            if zr == target[0] and -32768 <= re <= 32767 and -32768 <= im <= 32767:
+                miss = abs(zi - target[1])
+                if best is None or miss < best[0]:
+                    best = (miss, re, im)
+    tones[k] = (best[1], best[2])
+
+
+def halving_cases(rng, long):
+    """Tones that put stage 1's and stage 2's halving on either side, with products at the
+    limits and the decision on the last product or the last fused pair."""
+    n, m = model.sizes(long)
+    half = m // 2
+    partner = n - 1 - half
+    cases = []
+
+    def build(name, placements, want):
+        root = rng.randint(1, n - 1)
+        uinv = model.inverse(root, n)
+        tones = random_tones(rng, n, 64)
+        for k, target in placements:
+            place_product(tones, k, target, uinv, long)
+        found = classify(tones, uinv, long)
+        for key, value in want.items():
+            if found[key] != value:
+                raise AssertionError(f"{name}: {key} is {found[key]}, wanted {value}")
+        cases.append((name, long, root, tones))
+
+    build("inside", [(n // 5, (8191, 100)), (n - 3, (-8192, -100))], {"h1": False})
+    build("outside", [(n // 7, (8192, 0))], {"h1": True})
+    build("outside", [(n - 5, (-50, -8193))], {"h1": True})
+    build("differs", [(partner // 2, (6000, -3000)), (partner // 2 + half, (6000, -3000))],
+          {"h1": False, "h2": True, "differs": True})
+    build("differs", [(partner // 3, (9000, 2000))], {"h1": True, "h2": False, "differs": True})
+    build("last prod", [(n - 1, (8192, 0))], {"h1": True, "last product": True})
+    if long:
+        build("last pair", [(partner, (6000, 100)), (n - 1, (6000, 100))], {"h1": False, "h2": True, "last pair": True})
+        build("last pair", [(partner, (9000, 0)), (n - 1, (9000, 0))], {"h1": True, "h2": True, "last pair": True})
+    return cases
+
+
 def case_list(rng):
     cases = []
     # name, long, root, tone source
@@ -116,6 +233,7 @@ def case_list(rng):
         cases.append(("coherent", long, roots[2], preamble_tones(roots[2], 0, long, 32000.0, 3)))
         cases.append(("moderate", long, rng.randint(1, n - 1), random_tones(rng, n, 700)))
         cases.append(("last write", long) + last_write_tones(long, LAST_WRITE_SEED))
+        cases += halving_cases(rng, long)
     return cases
 
 
@@ -174,20 +292,82 @@ def write_case(directory, number, name, long, root, tones, offset, rng):
           f"e {e:2d} E {common:2d} peak bin {peak}")
 
 
+def write_lane_section(directory):
+    """One long section for the lane bench, as sent, with the model's exponent and bins for the
+    lane's own correlation of it (common exponent equal to the lane's)."""
+    key = 0x0B1E57
+    root = 129
+    uinv = model.inverse(root, model.NZC_LONG)
+    tones = [(model.sat16(re), model.sat16(im)) for re, im in preamble_tones(root, 37, 1, 3000.0, 7)]
+    words = model.pack_section(key, 0, tones, 1, width=9, method=1)
+    _, lane_tones = model.decompress(words, 1)
+    x, e = model.lane_correlation(lane_tones, uinv, 1)
+    bins = model.lane_bins(x, e, e)
+    with open(os.path.join(directory, "lane_section.hex"), "w") as handle:
+        for word in words:
+            handle.write(f"{word:016x}\n")
+    with open(os.path.join(directory, "lane_meta.hex"), "w") as handle:
+        for value in (key, uinv, e, len(words)):
+            handle.write(f"{value:x}\n")
+    with open(os.path.join(directory, "lane_bins.hex"), "w") as handle:
+        for value in bins:
+            handle.write(f"{value:06x}\n")
+    print(f"lane section: key {key:06x} root {root} uinv {uinv} {len(words)} words, e {e}, peak bin {max(bins)}")
+
+    # the bench's short sections: uncompressed, tone k is (64k, -64k)
+    short_root = 5
+    short_uinv = model.inverse(short_root, model.NZC_SHORT)
+    ramp = [(64 * k, -64 * k) for k in range(12 * model.PRBS_SHORT)]
+    _, short_tones = model.decompress(model.pack_section(0, 0, ramp, 0, width=16, method=0), 0)
+    x, e = model.lane_correlation(short_tones, short_uinv, 0)
+    bins = model.lane_bins(x, e, e)
+    with open(os.path.join(directory, "lane_short_meta.hex"), "w") as handle:
+        for value in (short_uinv, e):
+            handle.write(f"{value:x}\n")
+    with open(os.path.join(directory, "lane_short_bins.hex"), "w") as handle:
+        for value in bins:
+            handle.write(f"{value:06x}\n")
+    print(f"short sections: root {short_root} uinv {short_uinv}, e {e}, peak bin {max(bins)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--every-root", action="store_true", help="one case for each root of both lengths")
+    parser.add_argument("--lane-section", action="store_true", help="one long section for the lane bench instead")
     args = parser.parse_args()
     os.makedirs(args.directory, exist_ok=True)
+    if args.lane_section:
+        write_lane_section(args.directory)
+        return
     for stale in os.listdir(args.directory):
         if stale.startswith("case_"):
             os.remove(os.path.join(args.directory, stale))
     rng = random.Random(args.seed)
     cases = every_root(rng) if args.every_root else case_list(rng)
+    kinds = {1: {}, 0: {}}
     for number, (name, long, root, tones) in enumerate(cases):
         write_case(args.directory, number, name, long, root, tones, 2 * (number % 2), rng)
+        found = classify(tones, model.inverse(root, model.sizes(long)[0]), long)
+        labels = ["stage 1 halved" if found["h1"] else "stage 1 not halved"]
+        labels += [label for label in ("differs", "last product", "last pair") if found[label]]
+        if name == "last write":
+            labels.append("last write")
+        for label in labels:
+            kinds[long][label] = kinds[long].get(label, 0) + 1
+
+    # count the cases of each kind, last, for the test's log
+    order = ("stage 1 not halved", "stage 1 halved", "differs", "last product", "last pair", "last write")
+    text = {"differs": "stage 2's halving differs between the outcomes", "last product": "decided by the last product",
+            "last pair": "decided by the last fused pair", "last write": "last write-back search"}
+    parts = []
+    for long in (1, 0):
+        points = model.sizes(long)[1]
+        counts = ", ".join(f"{kinds[long].get(label, 0)} {text.get(label, label)}" for label in order
+                           if label != "last pair" or long)
+        parts.append(f"{points} points: {counts}")
+    print(f"{len(cases)} cases; " + "; ".join(parts))
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 // Correlation engine unit testbench
 
 module prach_engine_tb;
+  import prach_pkg::*;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -12,6 +13,9 @@ module prach_engine_tb;
   logic         slot_select;
   logic [7:0]   slot_address;
   logic [127:0] slot_data = '0;
+  logic         slot_write;
+  logic [127:0] slot_write_data;
+  logic         side_live;
   logic         exp_valid;
   logic [3:0]   exp_value;
   logic         exp_start = 1'b0;
@@ -25,7 +29,33 @@ module prach_engine_tb;
   logic [31:0]  meta [5];
 
   logic         request_1 = 1'b0;
-  logic [8:0]   request_address_1 = '0;
+  logic [127:0] read_word_1 = '0;
+
+  // side words of a long correlation with two multipliers
+  localparam int SIDE_FIRST = 212;
+  localparam int SIDE_WORDS = 44;
+  localparam int LIVE_AFTER_READ = 32;
+  localparam int PRINTED_FAULTS = 20;
+
+  // the case in progress, as the port checks see it
+  logic         case_open = 1'b0;
+  logic         case_long = 1'b0;
+  logic         case_slot = 1'b0;
+  int           case_first_word = 0;
+  int           case_words = 0;
+  longint       case_start = 0;
+  int           side_writes [256];
+  int           side_reads [256];
+  int           side_write_count = 0;
+  int           side_read_count = 0;
+  longint       live_rise = -1;
+  longint       live_fall = -1;
+  longint       last_side_read = -1;
+  logic         access_1 = 1'b0;
+  logic         write_1 = 1'b0;
+  logic [7:0]   address_1 = '0;
+  logic         live_1 = 1'b0;
+  int           port_faults = 0;
 
   longint       cycle = 0;
   int           errors = 0;
@@ -46,6 +76,12 @@ module prach_engine_tb;
     .slot_select  (slot_select),
     .slot_address (slot_address),
     .slot_data    (slot_data),
+`ifdef PRACH_DUAL
+    .slot_write   (slot_write),
+    .slot_write_data (slot_write_data),
+    .side_live    (side_live),
+    .side_stop    (1'b0),
+`endif
     .exp_valid    (exp_valid),
     .exp_value    (exp_value),
     .exp_start    (exp_start),
@@ -55,22 +91,180 @@ module prach_engine_tb;
     .busy         (busy)
   );
 
+`ifndef PRACH_DUAL
+  // the planned engine has no side bits
+  assign slot_write = 1'b0;
+  assign slot_write_data = '0;
+  assign side_live = 1'b0;
+`endif
+
   always #1 clk = ~clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // serve slot reads two cycles after the request
+  // tone memory: reads return two cycles after the request, writes land at the end of their cycle
   always @(posedge clk) begin
     request_1 <= slot_read;
-    request_address_1 <= {slot_select, slot_address};
+    if (slot_read) begin
+      read_word_1 <= tone_memory[{slot_select, slot_address}];
+    end
+    if (slot_write) begin
+      tone_memory[{slot_select, slot_address}] <= slot_write_data;
+    end
     if (request_1) begin
-      slot_data <= tone_memory[request_address_1];
+      slot_data <= read_word_1;
     end else begin
       slot_data <= {$urandom, $urandom, $urandom, $urandom};
     end
   end
+
+  // count every port fault, print the first few of each case
+  task automatic port_fault(input string text);
+    errors++;
+    port_faults++;
+    if (port_faults <= PRINTED_FAULTS) begin
+      $display("%s", text);
+    end
+  endtask
+
+  // check the engine's tone slot accesses and the side bits' hold
+  always @(posedge clk) begin
+    int word;
+    logic in_region;
+    access_1 <= rst_n && (slot_read || slot_write);
+    write_1 <= slot_write;
+    address_1 <= slot_address;
+    live_1 <= rst_n && side_live;
+    word = int'(slot_address);
+    if (rst_n && case_open) begin
+      if (slot_read && slot_write) begin
+        port_fault($sformatf("cycle %0d: slot read and write in one cycle", cycle));
+      end
+      if (access_1 && (slot_read || slot_write)) begin
+        port_fault($sformatf("cycle %0d: slot taken in two cycles in a row (%0s of word %0d, then %0s of word %0d)",
+                             cycle, write_1 ? "write" : "read", address_1, slot_write ? "write" : "read", word));
+      end
+
+      // side writes: words 212 to 255 of a long region's slot, with two multipliers only
+      if (slot_write) begin
+        if (CMUL_PER_LANE != 2 || !case_long) begin
+          port_fault($sformatf("cycle %0d: slot write to word %0d with %0d multiplier(s) in a %0d-point correlation",
+                               cycle, word, CMUL_PER_LANE, case_long ? 1024 : 256));
+        end else if (slot_select != case_slot || word < SIDE_FIRST) begin
+          port_fault($sformatf("cycle %0d: slot write to slot %0d word %0d, outside the side words of slot %0d", cycle,
+                               slot_select, word, case_slot));
+        end else begin
+          side_writes[word]++;
+          side_write_count++;
+          if (side_writes[word] > 1) begin
+            port_fault($sformatf("cycle %0d: side word %0d written twice", cycle, word));
+          end
+        end
+        if (!side_live) begin
+          port_fault($sformatf("cycle %0d: side word %0d written while side_live is low", cycle, word));
+        end
+      end
+
+      // reads: the region's tones, or side words that this correlation wrote
+      in_region = word >= case_first_word && word < case_first_word + case_words;
+      if (slot_read && slot_select != case_slot) begin
+        port_fault($sformatf("cycle %0d: read of the other slot (%0d)", cycle, slot_select));
+      end else if (slot_read && !in_region) begin
+        if (CMUL_PER_LANE == 2 && case_long && word >= SIDE_FIRST) begin
+          side_reads[word]++;
+          side_read_count++;
+          last_side_read = cycle;
+          if (side_writes[word] == 0) begin
+            port_fault($sformatf("cycle %0d: side word %0d read before this correlation wrote it", cycle, word));
+          end
+          if (!side_live) begin
+            port_fault($sformatf("cycle %0d: side word %0d read while side_live is low", cycle, word));
+          end
+        end else begin
+          port_fault($sformatf("cycle %0d: read of word %0d, outside the region (words %0d to %0d)", cycle, word,
+                               case_first_word, case_first_word + case_words - 1));
+        end
+      end
+
+      // side_live: one interval from the start of a fused correlation
+      if (side_live && (CMUL_PER_LANE != 2 || !case_long)) begin
+        port_fault($sformatf("cycle %0d: side_live high in a correlation that does not fuse", cycle));
+      end
+      if (side_live && !live_1) begin
+        if (live_rise >= 0) begin
+          port_fault($sformatf("cycle %0d: side_live rises twice in one correlation", cycle));
+        end
+        live_rise = cycle;
+      end
+      if (!side_live && live_1 && live_fall < 0) begin
+        live_fall = cycle;
+      end
+      if (side_live && exp_valid) begin
+        port_fault($sformatf("cycle %0d: side_live still high at the block exponent", cycle));
+      end
+    end
+  end
+
+  // open the port checks for a case that starts now
+  task automatic open_case();
+    case_long = meta[0][0];
+    case_slot = meta[2][3];
+                               case_first_word = meta[0][0] ? 0 : 36 * int'(meta[2][2:0]);
+    case_words = meta[0][0] ? 210 : 35;
+    case_start = cycle;
+    foreach (side_writes[w]) begin
+      side_writes[w] = 0;
+      side_reads[w] = 0;
+    end
+    side_write_count = 0;
+    side_read_count = 0;
+    live_rise = -1;
+    live_fall = -1;
+    last_side_read = -1;
+    port_faults = 0;
+    case_open = 1'b1;
+  endtask
+
+  // every side word written once and read twice, inside the hold
+  task automatic close_case(input int number);
+    int words_written;
+    int words_read_twice;
+    case_open = 1'b0;
+    if (port_faults > PRINTED_FAULTS) begin
+      $display("case %0d: %0d port faults, the first %0d printed", number, port_faults, PRINTED_FAULTS);
+    end
+    if (CMUL_PER_LANE != 2 || !case_long) begin
+      return;
+    end
+    words_written = 0;
+    words_read_twice = 0;
+    for (int w = SIDE_FIRST; w < SIDE_FIRST + SIDE_WORDS; w++) begin
+      words_written += (side_writes[w] == 1);
+      words_read_twice += (side_reads[w] == 2);
+    end
+    if (words_written != SIDE_WORDS || words_read_twice != SIDE_WORDS) begin
+      $display("case %0d: %0d of %0d side words written once, %0d read twice", number, words_written, SIDE_WORDS,
+               words_read_twice);
+      errors++;
+    end
+    if (live_rise < 0) begin
+      $display("case %0d: side_live never rises", number);
+      errors++;
+    end else if (live_rise > case_start + 2) begin
+      $display("case %0d: side_live rises %0d cycles after the start", number, live_rise - case_start);
+      errors++;
+    end
+    if (live_fall < 0 || last_side_read < 0 || live_fall <= last_side_read
+        || live_fall > last_side_read + LIVE_AFTER_READ) begin
+      $display("case %0d: side_live falls at cycle %0d, the last side read is at %0d", number, live_fall - case_start,
+               last_side_read - case_start);
+      errors++;
+    end
+    $display("case %0d: %0d side writes, %0d side reads, side_live from cycle %0d to %0d", number, side_write_count,
+             side_read_count, live_rise - case_start, live_fall - case_start);
+  endtask
 
   // run one case and compare every bin
   task automatic run_case(input int number, output bit found);
@@ -112,6 +306,7 @@ module prach_engine_tb;
     start_region = meta[2][3:0];
     start_uinv = meta[1][9:0];
     start_cycle = cycle;
+    open_case();
     @(negedge clk);
     start = 1'b0;
     start_long = $urandom;
@@ -169,6 +364,7 @@ module prach_engine_tb;
       @(negedge clk);
     end
     end_cycle = cycle;
+    close_case(number);
     errors += bin_errors;
     $display("case %0d: %0d points, e %0d, E %0d, %0d bin words wrong; start to exponent %0d, exponent start to profile %0d, start to idle %0d cycles",
              number, points, exp_value, meta[3], bin_errors, exponent_cycle - start_cycle,
@@ -186,6 +382,7 @@ module prach_engine_tb;
     start_long = meta[0][0];
     start_region = meta[2][3:0];
     start_uinv = meta[1][9:0];
+    open_case();
     @(negedge clk);
     start = 1'b0;
     repeat (delay) @(negedge clk);
@@ -193,7 +390,8 @@ module prach_engine_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
-    if (busy || prof_valid || exp_valid || slot_read) begin
+    case_open = 1'b0;
+    if (busy || prof_valid || exp_valid || slot_read || slot_write || side_live) begin
       $display("case %0d: engine still active after reset", number);
       errors++;
     end
@@ -210,7 +408,8 @@ module prach_engine_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     @(negedge clk);
-    if ($isunknown({busy, exp_valid, exp_value, prof_valid, prof_data, slot_read, slot_select, slot_address})) begin
+    if ($isunknown({busy, exp_valid, exp_value, prof_valid, prof_data, slot_read, slot_select, slot_address, slot_write,
+                    side_live})) begin
       $display("outputs unknown after reset");
       errors++;
     end

@@ -11,36 +11,39 @@ mkdir -p "$work"
 echo "== constant tables"
 python3 tests/unit/engine/make_tables.py --check
 
-echo "== scratch mapping"
-python3 tests/unit/engine/check_mapping.py | tail -1
+echo "== scratch mapping and schedules, and the same checks on broken schedules"
+python3 tests/unit/engine/check_mapping.py --self-test > "$work/mapping.log" || { tail -n 20 "$work/mapping.log"; exit 1; }
+grep "fused: \|caught" "$work/mapping.log" | grep -v "first halving 0 cycles" | sed 's/^ */   /'
+tail -n 1 "$work/mapping.log"
 
-echo "== cases from the reference model"
+echo "== cases from the reference model, by kind"
 for seed in $seeds; do
-  python3 tests/unit/engine/make_cases.py "$work/cases_$seed" --seed "$seed" | tail -1
+  echo "-- seed $seed: $(python3 tests/unit/engine/make_cases.py "$work/cases_$seed" --seed "$seed" | tail -1)"
 done
-python3 tests/unit/engine/make_cases.py "$work/cases_roots" --every-root | tail -1
+echo "-- every root: $(python3 tests/unit/engine/make_cases.py "$work/cases_roots" --every-root | tail -1)"
 
 sources="tb/models/fakeram_256x64.v tb/models/asap7_cells.v rtl/common/prach_clock_gate.sv
   rtl/common/prach_sram_256x64.sv rtl/lane/prach_zc_table.sv rtl/lane/prach_twiddle_table.sv
-  rtl/lane/prach_twiddle.sv rtl/lane/prach_root_gen.sv rtl/lane/prach_cmul.sv rtl/lane/prach_butterfly.sv
-  rtl/lane/prach_block_exponent.sv rtl/lane/prach_power.sv rtl/lane/prach_ifft_control.sv
-  rtl/lane/prach_engine.sv tests/unit/engine/prach_engine_tb.sv"
+  rtl/lane/prach_twiddle.sv rtl/lane/prach_root_gen.sv rtl/lane/prach_butterfly.sv
+  rtl/lane/prach_block_exponent.sv rtl/lane/prach_power.sv"
 
-# build one bench for each product's size package, and start every run from a random register
-# state
+# build one bench for each product, from its own size package and engine files, and start every
+# run from a random register state
 failed=0
 for multipliers in 1 2; do
   echo "== build with $multipliers multiplier(s) a lane"
-  size_package=rtl/common/prach_size_pkg.sv
-  [ "$multipliers" = 2 ] && size_package=rtl/dual/prach_size_pkg.sv
+  product="rtl/common/prach_size_pkg.sv rtl/common/prach_pkg.sv rtl/lane/prach_cmul.sv rtl/lane/prach_ifft_control.sv
+    rtl/lane/prach_engine.sv"
+  [ "$multipliers" = 2 ] && product="+define+PRACH_DUAL rtl/dual/prach_size_pkg.sv rtl/common/prach_pkg.sv
+    rtl/dual/prach_cmul.sv rtl/dual/prach_ifft_control.sv rtl/dual/prach_engine.sv"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert --x-initial unique --x-assign unique -j 4 --top-module prach_engine_tb \
-    -Mdir "$work/obj_$multipliers" -o engine_tb $size_package rtl/common/prach_pkg.sv $sources > "$work/build_$multipliers.log" 2>&1 \
+    -Mdir "$work/obj_$multipliers" -o engine_tb $product $sources tests/unit/engine/prach_engine_tb.sv > "$work/build_$multipliers.log" 2>&1 \
     || { echo "build failed, see $work/build_$multipliers.log"; exit 1; }
   for seed in $seeds; do
     echo "-- seed $seed"
     "$work/obj_$multipliers/engine_tb" +cases="$work/cases_$seed" +reset_case=$((seed * 5 % 16)) \
       +verilator+rand+reset+2 +verilator+seed+$seed > "$work/run_${multipliers}_$seed.log" 2>&1 || true
-    grep "^case" "$work/run_${multipliers}_$seed.log" | sed 's/^/   /'
+    grep "^case\|^cycle" "$work/run_${multipliers}_$seed.log" | head -n 80 | sed 's/^/   /'
     if tail -n 20 "$work/run_${multipliers}_$seed.log" | grep -q "^ENGINE PASS"; then
       echo "   pass"
     else
