@@ -858,7 +858,8 @@ written twice. Stage 2 reads lower stream entries 2c and 2c + 1 and upper stream
 the second, and reads each word twice. A window of six counts uses one word of each stream. The
 lower stream's word is read 3 cycles before the window's first read and held in the tone word
 register, the upper stream's 1 cycle before it and held in the tone slot's output register, and
-at the window's first count both are decoded into two registers of 12 corrections (72 bits each),
+two cycles after the window's first read both are decoded into two registers of 12 corrections
+(72 bits each),
 which step by two entries each count.
 
 The tone slot is single-port. The engine's accesses always win, and ingress writes wait in their
@@ -890,7 +891,11 @@ which the scheduler counts at ``CMD_EXPONENT``, after stage 2, or once its tag i
 released tag's correlation in flight is discarded by the top, so its side bits may be lost, but
 the engine's own side writes must not land in a new region of the slot. When ``CMD_RELEASE``
 names the tag of the running correlation, the lane therefore stops that correlation's side
-writes, and ``EVT_RELEASED`` keeps its timing. The next root's correlation of the same region
+writes, and ``EVT_RELEASED`` keeps its timing. A side write already in the engine's output
+register still lands, one cycle after the lane registers the release, before any section word
+of a new region can arrive. The lane keeps the tag of the last ``CMD_CORRELATE``, and the stop
+takes effect only while that correlation's side bits are live. The top still exchanges the
+exponent of the discarded correlation and drops its profile. The next root's correlation of the same region
 starts only when the engine is idle, after stage 2. In simulation, the tone slots assert that no
 section word lands on words 210 to 255 of the engine's slot while side bits are live and not
 stopped, and the engine asserts that its side writes take only words 210 and up.

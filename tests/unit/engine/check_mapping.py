@@ -87,7 +87,10 @@ SCHEDULES = {
 
 # Fused pass of 1,024 points with two multipliers, in cycles from a tone's count: the product
 # leaves the second multiplier, the butterfly forms sum and difference, the twiddle product, the
-# write-back of the pair's second butterfly. Partner reads are issued on even counts.
+# write-back of the pair's second butterfly. Partner reads are issued on even counts, tone reads
+# one cycle after counts divisible by 4, and a side word is written 16 cycles after the count of
+# its last butterfly. Stage 2 reads the lower stream's word 3 cycles and the upper stream's 1
+# cycle before a window's first read, and decodes both one cycle after that read.
 FUSED = {
     "correlate_tones": 328,
     "product": 8,
@@ -95,19 +98,26 @@ FUSED = {
     "twiddle": 3,
     "write": 1,
     "partner_read": 5,
+    "tone_read": 1,
+    "side_write": 16,
+    "lower_side_read": 3,
+    "upper_side_read": 1,
+    "side_decode": 1,
     "to_stage_2": 12,
     "decision_delay": 1,
 }
 
 # Side bits in the tone slot, and the tone slot's read latency
-SIDE_FIRST_WORD = 210
 SIDE_LOWER_WORD = 212
 SIDE_UPPER_WORD = 234
 SIDE_ENTRIES = 12
 SLOT_READ_LATENCY = 2
 
-# Short parts 5 and 6 of a slot, which a released long region's slot may be armed with
+# Short parts 5 and 6 of a slot, which a released long region's slot may be armed with. A
+# release takes effect in the cycle in which the lane registers it, and a new region's first
+# section word can reach the slot in the next cycle at the earliest.
 REARMED_WORDS = range(180, 251)
+RELEASE_TO_INGRESS = 1
 
 
 def sequence_length(points):
@@ -173,6 +183,18 @@ def fused_schedule(broken=()):
         rules["partner_read"] -= 1
     if "stage 2 two cycles early" in broken:
         rules["to_stage_2"] -= 2
+    if "stage 2 one cycle late" in broken:
+        rules["to_stage_2"] += 1
+    if "side writes on tone reads" in broken:
+        rules["side_write"] -= 2
+    if "side writes next to tone reads" in broken:
+        rules["side_write"] -= 1
+    if "side reads in consecutive cycles" in broken:
+        rules["lower_side_read"] = 2
+    if "upper side read at the window's first read" in broken:
+        rules["upper_side_read"] = 0
+    if "side reads in swapped order" in broken:
+        rules["lower_side_read"], rules["upper_side_read"] = 1, 3
     points = 1024
     tones = sequence_length(points) + 1
     first_fused = rules["correlate_tones"] // 2
@@ -200,7 +222,8 @@ def fused_schedule(broken=()):
     reads = []
     writes = []
     checks = []
-    side_ready = {}
+    side_last_count = {}
+    entries = 8 if "side words closed every 8 butterflies" in broken else SIDE_ENTRIES
     for count in range(first_fused, last_count + 1):
         tone = tone_of(count)
         j = tone if tone < 512 else tone - 512
@@ -212,13 +235,12 @@ def fused_schedule(broken=()):
             writes.append((cycle(count + write_delay), j // 2))
             writes.append((cycle(count + write_delay), j // 2 + 256))
 
-        # a side word is complete with the last butterfly of its 12
-        entries = 8 if "side words closed every 8 butterflies" in broken else SIDE_ENTRIES
+        # a side word closes with the last butterfly of its 12, or of its part or stream
         stream_base = SIDE_LOWER_WORD if j < 256 else SIDE_UPPER_WORD
         entry = j % 256
         if entry % entries == entries - 1 or entry == 255 or j == 511 or j == 327:
             word = stream_base + entry // SIDE_ENTRIES
-            side_ready.setdefault(word, []).append(cycle(count + write_delay))
+            side_last_count.setdefault(word, []).append(count)
     passes.append({"name": "fused stage 1", "reads": reads, "halvings": [], "writes": writes, "checks": checks,
                    "decision_delay": None})
 
@@ -234,48 +256,34 @@ def fused_schedule(broken=()):
     for word in range(tones // 4):
         first_tone = 4 * word
         count = first_tone // 2 if first_tone < rules["correlate_tones"] else first_tone - first_fused
-        slot.append((cycle(count), "tone read", word))
+        slot.append((cycle(count + rules["tone_read"]), "tone read", word))
 
-    # side reads: two words every 12 cycles of each half of stage 2, the first two in the gap
-    side_reads = []
-    uses = {}
+    # side writes at a fixed distance from the count of each word's last butterfly
+    side_writes = []
+    for word, counts in sorted(side_last_count.items()):
+        for count in counts:
+            side_writes.append((cycle(count + rules["side_write"]), "side write", word))
+    slot += side_writes
+
+    # side reads: one word of each stream for each window of six counts in each half of stage 2
+    windows = []
     pairs = points // 4
     for pair in range(pairs):
         count = pair % (pairs // 2)
+        if 2 * count % SIDE_ENTRIES:
+            continue
         issue = stage_2 + 2 * pair
         lower = SIDE_LOWER_WORD + 2 * count // SIDE_ENTRIES
         upper = SIDE_UPPER_WORD + 2 * count // SIDE_ENTRIES
-        if 2 * count % SIDE_ENTRIES == 0:
-            gap = 3 if "side reads in consecutive cycles" in broken else 4
-            side_reads.append((issue - gap, "side read", lower))
-            side_reads.append((issue - 2, "side read", upper))
-        for word in (lower, upper):
-            uses.setdefault(word, []).append(issue + READ_TO_HALVING)
-    slot += side_reads
-
-    # side writes: the first cycle that leaves a free cycle either side
-    taken = {entry[0] for entry in slot}
-    side_writes = []
-    delay = 80 if "side writes 80 cycles late" in broken else 0
-    for word, ready_cycles in sorted(side_ready.items()):
-        for ready in ready_cycles:
-            at = ready + delay
-            if "side writes on tone reads" in broken:
-                at = min((entry[0] for entry in slot if entry[1] == "tone read" and entry[0] >= at), default=at)
-            else:
-                while at in taken or at - 1 in taken or at + 1 in taken:
-                    at += 1
-            taken.add(at)
-            side_writes.append((at, "side write", word))
-    slot += side_writes
+        slot.append((issue - rules["lower_side_read"], "side read", lower))
+        slot.append((issue - rules["upper_side_read"], "side read", upper))
+        windows.append({"decode": issue + rules["side_decode"], "lower": lower, "upper": upper})
     slot.sort()
 
-    # the lane holds a release from the start to the end of stage 2, then a new region may write
     stage_2_end = passes[2]["last_issue"] + READ_TO_WRITE
-    live_end = cycle(last_count + write_delay) if "hold ends with the fused pass" in broken else stage_2_end
-    ingress = [(live_end + 1 + n, "ingress write", word) for n, word in enumerate(REARMED_WORDS)]
-    side = {"live": (0, live_end), "uses": uses, "ingress": ingress, "stage_2": stage_2,
-            "stage_2_end": stage_2_end}
+    side = {"windows": windows, "stage_2": stage_2, "stage_2_end": stage_2_end,
+            "stop": "side writes not stopped by a release" not in broken,
+            "release_to_ingress": RELEASE_TO_INGRESS - (1 if "new region written in the release cycle" in broken else 0)}
     return {"passes": passes, "slot": slot, "side": side}
 
 
@@ -351,50 +359,61 @@ def slot_faults(slot):
 
 
 def side_faults(slot, side):
-    """Side words: each written once, inside the release hold, before stage 2 needs it, and
-    written by nobody again until stage 2's last read of it."""
-    faults = 0
+    """Side words: each written once, read for every window of stage 2 after that write and in
+    time for its decode, and not written again before stage 2's last read."""
     writes = {}
-    reads = {}
-    for cycle, kind, word in slot + side["ingress"]:
-        if kind == "side write" or (kind == "ingress write" and word >= SIDE_FIRST_WORD):
-            writes.setdefault(word, []).append((cycle, kind))
-        if kind == "side read":
-            reads.setdefault(word, []).append(cycle)
-    live_start, live_end = side["live"]
+    reads = []
+    for cycle, kind, word in slot:
+        if kind == "side write":
+            writes.setdefault(word, []).append(cycle)
+        if kind in ("side read", "tone read"):
+            reads.append((cycle, kind, word))
     expected = set(range(SIDE_LOWER_WORD, 256))
-    engine_words = {word for word, entries in writes.items() if any(kind == "side write" for _, kind in entries)}
-    twice = 0
-    unread = 0
-    late = 0
-    clobbered = 0
-    outside = 0
-    for word in sorted(engine_words | set(reads)):
-        engine = [cycle for cycle, kind in writes.get(word, []) if kind == "side write"]
-        word_reads = reads.get(word, [])
-        if len(engine) != 1 or not word_reads:
-            twice += len(engine) != 1
-            unread += not word_reads
-            continue
-        written = engine[0]
-        last_read = max(word_reads)
-        if not live_start <= written <= live_end or last_read > live_end:
-            outside += 1
+    twice = sum(1 for cycles in writes.values() if len(cycles) != 1)
+    missing = len(expected - set(writes)) + len(set(writes) - expected)
 
-        # every use needs a read of this correlation's word that has returned
-        for use in side["uses"].get(word, []):
-            served = [cycle for cycle in word_reads if written < cycle and cycle + SLOT_READ_LATENCY <= use]
-            if not served:
+    # The output register holds the last word returned and the tone word register the one
+    # before, so at each decode the upper word must be the latest return and the lower the one
+    # before it, each read after its word was written.
+    late = 0
+    last_read = {}
+    for window in side["windows"]:
+        returned = [entry for entry in reads if entry[0] + SLOT_READ_LATENCY <= window["decode"]]
+        if len(returned) < 2:
+            late += 1
+            continue
+        previous, latest = returned[-2], returned[-1]
+        if latest[1:] != ("side read", window["upper"]) or previous[1:] != ("side read", window["lower"]):
+            late += 1
+            continue
+        for cycle, _, word in (previous, latest):
+            if not writes.get(word) or min(writes[word]) >= cycle:
                 late += 1
-                break
-        if any(written < cycle <= last_read for cycle, _ in writes[word]):
-            clobbered += 1
-    missing = len(expected - engine_words) + len(engine_words - expected)
-    faults = twice + unread + late + clobbered + outside + missing
-    return faults, [f"side bits: {len(engine_words)} words, {twice} not written exactly once, {unread} never read, "
-                    f"{missing} outside words {SIDE_LOWER_WORD} to 255 or missing, {late} needed before their read "
-                    f"returns, {clobbered} written again before stage 2's last read, {outside} outside the hold "
-                    f"(cycles {live_start} to {live_end})"]
+            last_read[word] = max(last_read.get(word, cycle), cycle)
+    clobbered = sum(1 for word, cycles in writes.items() if any(cycle > min(cycles) and cycle <= last_read.get(word, -1)
+                                                                 for cycle in cycles))
+    unread = len(expected - set(last_read))
+    faults = twice + missing + late + clobbered + unread
+    return faults, [f"side bits: {len(writes)} words, {twice} not written exactly once, {missing} outside words "
+                    f"{SIDE_LOWER_WORD} to 255 or missing, {unread} never read, {late} of {len(side['windows'])} "
+                    f"window decodes without both words read after their write, {clobbered} written again "
+                    f"before stage 2's last read"]
+
+
+def release_faults(slot, side):
+    """A release of the running tag at any cycle of the correlation: the side writes stop when the
+    lane registers it, and the short parts armed after it take words 180 to 250 from the next
+    cycle on. No side write may land on a word of the new parts after the release."""
+    side_writes = [(cycle, word) for cycle, kind, word in slot if kind == "side write"]
+    releases = range(0, side["stage_2_end"] + 1)
+    hit = 0
+    for release in releases:
+        ingress_from = release + side["release_to_ingress"]
+        kept = side_writes if not side["stop"] else [entry for entry in side_writes if entry[0] <= release]
+        if any(cycle >= ingress_from and word in REARMED_WORDS for cycle, word in kept):
+            hit += 1
+    return hit, [f"release: {hit} of {len(releases)} release cycles let a side write land on the new parts' "
+                 f"words after the release"]
 
 
 def schedule_faults(points, multipliers, broken=(), quiet=False):
@@ -413,6 +432,8 @@ def schedule_faults(points, multipliers, broken=(), quiet=False):
     if result["side"] is not None:
         count, lines = side_faults(result["slot"], result["side"])
         checks.append(({"side": count}, lines))
+        count, lines = release_faults(result["slot"], result["side"])
+        checks.append(({"release": count}, lines))
     faults = {}
     for counts, lines in checks:
         faults.update(counts)
@@ -432,11 +453,15 @@ def schedule_faults(points, multipliers, broken=(), quiet=False):
 SELF_TESTS = [
     ("partner reads on odd counts", "bank"),
     ("correlate part written late", "bank"),
+    ("stage 2 one cycle late", "bank"),
     ("side writes on tone reads", "slot"),
+    ("side writes next to tone reads", "wait"),
     ("side reads in consecutive cycles", "wait"),
+    ("upper side read at the window's first read", "side"),
+    ("side reads in swapped order", "side"),
     ("side words closed every 8 butterflies", "side"),
-    ("side writes 80 cycles late", "side"),
-    ("hold ends with the fused pass", "side"),
+    ("side writes not stopped by a release", "release"),
+    ("new region written in the release cycle", "release"),
     ("stage 2 two cycles early", "halving"),
 ]
 

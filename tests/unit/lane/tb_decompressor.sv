@@ -80,6 +80,9 @@ module tb_decompressor;
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0),
     .slot_read (slot_read), .slot_select (slot_select), .slot_address (slot_address), .slot_data (slot_data),
     .write_valid (write_valid), .write_address (write_address), .write_data (write_data),
+`ifdef PRACH_DUAL
+    .engine_write (1'b0), .engine_write_data ('0), .side_live (1'b0),
+`endif
     .write_flush (write_flush), .write_done (write_done)
   );
 
@@ -88,6 +91,9 @@ module tb_decompressor;
     .tag_valid (tag_valid), .tag_key (tag_key), .tag_long (tag_long),
     .region_armed (region_armed), .region_tag (region_tag), .region_rep (region_rep),
     .release_valid (release_valid), .release_tag (release_tag),
+`ifdef PRACH_DUAL
+    .side_stop (),
+`endif
     .claim_valid (claim_valid), .claim_region (claim_region),
     .start (start), .start_long (start_long), .start_region (start_region), .start_uinv (start_uinv),
     .exp_start (exp_start), .exp_common (exp_common), .exp_valid (exp_valid), .exp_value (exp_value),
