@@ -514,3 +514,21 @@ waits at most one cycle, while the decompressor delivers at most one word every 
 the reloaded tail entry is never valid when it is overwritten, and only the SRAMs' pins differ in
 cycles without a write. The lane draw's survivors (29 of 30 and 16 of 20 caught) are listed as
 open in run 09; one of them is the planned lane's 102.
+
+With the fused pass the derivative's engine, IFFT control and lane control are kept in
+``rtl/dual``, so its lane draw changed. Run 10's draw catches 28 of 30 and 15 of 20 in control.
+Four survivors are statements that the planned lane shares, drawn in the derivative's copies, and
+keep the planned lane's answers above: ``single_valid_2`` and ``pair_valid_3`` taken as 0 in
+``pipeline_active`` (28, 97; run 09's 8 and 94), the lane control's ``evt_valid`` without its
+reset (104; run 09's 98, covered by ``make check-fourstate-mutants``) and ``read_single``
+without its reset (108; run 09's 102). Run 09's 111, the decompressor's ``owner_tag``, was not
+drawn again and keeps its answer. The other three are the fused pass's own, and the sign-off
+bench misses them because its 1,024-point correlations release no running tag and, where stage 1
+is halved, never read the side bits. The unit benches catch each of them, each run on a copy with
+its patch from ``tests/mutants``: bit 8 of ``lower_count`` held at 0 (7) makes stage 2 read one
+side word a third time, which the engine's unit bench reports; ``stage < 3`` inverted in
+``side_live`` (92) lets side writes go on after a release of the running tag, which the lane's
+unit bench reports, and then part 6 of the new region fails against the model; bit 2 of
+``side_word`` held at 0 (103) puts side words on wrong addresses, which the engine's unit bench
+reports as 118 port faults a case. The sign-off bench could catch the last one only with a
+1,024-point correlation that stage 1 doesn't halve, which its locked cases don't give.
