@@ -62,6 +62,7 @@ check-fourstate-mutants:
 	tools/fourstate.sh --mutant tests/mutants/lane_control_evt_valid_reset.patch
 	tools/fourstate.sh --mutant tests/mutants/block_exponent_range_reset.patch
 	tools/fourstate.sh --mutant tests/mutants/block_exponent_exponent_reset.patch
+	tools/fourstate.sh --mutant tests/mutants/block_exponent_range_clear.patch
 
 # Run the floorplan check on one of its cases, which must fail with the fault named
 FLOORPLAN_CASES := $(CHECKS)/floorplan_cases

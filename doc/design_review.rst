@@ -530,5 +530,21 @@ side word a third time, which the engine's unit bench reports; ``stage < 3`` inv
 ``side_live`` (92) lets side writes go on after a release of the running tag, which the lane's
 unit bench reports, and then part 6 of the new region fails against the model; bit 2 of
 ``side_word`` held at 0 (103) puts side words on wrong addresses, which the engine's unit bench
-reports as 118 port faults a case. The sign-off bench could catch the last one only with a
-1,024-point correlation that stage 1 doesn't halve, which its locked cases don't give.
+reports as 118 port faults a case. The sign-off bench misses all three because its cases never
+release a running tag in a fused pass, and a wrong side word or a third read of one changes
+nothing that its reports show.
+
+The derivative's top draw of run 10 catches 26 of 30 and 20 of 20 in control. Two survivors are the
+planned top's 10 and 20 (``drop_tags``, ``d_third``), answered above (12 and 20 in this draw).
+Bit 2 of ``ii`` inverted in the second multiplier's ``rr - ii`` (9, run 09's unanswered survivor
+of the same kind) moves a correlation product by one where the sum's low 15 bits lie within 4 of a
+rounding step, which the sign-off bench's thresholded reports don't show; the engine's unit bench
+with ``tests/mutants/dual_cmul_ii_bit_2.patch`` finds 400 of its 976 roots inexact. The block
+exponent's range flag without its reset and clear (26) stays unknown after a reset until the first
+pass's end; ``make check-fourstate-mutants`` now runs ``block_exponent_range_clear.patch`` and
+shows the unknown registers (4,360 on the derivative). The top's tone-slot survivor of run 09 (14)
+was not drawn again; its argument for the fused pass is that the engine never takes its slot in
+two cycles in a row (tone reads every second count of the correlate part and every fourth of the
+fused parts, side writes at 3 modulo 4, stage 2's side reads two cycles apart), which the engine's
+unit bench checks, so a buffered write waits at most one cycle and the buffer still holds at most
+two entries.
