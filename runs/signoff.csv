@@ -13,20 +13,20 @@ prach_lane,setup_slack_ns,0.039613
 prach_lane,synth_cells,20493
 prach_lane,timed_endpoints,22186
 prach_lane,wire_length_um,139528
-prach_lane_dual,bench_corr_cycles,5632
-prach_lane_dual,cell_area_um2,4504.94
+prach_lane_dual,bench_corr_cycles,5375
+prach_lane_dual,cell_area_um2,5006
 prach_lane_dual,core_area_um2,16123.4
 prach_lane_dual,die_area_um2,16680.2
 prach_lane_dual,excepted_endpoints,320
 prach_lane_dual,exceptions,12
-prach_lane_dual,hold_slack_ns,0.008572
+prach_lane_dual,hold_slack_ns,0.010035
 prach_lane_dual,max_delays_ns,0.90422
 prach_lane_dual,period_ns,0.90422
-prach_lane_dual,power_mw,19.8161
-prach_lane_dual,setup_slack_ns,0.027079
-prach_lane_dual,synth_cells,24946
-prach_lane_dual,timed_endpoints,24284
-prach_lane_dual,wire_length_um,167881
+prach_lane_dual,power_mw,20.8137
+prach_lane_dual,setup_slack_ns,0.032293
+prach_lane_dual,synth_cells,27675
+prach_lane_dual,timed_endpoints,26528
+prach_lane_dual,wire_length_um,190722
 prach_top,bench_corr_cycles,6103
 prach_top,cell_area_um2,8304.29
 prach_top,core_area_um2,197105
