@@ -219,3 +219,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - n/a
      - :doc:`09_derivative`
+   * - 10a
+     - lane_dual
+     - sign-off, fused pass
+     - +32.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,006
+     - :doc:`10_fused_pass`
