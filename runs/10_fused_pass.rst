@@ -203,6 +203,14 @@ Its survivors are answered in the design review: the planned top's ``drop_tags``
 the block exponent's range flag without its reset and clear (26), which the four-state mutant run
 catches.
 
+The planned block
+~~~~~~~~~~~~~~~~~
+
+The planned lane and top were synthesized and laid out again from ``996dfa8`` in a folder of
+their own (``make handoff-top FLOW=...``, 8 threads). Their netlists are byte-identical to
+release 1.2's, and their final DEFs are release 1.2's (SHA-256 ``1fe24719...`` lane,
+``9e4f6188...`` top), so the planned block's sign-off was not run again.
+
 Project checks
 ~~~~~~~~~~~~~~
 
