@@ -135,6 +135,10 @@ $(FLOW)/%.done:
 	$(STAGE_LOG_CHECK) $(FLOW)/$*.log
 	@touch $@
 
+# The views' parasitics are read by the project's checks through pattern rules, and make must
+# never delete them as intermediate files
+.SECONDARY: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(FLOW)/$(level)/final_$(corner).spef))
+
 level_views = $(foreach corner,$(CORNERS),$(FLOW)/$(1)/views_$(corner).done)
 LANE_VIEWS := $(call level_views,lane)
 TOP_VIEWS := $(call level_views,top)

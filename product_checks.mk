@@ -19,9 +19,9 @@ check-fourstate$(PRODUCT_TARGET):
 
 # Mutant survivors proved to change no output, then one mutant of each kind of proof that does
 check-mutant-proofs$(PRODUCT_TARGET):
-	$(tool_env)tools/mutant_equiv.sh prach_cmul tests/mutants/cmul_difference_bit_10.patch
+	$(tool_env)tools/mutant_equiv.sh prach_cmul tests/mutants/$(if $(PRODUCT),dual_)cmul_difference_bit_10.patch
 	$(tool_env)tools/mutant_equiv.sh prach_control tests/mutants/event_collect_drop_tags.patch rst_n
-	$(tool_env)tools/mutant_equiv.sh --differs prach_cmul tests/mutants/cmul_difference_bit_14.patch
+	$(tool_env)tools/mutant_equiv.sh --differs prach_cmul tests/mutants/$(if $(PRODUCT),dual_)cmul_difference_bit_14.patch
 	$(tool_env)tools/mutant_equiv.sh --differs prach_control tests/mutants/control_alloc_request.patch rst_n
 
 check-scan$(PRODUCT_TARGET): $(FLOW)/lane$(PRODUCT)/6_scan_stitch.odb
