@@ -7,7 +7,8 @@ check fails where a description's list differs from the script's (a run missing,
 or moved), where a description's design and bench files leave out a design or bench source
 that the script compiles, or where it names a file that does not exist. Each product has its own
 size package (rtl/common/prach_size_pkg.sv for the planned block, rtl/dual/prach_size_pkg.sv for
-the derivative), and a description must list exactly one of them.
+the derivative), and the derivative its own versions of the units that its fused pass changes, in
+rtl/dual. A description must list exactly one file of each source's name.
 
 Usage: check_bench_lists.py [--runner tests/run_bench.sh] DESCRIPTION...
 It ends with one line ``CHECK bench_lists PASS|FAIL MISMATCHES 0`` and exits with 1 when a
@@ -41,8 +42,6 @@ def read_runs(runner: Path) -> list[str]:
     return runs
 
 
-SIZE_PACKAGE = "prach_size_pkg.sv"
-
 
 def sources(root: Path) -> list[str]:
     """The design and bench sources that the runner compiles, models of cells and SRAMs aside."""
@@ -70,12 +69,15 @@ def check(description: Path, runs: list[str], expected: list[str], root: Path) -
             errors.append(f"{description}: bench.plusargs has '{run}', which the runner lacks")
         if not missing and not added:
             errors.append(f"{description}: bench.plusargs holds the runner's runs in another order")
+    listed_names = [Path(name).name for name in listed]
     for source in expected:
-        if source not in listed and Path(source).name != SIZE_PACKAGE:
+        if Path(source).name not in listed_names:
             errors.append(f"{description}: {source} is compiled by the runner but not listed")
-    packages = [name for name in listed if Path(name).name == SIZE_PACKAGE]
-    if len(packages) != 1:
-        errors.append(f"{description}: lists {len(packages)} size packages ({', '.join(packages) or 'none'}), not one")
+    design_files = list(config["files"])
+    for name in sorted({Path(design_file).name for design_file in design_files}):
+        versions = [design_file for design_file in design_files if Path(design_file).name == name]
+        if len(versions) != 1:
+            errors.append(f"{description}: lists {len(versions)} files named {name} ({', '.join(versions)}), not one")
     for name in listed:
         if not (root / name).is_file():
             errors.append(f"{description}: listed file {name} does not exist")
@@ -110,7 +112,7 @@ def main() -> int:
             for error in errors:
                 print(f"check_bench_lists: {error}")
         else:
-            count = sum(Path(source).name != SIZE_PACKAGE for source in expected) + 1
+            count = len({Path(source).name for source in expected})
             print(f"check_bench_lists: {description} runs the runner's {len(runs)} runs and lists "
                   f"its {count} sources")
     verdict = "FAIL" if mismatches else "PASS"
