@@ -214,13 +214,55 @@ release 1.2's, and their final DEFs are release 1.2's (SHA-256 ``1fe24719...`` l
 Project checks
 ~~~~~~~~~~~~~~
 
-``make checks-dual`` on the final layouts, with the flow's outputs held (``make -o``), gave so
-far: SLVT 4.86% (lane) and 21.98% (top), hold buffers 2.10% and 5.23% of cell area,
-``core_clk`` insertion 221.0 ps and 469.2 ps at SS, skew 13.9 ps and 55.6 ps, the scheduled SRAM
-offsets worst 8.5 ps (lane) and 4.7 ps (top) from plan at SS, flat timing between registers
-setup +10.7 ps (func SS) and hold +7.4 ps (func FF), and the floorplan check of the placed lane.
-The balance of the top's registers to the lanes' misses its working target of 25 ps by 0.3 ps
-(25.3 ps). The lane's skew fell from run 09's 36.2 ps to 13.9 ps on this layout. The SRAM offsets
+``make checks-dual`` on the final layouts, with the flow's outputs held (``make -o``), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lane
+     - Top
+   * - SLVT share of cells (at most 25%)
+     - 4.86%
+     - 21.98%
+   * - Hold buffers, share of cell area (at most 10%)
+     - 2.10%
+     - 5.23%
+   * - ``core_clk`` insertion / skew at SS
+     - 221.0 / 13.9 ps
+     - 469.2 / 55.6 ps
+   * - Balance of the top's registers to the lanes' (working target 25 ps)
+     -
+     - 25.3 ps, FAIL
+   * - Scheduled SRAM offsets, worst miss at SS (at most 15 ps)
+     - 8.5 ps
+     - 4.7 ps
+   * - Flat timing across the hierarchy between registers, setup func SS / shift SS
+     -
+     - +10.7 / +8,489.7 ps
+   * - Flat timing across the hierarchy between registers, hold func FF / shift FF
+     -
+     - +7.4 / +7.4 ps
+   * - Four-state reset run (RTL and final netlists), scan shift through every chain
+     - pass
+     - pass
+   * - Floorplan, placed and routed; unit sizes against the specification
+     - pass
+     - pass
+   * - Every bench run in both simulators (22 runs), product levels
+     - pass
+     - pass
+
+Three targets failed for reasons outside the layouts, and were mended: the bench-list check
+counted the derivative's units in ``rtl/dual`` as missing from every description, the
+derivative's mutant proofs applied the planned multiplier's patches, which left its own
+multiplier untouched (the equivalence passed vacuously and the case that must differ failed; the
+new patches for ``rtl/dual`` pass both ways), and make deleted the views' SPEF files as
+intermediates after the run (restored from the hand-off copies, and now kept). The power
+breakdown needs the top's sign-off report and was not run. The lane's skew fell from run 09's 36.2 ps to 13.9 ps on this layout, and the top's
+from 60.3 ps to 55.6 ps. The stitched lane's scan run read the 4-thread intermediate stage (see
+below); the final netlists' scan runs read the signed-off layouts.
+The SRAM offsets
 were set again from this routed timing and stay at -50 ps: the offset slack tables
 (``check-offsets-dual``) give the SRAMs' input hold +21.1 ps (lane) and +29.8 ps (top) at FF, and
 the tightest SRAM paths at SS +10.6 ps (the top's accumulation read) and +13.9 ps (its input).
