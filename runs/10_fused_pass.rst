@@ -187,16 +187,29 @@ the derivative): four are statements that the planned lane shares and keep its a
 fused pass's own three (7, 92, 103) are caught by the unit benches, each run on a patched copy.
 
 The top's first whole run (``signoff run signoff/prach_top_dual.toml`` at ``0623229``, the RTL of
-``1542abd``, on the lane of this run) had given these lines when this record was written:
+``1542abd``, on the lane of this run) took 3 h 20 min and ended:
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed
-   PASS  size, structure, design, equiv, crossings, rtl, grid
    PASS  bench        18 of 18 items passed
-   PASS  coverage     3 of 3 items passed
-   PASS  gatesim      22 of 22 items passed
+   PASS  coverage     lines 99.166 %, branches 98.507 % (at least 90)
    PASS  mutants      all 26 of 30 caught, control 20 of 20 caught
+   PASS  gatesim      22 of 22 items passed
+   PASS  slack        setup/func/SS 0.007186 ns, pt_in_data[18] to u_passthrough.west_data[18]
+                      hold/func/FF 0.007025 ns, hold/shift/FF 0.007025 ns (pass-through scan path)
+   PASS  drc          3 of 3 items passed (6,650 s)
+   PASS  lvs, routing, grid, macros, placement, electrical, parasitics, corners, clocks, sdc,
+         constrained, exceptions, equiv, rtl, structure, crossings, design, size, lock
+   PASS  ir           drop/VDD 1.6543 %, drop/VSS 1.3639 % (at most 2)
+   PASS  power        total 216.5 mW on the run test=workload, mode func, corner TT
+   PASS  levels       1 of 1 items passed (the lane's run above)
+   PASS  goals        5 of 5 items passed (bench_corr_cycles 5375, die area and width)
+   ERROR record       runs/signoff.csv has no row for prach_top_dual: run once with --record
+   SIGNOFF FAIL prach_top_dual (not signed off): 29 passed; failed: record
+
+The top is therefore not signed off. Every check that judges the design passed; the record check
+needs a first run with ``--record``, which is the next step (the die draws 216.5 mW, against
+193.2 mW for release 1.2).
 
 Its survivors are answered in the design review: the planned top's ``drop_tags`` and ``d_third``
 (12, 20), bit 2 of ``ii`` in the second multiplier (9), which the engine's unit bench catches, and

@@ -229,3 +229,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 5,006
      - :doc:`10_fused_pass`
+   * - 10b
+     - top_dual
+     - sign-off, fused pass (record check not yet run with --record)
+     - +7.2
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,194
+     - :doc:`10_fused_pass`

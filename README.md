@@ -164,16 +164,16 @@ schedule's review had found the pass. Its outlines are fixed in `flow/lane_dual/
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
 | Correlation interval, 1,024 points | at most 5,400 cycles | 5,375 | 5,375 | bench `+test=workload`, sign-off `goals` |
-| Setup, functional mode, SS / FF | no negative slack | +32.3 / +309.0 ps | run 10 in progress | sign-off `slack` |
-| Setup, shift mode, SS | no negative slack | +5,967 ps | run 10 in progress | sign-off `slack` |
-| Hold, functional / shift mode, FF | no negative slack | +10.0 / +10.0 ps | run 10 in progress | sign-off `slack` |
+| Setup, functional mode, SS / FF | no negative slack | +32.3 / +309.0 ps | +7.2 / +201.9 ps | sign-off `slack` |
+| Setup, shift mode, SS | no negative slack | +5,967 ps | +904 ps | sign-off `slack` |
+| Hold, functional / shift mode, FF | no negative slack | +10.0 / +10.0 ps | +7.0 / +7.0 ps | sign-off `slack` |
 | Synthesized cells | 1.5 x 62,000 / 1.5 x 32,000 | 27,675 | 34,376 | sign-off `size` |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.77% VDD, 0.31% VSS | run 10 in progress | sign-off `ir` |
-| Power, typical corner, workload run | | 20.81 mW | run 10 in progress | sign-off `power` |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.77% VDD, 0.31% VSS | 1.65% VDD, 1.36% VSS | sign-off `ir` |
+| Power, typical corner, workload run | | 20.81 mW | 216.5 mW die | sign-off `power` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage, lines / branches | 90% | 99.8% / 99.6% | passed (run 10) | sign-off `coverage` |
-| DRC and LVS | clean | pass | run 10 in progress | sign-off `drc`, `lvs` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run with `--record`) | not signed off: its first whole run was in progress at this record | `signoff run` |
+| Coverage, lines / branches | 90% | 99.8% / 99.6% | 99.2% / 98.5% | sign-off `coverage` |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks (run with `--record`) | SIGNOFF FAIL, 29 passed; only `record` failed, since `runs/signoff.csv` holds no row of the top yet | `signoff run` |
 | Utilization at placement start | 53% (plan) | 55.8% | 71.2% | floorplan stage, `make check-floorplan-dual` |
 | SLVT share of cells | 25% | 4.86% | 21.98% | `scripts/check_slvt.py` |
 | Hold buffers, share of cell area | 10% | 2.10% | 5.23% | `scripts/check_hold_buffers.py` |
@@ -181,6 +181,10 @@ schedule's review had found the pass. Its outlines are fixed in `flow/lane_dual/
 | Skew at SS | 80 ps / 100 ps | 13.9 ps | 55.6 ps | `scripts/check_clock.py` |
 | Balance of the top's registers to the lanes' | 25 ps (working target) | | 25.3 ps (missed) | `scripts/check_clock.py` |
 | Scheduled SRAM clocks, worst miss at SS | 15 ps | 8.5 ps | 4.7 ps | `scripts/check_offsets.py` |
+| Flat timing across the hierarchy, between registers | no negative slack | | setup +10.7 ps (func SS); hold +7.4 ps (func and shift FF) | `scripts/flat_timing.tcl` |
+| Scan chains flushed, outputs known after reset | every bit, none unknown | pass | pass | `tools/scan_shift.sh`, `tools/fourstate.sh` |
+| Each top holds only its own product's lanes | DEF, netlist, GDS, LEF, Liberty | | pass, both products | `scripts/check_product_levels.py` |
+| Planned block rebuilt from this tree | release 1.2's netlists and final DEFs | equal | equal | run 10, from `996dfa8` |
 
 Closed for the derivative: the bench goal, with the exact fused pass (5,375 cycles, measured
 phase by phase as budgeted), its own outlines held as locked goals (DV-2), its names in every view
@@ -190,12 +194,12 @@ congestion map.
 
 Open for the derivative, with their reasons:
 
-- Neither level is signed off yet. The lane passed whole with `--record` (SIGNOFF PASS, 28 checks), after a first
-  whole run that failed only its record check, whose figures had moved with the pass; its record
-  check is still to be shown in a later whole run. The top's first whole run (run 10) had passed
-  lock, size, structure, design, bench, equivalence, coverage, crossings, gatesim, RTL, grid and
-  mutants when this was written, and its layout, timing, IR, power, levels and record checks had
-  not ended.
+- The top is not signed off. Its first whole run (run 10, 3 h 20 min) passed 29 checks, the
+  lane's level check among them, and failed only `record`, because `runs/signoff.csv` holds no
+  row of the top yet: a whole run with `--record` is the next step. The lane passed whole with
+  `--record` (SIGNOFF PASS, 28 checks) after a first whole run that failed only its record
+  check, whose figures had moved with the pass, so its record check is still to be shown in a
+  later whole run.
 - The balance of the top's registers to the lanes' is 25.3 ps against the working target of 25
   ps, and the top's `core_clk` skew is 55.6 ps (46.6 ps in release 1.2). Part of the closure.
 - The lane's drop on VDD doubled to 0.77% (limit 1%); its cause was not studied.
