@@ -284,8 +284,9 @@ Not run
 ~~~~~~~
 
 The derivative's ``--release`` runs, its power breakdown and its view agreement are part of the
-closure and were not run. A picture run with 4 threads was started once with stale stage stamps
-and rebuilt the dual lane's synthesis and stages 1 to 6 with 4 threads before it was stopped; the
-final layout, its views and the sign-off runs are of the 8-thread build (final DEFs
-``2023e7d8...`` lane, ``795850c1...`` top), and the intermediate stages are to be rebuilt with 8
-threads.
+closure and were not run. A picture run with 4 threads was started once, which changed the stage stamps,
+and rebuilt the dual lane's synthesis and stages 1 to 6 before it was stopped. The stages were
+rebuilt with 8 threads after the sign-off runs: the netlist and the placed database came out byte
+for byte as before, so the later stages were not rerun, and the final DEFs are those signed off
+(MD5 ``2023e7d8...`` lane, ``795850c1...`` top). The top's first run with ``--record`` was not
+started, since it takes over three hours.
