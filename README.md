@@ -236,9 +236,9 @@ through stitched placement with its equivalence proof, early sign-off of both it
 floorplan check of its placed lane, and its quick project checks (`make checks-dual-ci`). The
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
-output goes to `build/`. A fresh clone of `70cd136` passed `.ci/run` with an empty HOME in 72
-minutes, while three sign-off runs shared the machine, so the aim of about 40 minutes for both
-products is not shown.
+output goes to `build/`. A fresh clone of `4a434ea` passed `.ci/run` with an empty HOME in 3,428 s (57 minutes), while
+other runs shared the machine; later commits change only documents. The aim of about 40 minutes
+for both products is not shown.
 
 ## Documents
 
