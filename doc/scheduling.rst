@@ -42,9 +42,10 @@ Admission
 
 You present one descriptor for each root of an occasion, all with the same key. Descriptor intake
 holds one descriptor at a time. It checks the fields, computes u^-1 modulo N_ZC, looks the key up
-among the live occasions and then admits or rejects the descriptor. ``desc_ready`` is high only
-while intake is empty, ``admit_enable`` is set and the core is out of reset, so it drops for at
-least one cycle after every transfer.
+among the live occasions and then admits or rejects the descriptor. A descriptor that fails a
+check (see Rejection) is rejected as soon as it has been checked, without waiting for a tag, root
+records or profiles. ``desc_ready`` is high only while intake is empty, ``admit_enable`` is set and
+the core is out of reset, so it drops for at least one cycle after every transfer.
 
 A descriptor whose key matches no live occasion opens a new one. It needs a free tag, and the
 resources below, before it is admitted:
@@ -104,14 +105,21 @@ when:
      - yes
    * - Restricted set 3
      - yes
+   * - Restricted set 1 or 2 with N_CS 0
+     - yes
    * - Windows 0, or more than 64
      - yes
    * - First preamble + windows greater than 64
      - yes
 
 A rejected root that counts as a root of its live occasion is treated as finished, so the
-occasion's regions are not held for it. A descriptor whose key matches an occasion that is being
-released waits until the release ends and then opens a new occasion.
+occasion's regions are not held for it. It counts only for an occasion that is live when it is
+rejected. If the first descriptor of an occasion is rejected, the occasion that a later root opens
+waits for that root index until its deadline, is released then and counts in ``DEADLINES_MISSED``.
+
+A descriptor whose key matches an occasion that is being released is rejected at once if it fails
+a row marked no against that occasion. Otherwise it waits until the release ends and is then taken
+as the first descriptor of a new occasion.
 
 Regions
 -------
@@ -181,7 +189,11 @@ cycle, so a deadline is noticed within ten cycles of passing. At the deadline:
 - ``CMD_RELEASE`` goes out with the tag.
 
 An occasion whose roots have all been handed to the detector (or rejected) is released in the same
-way. Releases go one at a time. The tag and its regions are reused only after all eight lanes have
+way. An occasion with a root that still waits for the detector when its deadline passes is released
+at its deadline and counts in ``DEADLINES_MISSED``, even if every root has finished its
+repetitions. Those roots are searched as usual, and their summaries carry no deadline flag.
+
+Releases go one at a time. The tag and its regions are reused only after all eight lanes have
 answered ``EVT_RELEASED`` and no ready event of the tag is still held, and the tag itself only
 after all of its roots have had their ``det_start``.
 
