@@ -214,8 +214,10 @@ stream, so the tones are packed from the most significant bit down and continue 
 The last word is padded with zeros.
 
 After every reset, the first included, the ingress discards words up to and including the next
-``tone_last``. A stream must therefore begin with such a word, sent once the ingress has left
-reset (a single zero word with ``tone_last`` serves).
+``tone_last``. A stream must therefore begin with such a word (a single zero word with
+``tone_last`` serves). A word on ``tone_*`` at the tenth ``fh_clk`` edge after the later of the
+group's fronthaul reset (``fh_rst0_n`` or ``fh_rst1_n``) and ``core_rst_n`` rises, or at any later
+edge, is taken. An earlier word may be ignored.
 
 .. list-table::
    :header-rows: 1
@@ -242,23 +244,31 @@ reset (a single zero word with ``tone_last`` serves).
        a listed width, and no exponent), 1 block floating point
    * - [21:0]
      - reserved
-     -
+     - Ignored
 
-With block floating point, each PRB starts with one byte whose low four bits are the exponent e,
-followed by 12 tones, each I then Q, as signed mantissas of the stated width. A tone is
-``sat16(m << e)`` for I and Q, where ``sat16`` saturates to a 16-bit signed value. Uncompressed
+With block floating point, each PRB starts with one byte whose low four bits are the exponent e
+and whose high four bits are ignored, followed by 12 tones, each I then Q, as signed mantissas of
+the stated width. A tone is ``sat16(m << e)`` for I and Q, where ``sat16`` saturates to a 16-bit
+signed value. Uncompressed
 PRBs have no exponent byte and 16-bit samples. Tone k of the sequence (0 to N_ZC - 1) is tone k of
 the section; the tones after N_ZC are ignored.
 
 A long section with 70 PRBs of 9-bit samples is 245 body words. A region takes one section: the
 first section that matches its tag and repetition claims it at its header, and a later one is
 dropped until a new ``CMD_ALLOC`` arms the region again. ``CMD_ALLOC`` must reach the lane before the
-section's header does. A section is dropped and counted
-when its key matches no live occasion, when no region is armed for its repetition, when its width
-or method is not listed, when it has fewer than N_ZC tones, or when the ingress FIFO overflows
-during it. A dropped section of a live occasion raises an ``EVT_DROP`` event, and the occasion is
-reported with the dropped flag. Sections discarded while the lane's ingress is disabled raise no
-event and are counted as dropped.
+section's header does.
+
+A section is dropped and counted at its header when its key matches no live occasion, when no
+region is armed for its repetition, when its width or method is not listed, when its PRB count is
+below 70 (long) or 12 (short), or when the header word carries ``tone_last``. Such a section
+claims no region, so the same repetition sent again can still be kept. A section is also dropped
+and counted when it is cut short or when the ingress FIFO overflows during it, and it has then
+claimed its region. A section that ends after the PRB holding tone N_ZC - 1 is kept, even when it
+is shorter than its header's PRB count. It is cut short when it ends before tone N_ZC, because the
+decompressor unpacks tones four at a time and takes tone N_ZC with the sequence's last three. A
+dropped section of a live occasion raises an ``EVT_DROP`` event, and the occasion is reported with
+the dropped flag. Sections discarded while the lane's ingress is disabled raise no event, claim no
+region and are counted as dropped.
 
 Ingress port
 ------------
@@ -283,12 +293,15 @@ later. The write side counts the FIFO full when it has written eight words more 
 side has taken as far as the synchronizer shows, so it can refuse a word while the read side has
 already freed an entry.
 
-Words that arrive faster than the read side answers fill the FIFO. A burst that reaches an empty
-FIFO, after the read side has taken every earlier word, has exactly eight words written and its
-ninth refused, at any phase of the two clocks, as long as the ninth word reaches the FIFO no
-later than two ``core_clk`` periods plus two ``fh_clk`` periods after the first. This holds for
-a word every 301 ps or faster (a third of the ``core_clk`` period). In a slower burst the read
-side's first reads are seen in time, and more words are written before the first refusal.
+Words that arrive faster than the read side answers fill the FIFO. In a burst that reaches an
+empty FIFO, after the decompressor has taken every earlier word, the first word's entry is free
+again from the third ``fh_clk`` edge after the third ``core_clk`` edge after that word's write.
+The ninth word is refused if it reaches the FIFO before then, and written otherwise. That edge
+lies more than two ``core_clk`` periods plus two ``fh_clk`` periods (6,928 ps at the rated
+clocks), and at most three of each (10,393 ps), after the first word's write. A ninth word that
+reaches the FIFO no later than the lower bound after the first is therefore always refused, and
+one that reaches it at or after the upper bound is always written. At the line rate the ninth word
+comes 20,480 ps after the first and is always written.
 
 A word that finds the FIFO full is not written. It is counted in the lane's ``FIFO_OVERFLOWS``
 register (:doc:`lane_registers`), and the write side then discards every word up to and
@@ -431,14 +444,17 @@ a detection when ``16 x peak > threshold x noise x (size of the alias set)``.
 Windows past the last cyclic shift that the set defines for the root (v of floor(N / N_CS) and up
 when unrestricted, or past the count of the standard's section for a restricted set) are not
 searched and give no report. A restricted set needs N_CS above zero, and a restricted
-descriptor with N_CS of 0 is rejected. An empty profile's stored
-exponent counts as 0 in the common exponent.
+descriptor with N_CS of 0 is rejected. The standard defines restricted sets only for N_ZC = 839,
+and for a 139-point sequence the design applies the same formulas of that section with
+N_ZC = 139. An empty profile's stored exponent counts as 0 in the common exponent.
 
 Reports
 -------
 
 Each report is one 64-bit word on ``rpt_data``, taken when ``rpt_valid`` and ``rpt_ready`` are both
-high. Each root of each occasion gives its detections, in window order, then exactly one summary.
+high. ``rpt_valid`` and ``rpt_data`` hold their values until the report is taken. Each root of each
+occasion gives its detections, in window order, then exactly one summary, with no report of
+another root between them. Summaries of rejected descriptors come in the order of the descriptors.
 A summary with the rejected or deadline-missed flag whose root was never correlated in full has a
 count of 0 and a noise estimate of 0. An occasion that had a dropped section and is never ready in
 all lanes is reported at its deadline with both the dropped and the deadline-missed flags. A
@@ -514,6 +530,10 @@ free where the table says so.
    * - A ring write or read while the previous access is still in the handshake, or while the
        core is in reset
      - The new access is dropped and the status byte has the busy bit; the old one completes.
+   * - A descriptor of a live occasion whose deadline passes as the descriptor is taken
+     - Order free: it joins the occasion, or it waits for the release and opens a new occasion
+       whose deadline has passed. Either way its root gets a summary with the deadline-missed
+       flag, and in the second case the new occasion counts in ``DEADLINES_MISSED`` as well.
    * - A deadline passing while the occasion's correlation is in flight
      - The correlation completes and its result is discarded; every unfinished root gets a
        summary with the deadline-missed flag, then the tag is released and reused after eight
@@ -528,7 +548,8 @@ Time base
 The time is a 16-bit count {frame [15:12], unit [11:0]}. A unit is 4,096 ``core_clk`` cycles, so a
 10 ms frame is 2,700 units. ``frame_strobe`` sets the unit count and its prescaler to zero and
 advances the frame count. Without strobes the unit count runs to 4,095 and then advances the frame
-count. A deadline has passed when ``(time - deadline) mod 2^16`` is below 2^15.
+count. A core reset sets the time and its prescaler to 0 (frame 0, unit 0). A deadline has
+passed when ``(time - deadline) mod 2^16`` is below 2^15.
 
 Register ring
 -------------
@@ -554,12 +575,16 @@ replaces the data bytes of a fetch and ORs its status bits into the status byte.
      - Starts a read of the register through the handshake
    * - fetch
      - 3
-     - Returns the data of the last completed read
+     - Returns the data of the newest read that the node accepted
    * - (none)
      - 0
      - Forwarded unchanged
 
-Status bits: acknowledged [0], busy [1] (a write or read while the previous one is still in the
-handshake; the new one is dropped), bad address [2] (an unknown register, or a write to a
-read-only one; nothing happens), valid [3] (on a fetch: the read had completed before the fetch's
-first byte).
+The addressed node sets acknowledged in every write, read and fetch packet, together with busy or
+bad address where they apply. Status bits: acknowledged [0], busy [1] (a write or read while the
+previous one is still in the handshake; the new one is dropped), bad address [2] (an unknown
+register, or a write to a read-only one; nothing happens), valid [3] (on a fetch, as below).
+
+A read that the node accepts clears valid. A fetch shows valid only if the newest accepted read
+had completed before the fetch's first byte reached the node. A read abandoned by a reset never
+shows valid.

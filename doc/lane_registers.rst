@@ -26,7 +26,8 @@ you poll with fetch until the status byte shows valid. Addresses are byte addres
      - read, write
      - 0x0000_0001
      - Bit 0 enables ingress. The decompressor reads it at each section header, and while it is
-       0 every section is discarded without an event and counted as dropped.
+       0 every section is discarded without an event and counted as dropped. Only bit 0 is kept,
+       and the other bits read as 0, as on the top.
    * - 0x08
      - ``SCRATCH``
      - read, write
@@ -57,5 +58,5 @@ you poll with fetch until the status byte shows valid. Addresses are byte addres
 
 Every other address is unknown. A write to an unknown or read-only address, or a read of an unknown
 one, sets the bad address bit in the status byte and does nothing. The counters wrap at 2^32 and
-are cleared only by the core reset. A fetch returns the data of the last completed read, and it is
-valid only if that read had completed before the fetch's first byte reached the node.
+are cleared only by the core reset. A fetch returns the data of the newest read that the node
+accepted, and its valid bit follows the rule of :doc:`interface` (Register ring).
