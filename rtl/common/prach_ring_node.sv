@@ -110,22 +110,21 @@ module prach_ring_node
     end
   end
 
+  // Pass the request to the bridge in the status byte's own cycle. The bridge
+  // then takes it on the same req_busy that the status reports, and clears
+  // the read valid before a fetch right behind the packet can sample it.
+  assign req_valid = issue;
+  assign req_write = is_write;
+  assign req_address = address;
+
   // forward every byte one cycle later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_data <= '0;
       out_frame <= 1'b0;
-      req_valid <= 1'b0;
-      req_write <= 1'b0;
-      req_address <= '0;
     end else begin
       out_data <= out_next;
       out_frame <= in_frame;
-      req_valid <= issue;
-      if (issue) begin
-        req_write <= is_write;
-        req_address <= address;
-      end
     end
   end
 
