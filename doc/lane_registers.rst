@@ -3,7 +3,7 @@ Lane registers
 
 Each lane has one node on the register ring, with node number 1 + ``lane_id``. You reach its
 registers with the ring's write, read and fetch packets. The registers live in the ``core_clk``
-domain behind the bridge, so a read completes about five ``ring_clk`` cycles after its packet, and
+domain behind the bridge, so a read completes about four ``ring_clk`` cycles after its packet, and
 you poll with fetch until the status byte shows valid. Addresses are byte addresses, and every register is
 32 bits wide.
 
