@@ -114,6 +114,7 @@ module prach_decompressor
   // decisions of this cycle
   logic                   release_hit;
   logic                   cancel;
+  logic                   taken_last;
   logic                   exponent_step;
   logic [8:0]             need_bits;
   logic                   step;
@@ -175,6 +176,10 @@ module prach_decompressor
   // a release of the section's own tag cancels its writes
   assign release_hit = release_valid & owner_valid & (release_tag == owner_tag);
   assign cancel = release_hit & ((state == BODY) | (state == TAIL) | (state == DRAIN));
+
+  // A word taken in the cycle of a cancel can be the section's last, and then
+  // nothing is left to skip.
+  assign taken_last = word_valid & word_ready & word_last;
 
   // pop a header
   assign header_load = (state == IDLE) & word_valid;
@@ -336,7 +341,7 @@ module prach_decompressor
         end
         BODY: begin
           if (cancel) begin
-            state <= last_seen ? IDLE : SKIP;
+            state <= (last_seen || taken_last) ? IDLE : SKIP;
           end else if (abort_section || cut_short) begin
             state <= IDLE;
           end else if (group_step && groups_left == 8'd1) begin
@@ -345,7 +350,7 @@ module prach_decompressor
         end
         TAIL: begin
           if (cancel) begin
-            state <= SKIP;
+            state <= taken_last ? IDLE : SKIP;
           end else if (abort_section) begin
             state <= IDLE;
           end else if (word_valid && word_last) begin
