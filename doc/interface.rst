@@ -351,6 +351,11 @@ cycle.
        that is being written. The lane then answers ``EVT_RELEASED`` behind its older events.
        With two multipliers a lane, a release of the running correlation's tag also stops that
        correlation's writes into its tone slot (its result is discarded by the top).
+   * - ``CMD_OCCASION``
+     - 5
+     - tag [2:0], long [11], key [33:12]. Makes the key known to the lane as the tag's live
+       occasion until ``CMD_RELEASE`` of the tag. The scheduler sends it once for every admitted
+       occasion, before any other command of the tag.
 
 A region number is {slot, part}: slot [3], part [2:0]. Part 7 is the whole slot (a long
 repetition, 210 words from word 0); parts 0 to 6 are short regions of 35 words from word 36 x part.

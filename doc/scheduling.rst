@@ -124,7 +124,9 @@ as the first descriptor of a new occasion.
 Regions
 -------
 
-The control arms regions ahead of the tones. Every few cycles it looks for the live occasion with
+When it admits a new occasion, the control sends ``CMD_OCCASION`` (tag, long, key) before any
+other command of the tag, so every lane knows the key before a region is armed for it. The control
+arms regions ahead of the tones. Every few cycles it looks for the live occasion with
 the earliest deadline that still has repetitions to arm, and arms the next one with ``CMD_ALLOC``
 (tag, repetition, region, long, key) if a region of the right kind is free. Repetitions of an
 occasion are armed in increasing order, as far ahead as regions allow, so that a lane whose section

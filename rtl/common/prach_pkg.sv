@@ -45,6 +45,7 @@ package prach_pkg;
   localparam logic [2:0] CMD_CORRELATE = 3'd2;
   localparam logic [2:0] CMD_EXPONENT = 3'd3;
   localparam logic [2:0] CMD_RELEASE = 3'd4;
+  localparam logic [2:0] CMD_OCCASION = 3'd5;
 
   localparam int CMD_TAG_LSB = 0;
   localparam int CMD_REP_LSB = 3;

@@ -53,6 +53,7 @@ module prach_lane_control
   logic                     command_long;
   logic [KEY_BITS-1:0]      command_key;
   logic                     alloc;
+  logic                     occasion;
   logic                     release_command;
 
   logic [EVENT_BITS-1:0]    queue [QUEUE_DEPTH];
@@ -83,12 +84,13 @@ module prach_lane_control
   assign command_long = command_data[CMD_LONG_BIT];
   assign command_key = command_data[CMD_KEY_LSB +: KEY_BITS];
   assign alloc = command_valid & (command_op == CMD_ALLOC);
+  assign occasion = command_valid & (command_op == CMD_OCCASION);
   assign release_command = command_valid & (command_op == CMD_RELEASE);
 
   assign release_valid = release_command;
   assign release_tag = command_tag;
 
-  // tag table
+  // tag table: an occasion command or an allocation enters, a release clears
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
@@ -96,7 +98,7 @@ module prach_lane_control
       tag_long <= '0;
     end else begin
       for (int tag = 0; tag < 8; tag++) begin
-        if (alloc && command_tag == TAG_BITS'(tag)) begin
+        if ((occasion || alloc) && command_tag == TAG_BITS'(tag)) begin
           tag_valid[tag] <= 1'b1;
           tag_key[tag*KEY_BITS +: KEY_BITS] <= command_key;
           tag_long[tag] <= command_long;

@@ -78,6 +78,9 @@ module prach_control
   logic [2:0]        update_tag;
   logic              root_done_valid;
   logic [2:0]        root_done_tag;
+  logic              announce_request;
+  logic [2:0]        announce_tag;
+  logic              announce_grant;
   logic              release_request;
   logic [2:0]        release_tag;
   logic              release_grant;
@@ -251,6 +254,9 @@ module prach_control
     .drop_tags        (drop_tags),
     .released         (released),
     .ready_pending    (ready_pending),
+    .announce_request (announce_request),
+    .announce_tag     (announce_tag),
+    .announce_grant   (announce_grant),
     .release_request  (release_request),
     .release_tag      (release_tag),
     .release_grant    (release_grant),
@@ -453,9 +459,10 @@ module prach_control
     .det_done          (det_done)
   );
 
-  // one command a cycle, the correlation engine first, then releases
-  assign release_grant = !command_valid && release_request;
-  assign alloc_grant = !command_valid && !release_request && alloc_request;
+  // one command a cycle, the correlation engine first, then new occasions, releases and regions
+  assign announce_grant = !command_valid && announce_request;
+  assign release_grant = !command_valid && !announce_request && release_request;
+  assign alloc_grant = !command_valid && !announce_request && !release_request && alloc_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -464,11 +471,14 @@ module prach_control
       cmd_data <= '0;
       count_rejected <= 1'b0;
     end else begin
-      cmd_valid <= command_valid || release_request || alloc_request;
+      cmd_valid <= command_valid || announce_request || release_request || alloc_request;
       count_rejected <= rejected_pulse;
       if (command_valid) begin
         cmd_op <= command_op;
         cmd_data <= command_data;
+      end else if (announce_request) begin
+        cmd_op <= CMD_OCCASION;
+        cmd_data <= {tag_key[announce_tag], tag_long[announce_tag], 8'd0, announce_tag};
       end else if (release_request) begin
         cmd_op <= CMD_RELEASE;
         cmd_data <= {31'd0, release_tag};

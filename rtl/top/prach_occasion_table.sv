@@ -35,7 +35,10 @@ module prach_occasion_table
   input  logic [7:0]        released,
   input  logic [7:0]        ready_pending,
 
-  // release command
+  // occasion and release commands
+  output logic              announce_request,
+  output logic [2:0]        announce_tag,
+  input  logic              announce_grant,
   output logic              release_request,
   output logic [2:0]        release_tag,
   input  logic              release_grant,
@@ -73,6 +76,7 @@ module prach_occasion_table
   logic [7:0][4:0]        roots_done;
   logic [7:0][15:0]       described;
   logic [7:0]             acks;
+  logic [7:0]             announce_pending;
   logic                   releasing;
   logic [7:0]             deadline_passed;
   logic [2:0]             deadline_index;
@@ -165,6 +169,33 @@ module prach_occasion_table
         if (!busy[tag]) begin
           free_available <= 1'b1;
           free_tag <= 3'(tag);
+        end
+      end
+    end
+  end
+
+  // Announce every new occasion to the lanes. A tag waits here from the cycle it turns live,
+  // and the control grants announcements ahead of releases, so no lane learns a tag after its
+  // release.
+  always_comb begin
+    announce_request = |announce_pending;
+    announce_tag = '0;
+    for (int tag = 7; tag >= 0; tag--) begin
+      if (announce_pending[tag]) begin
+        announce_tag = 3'(tag);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      announce_pending <= '0;
+    end else begin
+      for (int tag = 0; tag < 8; tag++) begin
+        if (create_valid && update_tag == 3'(tag)) begin
+          announce_pending[tag] <= 1'b1;
+        end else if (announce_grant && announce_tag == 3'(tag)) begin
+          announce_pending[tag] <= 1'b0;
         end
       end
     end

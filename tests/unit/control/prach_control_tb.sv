@@ -416,6 +416,33 @@ module prach_control_tb;
     return occ_corr[occ][arm_rep[region]] < occ_expected_roots[occ];
   endfunction
 
+  function automatic void check_occasion(logic [33:0] data);
+    int tag;
+    int occ;
+    tag = int'(data[CMD_TAG_LSB +: 3]);
+    occ = occasion_of_key(data[CMD_KEY_LSB +: 22]);
+    if (occ < 0) begin
+      fail($sformatf("CMD_OCCASION for unknown key %h", data[CMD_KEY_LSB +: 22]));
+      return;
+    end
+    if (occ_tag[occ] >= 0) begin
+      fail($sformatf("CMD_OCCASION for key %h, which already holds tag %0d", occ_key[occ], occ_tag[occ]));
+      return;
+    end
+    if (tag_owner[tag] >= 0) begin
+      fail($sformatf("tag %0d given to key %h while still held by key %h", tag, occ_key[occ],
+                     occ_key[tag_owner[tag]]));
+    end
+    if (data[CMD_LONG_BIT] != occ_long[occ]) begin
+      fail($sformatf("CMD_OCCASION long flag %0d for key %h", data[CMD_LONG_BIT], occ_key[occ]));
+    end
+    occ_tag[occ] = tag;
+    tag_owner[tag] = occ;
+    reuses += int'(tag_used[tag]);
+    tag_used[tag] = 1;
+    tag_acks[tag] = 0;
+  endfunction
+
   function automatic void check_alloc(logic [33:0] data);
     int tag;
     int rep;
@@ -778,6 +805,7 @@ module prach_control_tb;
           data_seen[CMD_UINV_LSB] = ~data_seen[CMD_UINV_LSB];
         end
         case (cmd_op)
+          CMD_OCCASION: check_occasion(data_seen);
           CMD_ALLOC: check_alloc(data_seen);
           CMD_CORRELATE: check_correlate(data_seen);
           CMD_EXPONENT: check_exponent(data_seen);
