@@ -54,7 +54,8 @@ never be admitted. The admission rule and the admissible arrival rate are in :do
 Regions
 ~~~~~~~
 
-Regions are allocated per repetition. The scheduler arms a region for one repetition of a tagged
+Regions are allocated per repetition. Every lane learns an admitted occasion's tag and key from
+``CMD_OCCASION`` before any region is armed for it. The scheduler arms a region for one repetition of a tagged
 occasion with ``CMD_ALLOC``, and the region has the same index in every lane. A long repetition
 takes a whole slot and a short one takes one of the slot's seven short regions. A lane writes a
 section only into the region armed for its key and repetition, and reports ``EVT_READY`` with the
