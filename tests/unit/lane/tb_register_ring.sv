@@ -118,6 +118,45 @@ module tb_register_ring;
     data = {reply[5], reply[4], reply[3], reply[2]};
   endtask
 
+  // Send a read, then gap idle bytes after its status byte, then a fetch to the same node.
+  task automatic read_then_fetch(input logic [7:0] register, input int gap, output logic [7:0] read_status,
+                                 output logic [7:0] fetch_status, output logic [31:0] fetch_data);
+    logic [7:0] bytes [$];
+    logic       frames [$];
+    logic [7:0] back [$];
+    int         fetch_at;
+    bytes = '{{RING_READ, NODE}, register, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    frames = '{1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+    repeat (gap) begin
+      bytes.push_back(8'h00);
+      frames.push_back(1'b0);
+    end
+    fetch_at = bytes.size();
+    bytes.push_back({RING_FETCH, NODE});
+    frames.push_back(1'b1);
+    repeat (6) begin
+      bytes.push_back(8'h00);
+      frames.push_back(1'b0);
+    end
+    for (int i = 0; i <= bytes.size(); i++) begin
+      @(negedge ring_clk);
+      if (i > 0) begin
+        back.push_back(out_data);
+        if (out_frame != frames[i - 1]) fail("frame not forwarded with its byte");
+      end
+      if (i < bytes.size()) begin
+        in_data <= bytes[i];
+        in_frame <= frames[i];
+      end else begin
+        in_data <= 8'h00;
+        in_frame <= 1'b0;
+      end
+    end
+    read_status = back[6];
+    fetch_status = back[fetch_at + 6];
+    fetch_data = {back[fetch_at + 5], back[fetch_at + 4], back[fetch_at + 3], back[fetch_at + 2]};
+  endtask
+
   task automatic expect_status(input logic [7:0] wanted, input string name);
     if (inject != 0 && name == "write scratch") wanted = wanted ^ 8'h02;
     if (status != wanted) fail($sformatf("%s: status %02x, expected %02x", name, status, wanted));
@@ -135,6 +174,18 @@ module tb_register_ring;
     end while (!status[RING_STATUS_VALID] && tries < 10);
     if (!status[RING_STATUS_VALID]) fail({name, ": read never completed"});
     value = data;
+  endtask
+
+  // poll with fetch until valid and compare
+  task automatic fetch_until_valid(input logic [31:0] wanted, input string name);
+    int tries;
+    tries = 0;
+    do begin
+      packet(RING_FETCH, NODE, 8'h00, 32'd0);
+      tries++;
+    end while (!status[RING_STATUS_VALID] && tries < 10);
+    if (!status[RING_STATUS_VALID]) fail({name, ": never valid"});
+    else if (data != wanted) fail($sformatf("%s: %08x, expected %08x", name, data, wanted));
   endtask
 
   task automatic write_register(input logic [7:0] register, input logic [31:0] value, input string name);
@@ -198,6 +249,40 @@ module tb_register_ring;
         fail($sformatf("fetch %0d cycles behind a read returned %08x", gap, data));
       end
     end
+
+    // A read is taken at its status byte and completes some five cycles later. A fetch that
+    // starts before then may show valid only with the last completed read's whole value.
+    $display("register ring bench: fetch right behind a read, no idle byte and more");
+    for (int gap = 0; gap < 10; gap++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [7:0]  read_status;
+      logic [7:0]  fetch_status;
+      old_value = 32'h1122_3344 + 32'h0101_0101 * gap;
+      new_value = 32'heedd_ccbb - 32'h0101_0101 * gap;
+      write_register(8'h08, old_value, "write scratch before a fetch behind a read");
+      read_register(8'h08, value, "scratch before a fetch behind a read");
+      if (value != old_value) fail($sformatf("scratch reads %08x, expected %08x", value, old_value));
+      write_register(8'h08, new_value, "write scratch before a fetch behind a read");
+      idle_ring(6);
+      read_then_fetch(8'h08, gap, read_status, fetch_status, data);
+      if (read_status != 8'h01) fail($sformatf("read before a fetch %0d bytes behind: status %02x", gap, read_status));
+      if (fetch_status[RING_STATUS_ACK] != 1'b1 || fetch_status[RING_STATUS_BUSY] || fetch_status[RING_STATUS_BAD_ADDRESS]) begin
+        fail($sformatf("fetch %0d bytes behind a read: status %02x", gap, fetch_status));
+      end
+      if (fetch_status[RING_STATUS_VALID]) begin
+        if (gap == 0 && data != old_value) begin
+          fail($sformatf("fetch with no idle byte behind a read: valid with %08x, the read could not have completed (before %08x, after %08x)",
+                         data, old_value, new_value));
+        end else if (data != old_value && data != new_value) begin
+          fail($sformatf("fetch %0d bytes behind a read: valid with torn data %08x (before %08x, after %08x)",
+                         gap, data, old_value, new_value));
+        end
+      end
+      if (debug) $display("  gap %0d: fetch status %02x data %08x", gap, fetch_status, data);
+      fetch_until_valid(new_value, $sformatf("fetch polled after a fetch %0d bytes behind a read", gap));
+    end
+
     idle_ring(6);
     accesses_before = core_accesses;
     packet(RING_WRITE, NODE, 8'h00, 32'hffff_ffff);
@@ -275,6 +360,75 @@ module tb_register_ring;
       if (value != 32'd0) fail($sformatf("scratch %08x after a core reset: an access outlived the reset", value));
     end
     if (accesses_in_reset != 0) fail("an access was made while the core side was in reset");
+
+    // A read that the node acknowledges and a core reset then abandons never completes, so no
+    // fetch may show valid for it. Only a read that completed before the reset may show.
+    $display("register ring bench: core reset in each core cycle of a read's handshake");
+    begin
+      int abandoned;
+      int completed;
+      int refused;
+      abandoned = 0;
+      completed = 0;
+      refused = 0;
+      for (int offset = 0; offset < 80; offset++) begin
+        logic [31:0] earlier;
+        logic [31:0] later;
+        logic [7:0]  read_status;
+        earlier = 32'h5a00_0000 + offset;
+        later = 32'ha500_0000 + offset;
+        write_register(8'h08, earlier, "write scratch before a reset in a read");
+        read_register(8'h08, value, "scratch before a reset in a read");
+        if (value != earlier) fail($sformatf("scratch reads %08x, expected %08x", value, earlier));
+        write_register(8'h08, later, "write scratch before a reset in a read");
+        idle_ring(6);
+
+        // The read's status byte is driven in the seventh ring cycle, and the reset starts from
+        // two ring cycles before it to about five after.
+        fork
+          begin
+            packet(RING_READ, NODE, 8'h08, 32'd0);
+            read_status = status;
+          end
+          begin
+            repeat (5) @(negedge ring_clk);
+            repeat (offset) @(negedge core_clk);
+            core_rst_n <= 1'b0;
+            repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+            core_rst_n <= 1'b1;
+          end
+        join
+        idle_ring(4);
+        packet(RING_FETCH, NODE, 8'h00, 32'd0);
+        if (debug) $display("  offset %0d: read status %02x, fetch status %02x data %08x", offset, read_status, status, data);
+        if (read_status == 8'h01) begin
+          if (!status[RING_STATUS_VALID]) begin
+            abandoned++;
+          end else if (data == later) begin
+            completed++;
+          end else begin
+            fail($sformatf("core reset %0d core cycles into an acknowledged read: fetch valid with %08x, the read before it gave %08x and this read %08x",
+                           offset, data, earlier, later));
+          end
+        end else if (read_status == 8'h03) begin
+          refused++;
+          if (status[RING_STATUS_VALID] && data != earlier) begin
+            fail($sformatf("core reset %0d core cycles into a refused read: fetch valid with %08x, expected %08x",
+                           offset, data, earlier));
+          end
+        end else begin
+          fail($sformatf("read with a core reset %0d core cycles in: status %02x", offset, read_status));
+        end
+
+        // a new read completes with the reset value
+        idle_ring(4);
+        read_register(8'h08, value, "scratch after a reset in a read");
+        if (value != 32'd0) fail($sformatf("scratch %08x after a core reset", value));
+      end
+      $display("register ring bench: %0d reads abandoned by the reset, %0d completed before it, %0d refused as busy",
+               abandoned, completed, refused);
+      if (abandoned == 0 || refused == 0) fail("the resets did not cover the read's handshake");
+    end
 
     $display("register ring bench: a frame byte inside a packet starts a new one");
     in_data <= {RING_WRITE, NODE};
