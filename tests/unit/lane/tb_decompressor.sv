@@ -113,6 +113,7 @@ module tb_decompressor;
   int ties = 0;
   int accept_ties = 0;
   int starts = 0;
+  int last_word_ties = 0;
   logic [14:0] start_fields = '0;
 
   // word queue: {abort, last, data}
@@ -162,6 +163,7 @@ module tb_decompressor;
     if (decomp_event_valid && decomp_event_op == EVT_READY) ready_cycle = cycle;
     if (release_valid) release_cycle = cycle;
     if (release_valid && u_decompressor.accept) accept_ties++;
+    if (release_valid && word_valid && word_last) last_word_ties++;
     if (start) begin
       starts++;
       start_fields = {start_long, start_region, start_uinv};
@@ -547,6 +549,64 @@ module tb_decompressor;
     $display("decompressor bench: %0d releases fell in the cycle of a ready event", ties);
     $display("decompressor bench: %0d good and %0d dropped sections counted", good_pulses, dropped_pulses);
     if (good_pulses != 35 || dropped_pulses != 23) fail("section counts, expected 35 good and 23 dropped");
+
+    // Release a section's tag in each cycle around its last word, with the last word taken
+    // while groups remain (long) and after the last group (short, past N_ZC). The released
+    // section is counted once, the decompressor goes idle, and the next section is taken whole.
+    $display("decompressor bench: release around a section's last word");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic  long_format;
+      int    region;
+      int    ties_before;
+      string kind;
+      long_format = (variant == 0);
+      kind = long_format ? "long" : "short";
+      region = long_format ? 15 : 5;
+      ties_before = last_word_ties;
+      for (int offset = 0; offset < 24; offset++) begin
+        int  good_before_release;
+        int  dropped_before_release;
+        bit  released_ready;
+        string name;
+        name = $sformatf("%s section released %0d cycles after eight words were left", kind, offset);
+        good_before_release = good_pulses;
+        dropped_before_release = dropped_pulses;
+        alloc(0, offset % 16, region, long_format, 22'h2468ac);
+        pack_section(22'h2468ac, offset % 16, long_format ? 70 : 12, 9, 1, long_format ? NZC_LONG : NZC_SHORT, -1, 1'b0);
+        while (words.size() > 8) @(posedge clk);
+        repeat (offset) @(posedge clk);
+        command(CMD_RELEASE, 34'd0);
+        wait_idle();
+        if (busy) fail({name, ": decompressor still holds a section"});
+        released_ready = (events.size() != 0 && events[0] == event_word(EVT_READY, 0, offset % 16));
+        wanted.delete();
+        if (released_ready) wanted.push_back(event_word(EVT_READY, 0, offset % 16));
+        wanted.push_back(event_word(EVT_RELEASED, 0, 0));
+        expect_events(wanted, name);
+        if (good_pulses - good_before_release != int'(released_ready)
+            || dropped_pulses - dropped_before_release != int'(!released_ready)) begin
+          fail($sformatf("%s: counted %0d good and %0d dropped, expected once", name,
+                         good_pulses - good_before_release, dropped_pulses - dropped_before_release));
+        end
+
+        // the lane's next section
+        good_before_release = good_pulses;
+        dropped_before_release = dropped_pulses;
+        good_section(1, 0, 11, 1'b0, 22'h111111, 12, 1, {name, ", next section"});
+        if (good_pulses - good_before_release != 1 || dropped_pulses - dropped_before_release != 0) begin
+          fail($sformatf("%s, next section: counted %0d good and %0d dropped, expected 1 good", name,
+                         good_pulses - good_before_release, dropped_pulses - dropped_before_release));
+        end
+        command(CMD_RELEASE, 34'd1);
+        wait_idle();
+        wanted.delete();
+        wanted.push_back(event_word(EVT_RELEASED, 1, 0));
+        expect_events(wanted, {name, ", next section released"});
+      end
+      $display("decompressor bench: %0d releases fell in the cycle of a %s section's last word",
+               last_word_ties - ties_before, kind);
+      if (last_word_ties == ties_before) fail("no release fell in the cycle of a section's last word");
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
