@@ -389,6 +389,40 @@ module prach_control_tb;
     end
   endfunction
 
+  // Nine short occasions of two roots and one repetition: every root 0, then every root 1. The
+  // ninth waits for a tag, and the root 1 descriptors join live occasions behind it.
+  function automatic void build_join_tags();
+    int occ [9];
+    for (int index = 0; index < 9; index++) begin
+      occ[index] = add_occasion(22'(32'h080001 + index), 0, 1, 2, 12, 3000, 0);
+    end
+    for (int root = 0; root < 2; root++) begin
+      for (int index = 0; index < 9; index++) begin
+        add_root(occ[index], 1 + 2 * index + root, root, 10, 0, 13, 13 * root, 40, 0, 0);
+      end
+    end
+  endfunction
+
+  // Two short occasions of two repetitions, ten and eight roots: the first descriptor of each,
+  // then the rest of the first occasion's and of the second's. The second occasion's first
+  // descriptor waits for eight free root records, and the first occasion's later roots, which
+  // take the records it reserved, follow it. The deadline at unit 16 leaves room for all 36
+  // short correlations one after another (unit 12 does not).
+  function automatic void build_join_records();
+    int first;
+    int second;
+    first = add_occasion(22'h090001, 0, 2, 10, 16, 3000, 200);
+    second = add_occasion(22'h090002, 0, 2, 8, 16, 3000, 200);
+    add_root(first, 1, 0, 10, 0, 6, 0, 40, 0, 0);
+    add_root(second, 21, 0, 10, 0, 6, 0, 40, 0, 0);
+    for (int index = 1; index < 10; index++) begin
+      add_root(first, 1 + index, index, 10, 0, 6, 6 * index, 40, 0, 0);
+    end
+    for (int index = 1; index < 8; index++) begin
+      add_root(second, 21 + index, index, 10, 0, 6, 6 * index, 40, 0, 0);
+    end
+  endfunction
+
   // present descriptors in order
   always @(posedge clk) begin
     if (rst_n) begin
@@ -973,6 +1007,14 @@ module prach_control_tb;
       "throughput": begin
         build_throughput();
         limit = 200000;
+      end
+      "join_tags": begin
+        build_join_tags();
+        limit = 100000;
+      end
+      "join_records": begin
+        build_join_records();
+        limit = 100000;
       end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);

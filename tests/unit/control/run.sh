@@ -26,7 +26,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 
 # run each scenario, which must pass
-for test in mixed deadline throughput; do
+for test in mixed deadline throughput join_tags join_records; do
   echo "running $test"
   "$build/obj/control_tb" +test=$test +verilator+seed+7 > "$build/$test.log" 2>&1 || true
   grep -E "ERROR|FIGURE|BENCH|allocations|rejections" "$build/$test.log" | head -20
