@@ -41,11 +41,12 @@ Admission
 ---------
 
 You present one descriptor for each root of an occasion, all with the same key. Descriptor intake
-holds one descriptor at a time. It checks the fields, computes u^-1 modulo N_ZC, looks the key up
+works on one descriptor at a time. It checks the fields, computes u^-1 modulo N_ZC, looks the key up
 among the live occasions and then admits or rejects the descriptor. A descriptor that fails a
 check (see Rejection) is rejected as soon as it has been checked, without waiting for a tag, root
-records or profiles. ``desc_ready`` is high only while intake is empty, ``admit_enable`` is set and
-the core is out of reset, so it drops for at least one cycle after every transfer.
+records or profiles. ``desc_ready`` is high only while intake is free to take a descriptor,
+``admit_enable`` is set and the core is out of reset, so it drops for at least one cycle after
+every transfer.
 
 A descriptor whose key matches no live occasion opens a new one. It needs a free tag, and the
 resources below, before it is admitted:
@@ -68,9 +69,41 @@ and its roots must all accumulate the same repetitions. Its profiles are therefo
 the start. An occasion with one repetition needs only its region to stay, so its roots can pass
 through the banks one after another (ten long roots through eight banks, for example).
 
-While the resources are missing, intake keeps the descriptor and ``desc_ready`` stays low. The
-wait always ends, because every live occasion finishes or reaches its deadline. Descriptors are
-served in order, so a descriptor behind a waiting one also waits.
+A descriptor of a new occasion that lacks a tag, root records or profiles, or whose key is still
+being released, is set aside to wait, and intake goes on taking descriptors. One new occasion waits
+at a time, so new occasions are admitted in the order of their descriptors. While it waits, the
+descriptors that follow are served as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Descriptor
+     - While a new occasion waits
+   * - Joins a live occasion
+     - Admitted as usual. It waits only for a root record and profile of its own, if it needs them.
+   * - Has the key of the waiting occasion
+     - Kept in intake until the waiting occasion is admitted, and then joins it or is rejected
+   * - Opens another new occasion
+     - Kept in intake until the waiting occasion is admitted, and then served as a new occasion
+
+A descriptor kept in intake holds ``desc_ready`` low, so the descriptors behind it wait too. When
+tags, records or profiles are short, you should therefore present the roots that complete the live
+occasions before a second descriptor of the waiting occasion or the first of another new one.
+
+Intake rejects a descriptor as soon as it has checked it, without waiting for resources. The
+exception is a descriptor with the key of the waiting occasion that is not rejected for its reserved
+bits, its root index or a root count that can never fit. It is judged once that occasion is
+admitted, so that a rejected root counts as one of its roots. The waiting descriptor itself is
+never rejected, so rejection summaries come in the order of their descriptors.
+
+Intake tries the waiting occasion again after every cycle in which ``desc_ready`` was high and no
+descriptor came, and at once while ``admit_enable`` is low. While an occasion waits and no
+descriptor is presented, ``desc_ready`` is therefore high in one cycle of every eight. The
+occasion is admitted once its resources are free and any release of its key has ended.
+The wait always ends, because every live occasion finishes or reaches its deadline. An occasion
+whose deadline passes while it waits is still admitted, and is then released at its deadline like
+any other, with the deadline-missed flag on its roots.
 
 Intake takes two cycles for each candidate of u^-1, up to about 1,680 cycles (1.52 us) for a long
 root and 280 cycles for a short one, plus about ten cycles for the lookup. You must present an

@@ -10,7 +10,7 @@ module prach_desc_intake
   output logic              desc_ready,
   input  logic              admit_enable,
 
-  // held descriptor
+  // descriptor in the lookup
   output logic [21:0]       key,
   output logic              long_sequence,
   output logic [3:0]        reps,
@@ -75,6 +75,16 @@ module prach_desc_intake
   intake_state_t state;
   logic [93:0]   held;
   logic          held_reserved;
+  logic [9:0]    held_inverse;
+  logic [93:0]   current;
+  logic [9:0]    current_inverse;
+  logic [93:0]   waiting;
+  logic [9:0]    waiting_inverse;
+  logic          waiting_valid;
+  logic          serve_waiting;
+  logic          held_blocked;
+  logic          same_key;
+  logic          offered;
   logic          admit_q;
   logic          occasion_error;
   logic          root_error;
@@ -82,8 +92,18 @@ module prach_desc_intake
   logic [1:0]    settle;
   logic [3:0]    reserve_left;
   logic          take;
+  logic          retry;
 
-  logic [9:0]    modulus;
+  logic          held_long;
+  logic [3:0]    held_reps;
+  logic [3:0]    held_roots;
+  logic [3:0]    held_index;
+  logic [9:0]    held_root;
+  logic [9:0]    held_ncs;
+  logic [1:0]    held_restricted;
+  logic [6:0]    held_windows;
+  logic [5:0]    held_preamble;
+  logic [9:0]    held_modulus;
   logic          occasion_error_next;
   logic          root_error_next;
   logic          hit;
@@ -98,47 +118,68 @@ module prach_desc_intake
   logic          decide_reject_join;
   logic          decide_join;
   logic          decide_create;
+  logic          decide_park;
+  logic          decide_block;
+  logic          new_fits;
 
-  // decode the held descriptor
-  assign key = held[DESC_KEY_LSB +: KEY_BITS];
-  assign long_sequence = held[DESC_LONG_BIT];
-  assign reps = held[DESC_REPS_LSB +: 4];
-  assign root = held[DESC_ROOT_LSB +: ROOT_BITS];
-  assign roots = held[DESC_ROOTS_LSB +: 4];
-  assign root_index = held[DESC_ROOT_INDEX_LSB +: 4];
-  assign ncs = held[DESC_NCS_LSB +: 10];
-  assign restricted = held[DESC_RESTRICTED_LSB +: 2];
-  assign windows = held[DESC_WINDOWS_LSB +: 7];
-  assign preamble = held[DESC_PREAMBLE_LSB +: 6];
-  assign threshold = held[DESC_THRESHOLD_LSB +: 8];
-  assign deadline = held[DESC_DEADLINE_LSB +: 16];
-  assign modulus = long_sequence ? 10'(NZC_LONG) : 10'(NZC_SHORT);
+  // decode the descriptor in the lookup
+  assign key = current[DESC_KEY_LSB +: KEY_BITS];
+  assign long_sequence = current[DESC_LONG_BIT];
+  assign reps = current[DESC_REPS_LSB +: 4];
+  assign root = current[DESC_ROOT_LSB +: ROOT_BITS];
+  assign roots = current[DESC_ROOTS_LSB +: 4];
+  assign root_index = current[DESC_ROOT_INDEX_LSB +: 4];
+  assign ncs = current[DESC_NCS_LSB +: 10];
+  assign restricted = current[DESC_RESTRICTED_LSB +: 2];
+  assign windows = current[DESC_WINDOWS_LSB +: 7];
+  assign preamble = current[DESC_PREAMBLE_LSB +: 6];
+  assign threshold = current[DESC_THRESHOLD_LSB +: 8];
+  assign deadline = current[DESC_DEADLINE_LSB +: 16];
+  assign inverse = current_inverse;
+
+  // decode the taken descriptor for its checks
+  assign held_long = held[DESC_LONG_BIT];
+  assign held_reps = held[DESC_REPS_LSB +: 4];
+  assign held_roots = held[DESC_ROOTS_LSB +: 4];
+  assign held_index = held[DESC_ROOT_INDEX_LSB +: 4];
+  assign held_root = held[DESC_ROOT_LSB +: ROOT_BITS];
+  assign held_ncs = held[DESC_NCS_LSB +: 10];
+  assign held_restricted = held[DESC_RESTRICTED_LSB +: 2];
+  assign held_windows = held[DESC_WINDOWS_LSB +: 7];
+  assign held_preamble = held[DESC_PREAMBLE_LSB +: 6];
+  assign held_modulus = held_long ? 10'(NZC_LONG) : 10'(NZC_SHORT);
 
   // An occasion with repetitions keeps its tones until every root has correlated them, so all
   // of its profiles must be held at once. Long ones with more than eight roots never fit.
   assign occasion_error_next = held_reserved
-                               || root_index > roots
-                               || (long_sequence && reps != '0 && roots >= 4'd8);
-  assign root_error_next = root == '0
-                           || root >= modulus
-                           || restricted == 2'd3
-                           || (restricted != 2'd0 && ncs == '0)
-                           || windows == '0
-                           || windows > 7'd64
-                           || {1'b0, preamble} + windows > 7'd64;
+                               || held_index > held_roots
+                               || (held_long && held_reps != '0 && held_roots >= 4'd8);
+  assign root_error_next = held_root == '0
+                           || held_root >= held_modulus
+                           || held_restricted == 2'd3
+                           || (held_restricted != 2'd0 && held_ncs == '0)
+                           || held_windows == '0
+                           || held_windows > 7'd64
+                           || {1'b0, held_preamble} + held_windows > 7'd64;
 
-  // take a descriptor
+  // Take a descriptor. While a new occasion waits aside, desc_ready is high for one cycle at a
+  // time, and the waiting occasion is tried again in the next cycle if no descriptor came.
+  assign take = desc_valid && desc_ready;
+  assign retry = state == INTAKE_IDLE && waiting_valid && !held_blocked && !desc_ready
+                 && (offered || !admit_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       admit_q <= 1'b0;
       desc_ready <= 1'b0;
+      offered <= 1'b0;
     end else begin
       admit_q <= admit_enable;
-      desc_ready <= admit_q && state == INTAKE_IDLE && !take;
+      desc_ready <= admit_q && state == INTAKE_IDLE && !held_blocked && !retry && !take
+                    && !(waiting_valid && desc_ready);
+      offered <= desc_ready && !take;
     end
   end
-
-  assign take = desc_valid && desc_ready;
 
   always_ff @(posedge clk) begin
     if (take) begin
@@ -151,11 +192,25 @@ module prach_desc_intake
     .clk           (clk),
     .rst_n         (rst_n),
     .start         (state == INTAKE_CHECK),
-    .long_sequence (long_sequence),
-    .root          (root),
+    .long_sequence (held_long),
+    .root          (held_root),
     .done          (inverse_done),
-    .inverse       (inverse)
+    .inverse       (held_inverse)
   );
+
+  // Load the lookup until it settles, from the waiting occasion or the taken descriptor. The
+  // waiting register follows the taken one until a new occasion is set aside in it.
+  always_ff @(posedge clk) begin
+    if (state == INTAKE_CHECK || state == INTAKE_INVERSE || state == INTAKE_LOOKUP) begin
+      current <= serve_waiting ? waiting : held;
+      current_inverse <= serve_waiting ? waiting_inverse : held_inverse;
+    end
+    if (!waiting_valid) begin
+      waiting <= held;
+      waiting_inverse <= held_inverse;
+    end
+    same_key <= held[DESC_KEY_LSB +: KEY_BITS] == waiting[DESC_KEY_LSB +: KEY_BITS];
+  end
 
   // match the occasion table
   always_comb begin
@@ -173,26 +228,37 @@ module prach_desc_intake
     profile_index = long_sequence ? long_index : short_index;
     enough_free = record_free_count > {1'b0, roots}
                   && (long_sequence ? long_free_count > roots : short_free_count > {2'b0, roots});
+    new_fits = !hit && free_available && profile_found && (reps == '0 || enough_free);
   end
 
-  // decide once the tables have settled
+  // Decide once the tables have settled. A new occasion that can't open yet, or whose key is
+  // still being released, waits aside, and descriptors that name no live occasion stay behind it.
   always_comb begin
     decide_reject = 1'b0;
     decide_reject_join = 1'b0;
     decide_join = 1'b0;
     decide_create = 1'b0;
+    decide_park = 1'b0;
+    decide_block = 1'b0;
     if (state == INTAKE_DECIDE) begin
-      if (occasion_error || (hit && (!hit_consistent || hit_described))) begin
+      if (serve_waiting) begin
+        decide_create = new_fits;
+      end else if (occasion_error) begin
         decide_reject = 1'b1;
-      end else if (hit && !hit_live) begin
-        decide_reject = 1'b0;
+      end else if (waiting_valid && same_key) begin
+        decide_block = 1'b1;
+      end else if (hit && (!hit_consistent || hit_described)) begin
+        decide_reject = 1'b1;
       end else if (root_error) begin
         decide_reject = 1'b1;
-        decide_reject_join = hit;
-      end else if (hit) begin
+        decide_reject_join = hit && hit_live;
+      end else if (hit && hit_live) begin
         decide_join = reps != '0 ? reserved_found : profile_found;
+      end else if (waiting_valid) begin
+        decide_block = 1'b1;
       end else begin
-        decide_create = free_available && profile_found && (reps == '0 || enough_free);
+        decide_create = new_fits;
+        decide_park = !new_fits;
       end
     end
   end
@@ -229,7 +295,8 @@ module prach_desc_intake
     end
   end
 
-  // admission steps
+  // Admission steps. The lookup keeps its descriptor for one cycle after a decision, because
+  // the tables take its fields in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INTAKE_IDLE;
@@ -237,14 +304,23 @@ module prach_desc_intake
       root_error <= 1'b0;
       settle <= '0;
       reserve_left <= '0;
+      waiting_valid <= 1'b0;
+      serve_waiting <= 1'b0;
+      held_blocked <= 1'b0;
     end else begin
       if (settle != '0) begin
         settle <= settle - 2'd1;
       end
       case (state)
         INTAKE_IDLE: begin
+          serve_waiting <= 1'b0;
           if (take) begin
             state <= INTAKE_CHECK;
+          end else if (held_blocked || retry) begin
+            state <= INTAKE_LOOKUP;
+            serve_waiting <= waiting_valid;
+            held_blocked <= held_blocked && waiting_valid;
+            settle <= 2'd3;
           end
         end
         INTAKE_CHECK: begin
@@ -264,6 +340,9 @@ module prach_desc_intake
           end
         end
         INTAKE_DECIDE: begin
+          if (decide_create && serve_waiting) begin
+            waiting_valid <= 1'b0;
+          end
           if (decide_reject) begin
             state <= INTAKE_REJECT;
           end else if (decide_create && reps != '0 && roots != '0) begin
@@ -271,6 +350,14 @@ module prach_desc_intake
             reserve_left <= roots;
             settle <= 2'd2;
           end else if (decide_join || decide_create) begin
+            state <= INTAKE_IDLE;
+          end else if (decide_park) begin
+            state <= INTAKE_IDLE;
+            waiting_valid <= 1'b1;
+          end else if (decide_block) begin
+            state <= INTAKE_IDLE;
+            held_blocked <= 1'b1;
+          end else if (serve_waiting && !held_blocked) begin
             state <= INTAKE_IDLE;
           end
         end
