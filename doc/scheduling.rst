@@ -42,9 +42,7 @@ Admission
 
 You present one descriptor for each root of an occasion, all with the same key. Descriptor intake
 works on one descriptor at a time. It checks the fields, computes u^-1 modulo N_ZC, looks the key up
-among the live occasions and then admits or rejects the descriptor. A descriptor that fails a
-check (see Rejection) is rejected as soon as it has been checked, without waiting for a tag, root
-records or profiles. ``desc_ready`` is high only while intake is free to take a descriptor,
+among the live occasions and then admits or rejects the descriptor. ``desc_ready`` is high only while intake is free to take a descriptor,
 ``admit_enable`` is set and the core is out of reset, so it drops for at least one cycle after
 every transfer.
 
