@@ -149,8 +149,9 @@ rejected. If the first descriptor of an occasion is rejected, the occasion that 
 waits for that root index until its deadline, is released then and counts in ``DEADLINES_MISSED``.
 
 A descriptor whose key matches an occasion that is being released is rejected at once if it fails
-a row marked no against that occasion. Otherwise it waits until the release ends and is then taken
-as the first descriptor of a new occasion.
+any row, the rows marked no judged against that occasion, and then counts for no occasion.
+Otherwise it waits aside until the release ends (see Admission) and is then taken as the first
+descriptor of a new occasion.
 
 Regions
 -------
