@@ -548,3 +548,67 @@ two cycles in a row (tone reads every second count of the correlate part and eve
 fused parts, side writes at 3 modulo 4, stage 2's side reads two cycles apart), which the engine's
 unit bench checks, so a buffered write waits at most one cycle and the buffer still holds at most
 two entries.
+
+Faults at the ports after release 1.2
+--------------------------------------
+
+These five faults were found after release 1.2 by verifying the block from its documents, and
+were in both products. Each test below fails on release 1.2's RTL and passes on the current RTL.
+The layouts of both products were built again from the mended RTL (run 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Fetch right behind a read
+     - A fetch whose frame byte follows a read's status byte with no idle byte showed valid
+       (status 0x09) with the old read's low bytes and the new read's high bytes (0xEEDD3344
+       after 0x11223344 and 0xEEDDCCBB), at every node. The node captured valid at the edge at
+       which the bridge, one cycle behind the status byte, cleared it.
+     - high
+     - The node hands the request to the bridge in the status byte's own cycle, so the read
+       clears valid at the edge that answers it and a read completes one ``ring_clk`` cycle
+       sooner.
+     - The ring unit bench, fetches 0 to 9 idle bytes behind a read
+   * - Read abandoned by a core reset
+     - A core reset that reached the ring side in the cycle between the status byte and the
+       bridge's acceptance dropped a read answered 0x01, and the next fetch showed the older
+       read's data as valid.
+     - medium
+     - The same change: the bridge accepts on the ``req_busy`` that the status byte reports, so
+       an acknowledged read is always taken and clears valid, and a reset then abandons it.
+     - The ring unit bench, a 32-cycle core reset started in each of 80 core cycles around a
+       read's handshake
+   * - Release meeting a section's last word
+     - ``CMD_RELEASE`` of a section's tag in the cycle in which the decompressor took the
+       section's last word sent it to discard up to the next ``tone_last``, so the lane's next
+       section was lost whole, counted nowhere, and ``STATUS`` stayed 1.
+     - high
+     - The decompressor goes idle on a release when the word taken in that cycle is the
+       section's last, in both states that take words.
+     - The decompressor unit bench, release swept over 24 cycles around the last word of a long
+       and a short section, both products
+   * - Descriptors behind a waiting new occasion
+     - Nine two-root occasions for eight tags, presented root 0 first: the ninth's descriptor
+       waited for a tag and every later root waited behind it, so all occasions missed their
+       deadlines. The same with root records (a ten-root and an eight-root occasion).
+     - high
+     - A new occasion that must wait is set aside, and descriptors that join live occasions are
+       served past it (scheduling, Admission).
+     - The control unit bench, ``join_tags`` and ``join_records``
+   * - Section before the occasion's first region
+     - A lane learned a key only from the first ``CMD_ALLOC`` of its tag, so a section of a live
+       occasion that found no armed region was discarded as an unknown key, without
+       ``EVT_DROP``: the summary had the deadline flag alone and ``OCCASIONS_DROPPED`` stayed 0.
+     - medium
+     - The scheduler sends ``CMD_OCCASION`` (tag, long, key) when it admits an occasion.
+     - ``+test=no_region``
+
+The control unit bench's ``join_records`` uses a deadline 16 units ahead, not 12: its 36 short
+correlations take about 50,000 cycles, which is more than 12 units (49,152 cycles) in any order
+of descriptors.
