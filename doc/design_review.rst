@@ -610,5 +610,4 @@ The layouts of both products were built again from the mended RTL (run 11).
      - ``+test=no_region``
 
 The control unit bench's ``join_records`` uses a deadline 16 units ahead, not 12: its 36 short
-correlations take about 50,000 cycles, which is more than 12 units (49,152 cycles) in any order
-of descriptors.
+correlations take about 50,000 cycles in that bench, more than 12 units (49,152 cycles).
