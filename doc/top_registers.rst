@@ -25,7 +25,8 @@ addresses, and every register is 32 bits wide.
      - read, write
      - 0x0000_0001
      - Bit 0 enables descriptor intake. While it is 0, ``desc_ready`` stays low and no
-       descriptor is taken. Occasions already live run to the end.
+       descriptor is taken. Occasions already live run to the end, and a new occasion that waits in
+       intake is still admitted once its resources are free.
    * - 0x08
      - ``SCRATCH``
      - read, write

@@ -74,7 +74,8 @@ What each reset does alone
    * - Reset
      - Effect in the top (the lanes are described in :doc:`lane_resets`)
    * - ``core_rst_n``
-     - Clears the scheduler side, so every live occasion is abandoned without a report, and clears
+     - Clears the scheduler side, so every live occasion and every descriptor in intake (a waiting
+       one included) is abandoned without a report, and clears
        the command and event registers, the combiner and the detector. The report queue is emptied
        and its reports are lost. The accumulation banks keep their contents, which no profile
        owns any more. The top registers return to their reset values. ``desc_ready`` and
