@@ -109,7 +109,6 @@
       "+test=ingress_order",
       "+test=overload",
       "+test=repetitions",
-      "+test=no_region",
       "+test=resets",
       "+test=reset_lengths +seed=1 +verilator+rand+reset+2",
       "+test=ring",

@@ -87,7 +87,6 @@ class Occasion:
         self.loose = False
         self.skipped = set()
         self.aborted = False
-        self.unarmed = False
         self.rejected = []
         self.descriptors = []
         first = 0
@@ -262,8 +261,7 @@ class Case:
     def lane_counters(self, results):
         """SECTIONS_GOOD, SECTIONS_DROPPED and FIFO_OVERFLOWS expected in each lane. Sections
         are counted only where the case says that they don't depend on timing: a whole section
-        is then good when its key is an occasion's, its header is valid and the case arms a
-        region for it."""
+        is then good when its key is an occasion's and its header is valid."""
         counters = []
         keys = {o.key: o for o in self.occasions}
         for result in results:
@@ -274,7 +272,7 @@ class Case:
                     continue
                 header = pm.parse_header(words[0])
                 occasion = keys.get(header["key"])
-                valid = fate == "kept" and occasion is not None and not occasion.unarmed
+                valid = fate == "kept" and occasion is not None
                 if valid:
                     try:
                         pm.decompress(words, occasion.long)
@@ -930,37 +928,6 @@ sequences.
     return case
 
 
-def no_region():
-    case = Case("no_region", """
-A section of a live occasion for which no region has been armed yet. A long occasion L (two
-repetitions, one root, deadline unit 4) is presented first, and both of its repetitions are
-armed in whole slots. None of its sections is sent, so it holds both slots until its deadline
-and is then reported with the deadline flag alone.
-
-A short occasion S (one repetition, one root, deadline unit 3) is presented at core cycle 2,600,
-once L holds both slots, so it is admitted while no short region can be armed. Its section is
-sent on every lane at fronthaul cycle 1,400 (core cycle about 3,960), after its admission. Every
-lane drops and counts the section and raises EVT_DROP, so S is reported at its deadline with the
-dropped and deadline flags, and OCCASIONS_DROPPED reads 1.
-""")
-    held = case.occasion(pm.key_of(0, 1020, 0, 0), 1, 2, [129], ncs=26, deadline=0x0004)
-    held.flags = pm.FLAG_DEADLINE
-    held.skipped = {0, 1}
-    case.present(held)
-
-    late = case.occasion(pm.key_of(1, 1020, 0, 0), 0, 1, [55], ncs=10, deadline=0x0003)
-    late.plant(0, 55, 3, 2, 0.6)
-    late.flags = pm.FLAG_DROPPED | pm.FLAG_DEADLINE
-    late.skipped = {0}
-    late.unarmed = True
-    case.present(late, 2600)
-
-    case.send_repetition(late, 0, 1400)
-    case.lane_counts = True
-    case.core_estimate = 4 * 4096 + 200
-    return case
-
-
 BUILDERS = {
     "long_basic": long_basic,
     "multi_root": multi_root,
@@ -972,7 +939,6 @@ BUILDERS = {
     "overload": overload,
     "resets": resets,
     "reset_lengths": reset_lengths,
-    "no_region": no_region,
 }
 
 

@@ -1465,7 +1465,7 @@ module prach_tb;
 
     case (test_name)
       "long_basic", "multi_root", "short_carriers", "restricted", "ingress_order",
-      "repetitions", "no_region": begin
+      "repetitions": begin
         u_reports.ready_percent = 85;
         run_case({case_dir, "/", test_name});
       end

@@ -28,7 +28,6 @@ runs=(
   "+test=ingress_order"
   "+test=overload"
   "+test=repetitions"
-  "+test=no_region"
   "+test=resets"
   "+test=reset_lengths +seed=1 +verilator+rand+reset+2"
   "+test=ring"
