@@ -607,6 +607,79 @@ module tb_decompressor;
                last_word_ties - ties_before, kind);
       if (last_word_ties == ties_before) fail("no release fell in the cycle of a section's last word");
     end
+
+    // Announce an occasion on a released tag, send its first section before any region is armed,
+    // then arm the next repetition, release the tag and send a third section.
+    $display("decompressor bench: sections of an announced occasion before and after its regions");
+    for (int variant = 0; variant < 2; variant++) begin
+      logic        long_format;
+      logic [21:0] key;
+      logic [15:0] armed_before;
+      int          tag;
+      int          region;
+      int          prbs;
+      int          nzc;
+      int          good_before_section;
+      int          dropped_before_section;
+      string       kind;
+      long_format = (variant == 1);
+      kind = long_format ? "long" : "short";
+      tag = long_format ? 6 : 2;
+      key = long_format ? 22'h1c0de1 : 22'h0a5a5a;
+      region = long_format ? 15 : 3;
+      prbs = long_format ? 70 : 12;
+      nzc = long_format ? NZC_LONG : NZC_SHORT;
+
+      // announce the occasion, which arms no region
+      armed_before = region_armed;
+      command(CMD_OCCASION, {key, long_format, 8'd0, 3'(tag)});
+      repeat (2) @(posedge clk);
+      if (region_armed != armed_before) begin
+        fail($sformatf("%s: CMD_OCCASION changed the armed regions from %04x to %04x", kind, armed_before,
+                       region_armed));
+      end
+
+      // send a section before any region is armed
+      good_before_section = good_pulses;
+      dropped_before_section = dropped_pulses;
+      pack_section(key, 0, prbs, 12, 1, nzc, -1, 1'b0);
+      wait_idle();
+      if (busy) fail({kind, " announced occasion, no region: decompressor still holds a section"});
+      wanted.delete();
+      wanted.push_back(event_word(EVT_DROP, tag, 0));
+      expect_events(wanted, {kind, " announced occasion, section with no armed region"});
+      if (good_pulses - good_before_section != 0 || dropped_pulses - dropped_before_section != 1) begin
+        fail($sformatf("%s announced occasion, no region: counted %0d good and %0d dropped, expected 1 dropped",
+                       kind, good_pulses - good_before_section, dropped_pulses - dropped_before_section));
+      end
+
+      // arm the next repetition and send its section
+      good_before_section = good_pulses;
+      dropped_before_section = dropped_pulses;
+      good_section(tag, 1, region, long_format, key, 9, 1, {kind, " announced occasion, armed repetition"});
+      if (good_pulses - good_before_section != 1 || dropped_pulses - dropped_before_section != 0) begin
+        fail($sformatf("%s announced occasion, armed repetition: counted %0d good and %0d dropped, expected 1 good",
+                       kind, good_pulses - good_before_section, dropped_pulses - dropped_before_section));
+      end
+
+      // release the tag, after which its key is unknown
+      command(CMD_RELEASE, 34'(tag));
+      wait_idle();
+      wanted.delete();
+      wanted.push_back(event_word(EVT_RELEASED, tag, 0));
+      expect_events(wanted, {kind, " announced occasion released"});
+      good_before_section = good_pulses;
+      dropped_before_section = dropped_pulses;
+      pack_section(key, 2, prbs, 12, 1, nzc, -1, 1'b0);
+      wait_idle();
+      wanted.delete();
+      expect_events(wanted, {kind, " section of a released key"});
+      if (good_pulses - good_before_section != 0 || dropped_pulses - dropped_before_section != 1) begin
+        fail($sformatf("%s section of a released key: counted %0d good and %0d dropped, expected 1 dropped",
+                       kind, good_pulses - good_before_section, dropped_pulses - dropped_before_section));
+      end
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
