@@ -87,6 +87,9 @@ module prach_control_tb;
   int          occ_corr [MAX_OCCASIONS][16];
   bit          occ_released [MAX_OCCASIONS];
   bit          occ_expect_miss [MAX_OCCASIONS];
+  bit          occ_expect_drop [MAX_OCCASIONS];
+  bit          occ_without_sections [MAX_OCCASIONS];
+  bit          occ_fixed_arrival [MAX_OCCASIONS];
 
   // roots, one a descriptor
   int          root_count = 0;
@@ -116,6 +119,16 @@ module prach_control_tb;
   int          arm_rep [16];
   int          arm_occ [16];
   logic [7:0]  arm_ready [16];
+
+  // tag table and armed regions as the lanes hold them
+  bit          lane_tag_valid [8];
+  logic [21:0] lane_tag_key [8];
+  bit          lane_region_valid [16];
+  int          lane_region_tag [16];
+  int          lane_region_rep [16];
+  int          sections_taken = 0;
+  int          sections_dropped = 0;
+  int          sections_unknown = 0;
 
   // lane engine
   logic [2:0]  cmd_pipe_op [CMD_DELAY];
@@ -242,6 +255,9 @@ module prach_control_tb;
     occ_expected_roots[occ] = roots;
     occ_released[occ] = 0;
     occ_expect_miss[occ] = 0;
+    occ_expect_drop[occ] = 0;
+    occ_without_sections[occ] = 0;
+    occ_fixed_arrival[occ] = 0;
     for (int rep = 0; rep < 16; rep++) begin
       occ_corr[occ][rep] = 0;
     end
@@ -423,6 +439,22 @@ module prach_control_tb;
     end
   endfunction
 
+  // A long occasion of two repetitions whose sections never come holds both slots until its
+  // deadline. A short occasion is admitted behind it, and its section reaches every lane while no
+  // short region can be armed, so the lanes drop it with EVT_DROP.
+  function automatic void build_no_region();
+    int occ;
+    occ = add_occasion(22'h0a0001, 1, 2, 1, 6, 0, 0);
+    occ_without_sections[occ] = 1;
+    occ_expect_miss[occ] = 1;
+    add_root(occ, 129, 0, 26, 0, 64, 0, 40, 0, 0);
+    occ = add_occasion(22'h0a0002, 0, 1, 1, 3, 5000, 0);
+    occ_fixed_arrival[occ] = 1;
+    occ_expect_miss[occ] = 1;
+    occ_expect_drop[occ] = 1;
+    add_root(occ, 3, 0, 10, 0, 13, 0, 40, 0, 2600);
+  endfunction
+
   // present descriptors in order
   always @(posedge clk) begin
     if (rst_n) begin
@@ -536,7 +568,7 @@ module prach_control_tb;
     tag = int'(data[CMD_TAG_LSB +: 3]);
     rep = int'(data[CMD_REP_LSB +: 4]);
     occ = occasion_of_key(data[CMD_KEY_LSB +: 22]);
-    if (occ < 0) begin
+    if (occ < 0 || occ_without_sections[occ] || occ_fixed_arrival[occ]) begin
       return;
     end
     arrival = occ_arrival[occ] + longint'(rep * occ_gap[occ]);
@@ -558,11 +590,50 @@ module prach_control_tb;
     end
   endfunction
 
+  // A section that reaches a lane at a fixed time is judged by the lane's tag table: kept in the
+  // region armed for its repetition, dropped with EVT_DROP when its key is live but no region is
+  // armed, and dropped with no event when its key is unknown.
+  function automatic void arrive_section(int lane, int occ, int rep);
+    int     tag;
+    int     region;
+    longint due;
+    tag = -1;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (lane_tag_valid[entry] && lane_tag_key[entry] == occ_key[occ]) begin
+        tag = entry;
+      end
+    end
+    if (tag < 0) begin
+      sections_unknown++;
+      return;
+    end
+    region = -1;
+    for (int entry = 0; entry < 16; entry++) begin
+      if (lane_region_valid[entry] && lane_region_tag[entry] == tag && lane_region_rep[entry] == rep) begin
+        region = entry;
+      end
+    end
+    due = cycle + 36;
+    if (due < section_end[lane] + 36) begin
+      due = section_end[lane] + 36;
+    end
+    section_end[lane] = due;
+    event_due[lane].push_back(due);
+    if (region >= 0) begin
+      sections_taken++;
+      event_op[lane].push_back(int'(EVT_READY));
+    end else begin
+      sections_dropped++;
+      event_op[lane].push_back(int'(EVT_DROP));
+    end
+    event_data[lane].push_back(tag | (rep << 3));
+  endfunction
+
   function automatic void release_tag(int tag);
     releases++;
+    // every lane answers a release, even of a tag it does not hold
     if (tag_owner[tag] < 0) begin
       fail($sformatf("CMD_RELEASE for free tag %0d", tag));
-      return;
     end
     for (int lane = 0; lane < LANES; lane++) begin
       // cancel sections not yet complete, then answer behind older events
@@ -582,7 +653,11 @@ module prach_control_tb;
       if (arm_valid[region] && arm_tag[region] == tag) begin
         arm_valid[region] = 0;
       end
+      if (lane_region_tag[region] == tag) begin
+        lane_region_valid[region] = 0;
+      end
     end
+    lane_tag_valid[tag] = 0;
   endfunction
 
   function automatic int root_of_correlate(int occ, int inverse);
@@ -773,6 +848,10 @@ module prach_control_tb;
     if (occ_drop_cycle[occ] < 0 && det_flags[FLAG_DROPPED]) begin
       fail("dropped flag without a dropped section");
     end
+    if (occ_expect_drop[occ] && !det_flags[FLAG_DROPPED]) begin
+      fail($sformatf("summary of key %h root %0d has flags %03b, expected the dropped flag", det_key, det_root,
+                     det_flags));
+    end
     if (!det_skip) begin
       if (root_reps_done[root] != occ_reps[occ]) begin
         fail($sformatf("root %0d searched after %0d of %0d repetitions", det_root, root_reps_done[root],
@@ -870,11 +949,31 @@ module prach_control_tb;
       cmd_pipe_valid[0] = cmd_valid;
       cmd_pipe_op[0] = cmd_op;
       cmd_pipe_data[0] = cmd_data;
+      if (valid_now && (op_now == CMD_OCCASION || op_now == CMD_ALLOC)) begin
+        lane_tag_valid[data_now[CMD_TAG_LSB +: 3]] = 1;
+        lane_tag_key[data_now[CMD_TAG_LSB +: 3]] = data_now[CMD_KEY_LSB +: 22];
+      end
       if (valid_now && op_now == CMD_ALLOC) begin
+        lane_region_valid[data_now[CMD_REGION_LSB +: 4]] = 1;
+        lane_region_tag[data_now[CMD_REGION_LSB +: 4]] = int'(data_now[CMD_TAG_LSB +: 3]);
+        lane_region_rep[data_now[CMD_REGION_LSB +: 4]] = int'(data_now[CMD_REP_LSB +: 4]);
         schedule_sections(data_now);
       end
       if (valid_now && op_now == CMD_RELEASE) begin
         release_tag(int'(data_now[2:0]));
+      end
+
+      // sections sent at a fixed time, two cycles apart from lane to lane
+      for (int occ = 0; occ < occ_count; occ++) begin
+        if (occ_fixed_arrival[occ]) begin
+          for (int rep = 0; rep < occ_reps[occ]; rep++) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+              if (cycle == occ_arrival[occ] + longint'(rep * occ_gap[occ]) + 2 * lane) begin
+                arrive_section(lane, occ, rep);
+              end
+            end
+          end
+        end
       end
 
       // block exponent at the end of stage 9
@@ -979,6 +1078,11 @@ module prach_control_tb;
     end
     for (int region = 0; region < 16; region++) begin
       arm_valid[region] = 0;
+      lane_region_valid[region] = 0;
+      lane_region_tag[region] = -1;
+    end
+    for (int tag = 0; tag < 8; tag++) begin
+      lane_tag_valid[tag] = 0;
     end
     for (int quarter = 0; quarter < 32; quarter++) begin
       quarter_owner[quarter] = -1;
@@ -1016,6 +1120,10 @@ module prach_control_tb;
         build_join_records();
         limit = 100000;
       end
+      "no_region": begin
+        build_no_region();
+        limit = 40000;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1036,6 +1144,23 @@ module prach_control_tb;
       @(posedge clk);
       frame_strobe <= 1'b0;
     end
+
+    // the short occasion is live, and the long one holds both slots, when the section comes
+    if (test_name == "no_region") begin
+      wait (cycle >= occ_arrival[1]);
+      if (live_occasions != 4'd2) begin
+        fail($sformatf("%0d occasions live when the short section arrives, expected 2", live_occasions));
+      end
+      if (!lane_region_valid[7] || !lane_region_valid[15]) begin
+        fail("the long occasion does not hold both slots when the short section arrives");
+      end
+      for (int region = 0; region < 16; region++) begin
+        if (region % 8 != 7 && lane_region_valid[region]) begin
+          fail($sformatf("short region %0d armed when the short section arrives", region));
+        end
+      end
+    end
+
     settled = 0;
     while (cycle < limit && !settled) begin
       repeat (1000) @(posedge clk);
@@ -1073,7 +1198,7 @@ module prach_control_tb;
       end
       for (int occ = 0; occ < occ_count; occ++) begin
         misses += int'(occ_expect_miss[occ]);
-        drops += int'(occ_drop_lane[occ] >= 0);
+        drops += int'(occ_drop_lane[occ] >= 0 || occ_expect_drop[occ]);
         admitted = 0;
         for (int root = 0; root < root_count; root++) begin
           admitted += int'(root_occ[root] == occ && !root_reject[root]);
@@ -1091,6 +1216,10 @@ module prach_control_tb;
              det_starts);
     $display("rejections %0d, deadline skips %0d, discarded correlations %0d, tag reuses %0d", rejections, skips,
              discards, reuses);
+    if (sections_taken + sections_dropped + sections_unknown > 0) begin
+      $display("sections sent at a fixed time: %0d kept, %0d dropped with EVT_DROP, %0d of unknown keys",
+               sections_taken, sections_dropped, sections_unknown);
+    end
     if (exponent_turns > 0) begin
       $display("FIGURE exponent_turnaround %0d", exponent_turn_sum / exponent_turns);
     end
