@@ -90,6 +90,7 @@ module prach_control_tb;
   bit          occ_expect_drop [MAX_OCCASIONS];
   bit          occ_without_sections [MAX_OCCASIONS];
   bit          occ_fixed_arrival [MAX_OCCASIONS];
+  bit          occ_announced [MAX_OCCASIONS];
 
   // roots, one a descriptor
   int          root_count = 0;
@@ -258,6 +259,7 @@ module prach_control_tb;
     occ_expect_drop[occ] = 0;
     occ_without_sections[occ] = 0;
     occ_fixed_arrival[occ] = 0;
+    occ_announced[occ] = 0;
     for (int rep = 0; rep < 16; rep++) begin
       occ_corr[occ][rep] = 0;
     end
@@ -503,6 +505,7 @@ module prach_control_tb;
       fail($sformatf("CMD_OCCASION long flag %0d for key %h", data[CMD_LONG_BIT], occ_key[occ]));
     end
     occ_tag[occ] = tag;
+    occ_announced[occ] = 1;
     tag_owner[tag] = occ;
     reuses += int'(tag_used[tag]);
     tag_used[tag] = 1;
@@ -526,6 +529,7 @@ module prach_control_tb;
       return;
     end
     if (occ_tag[occ] < 0) begin
+      fail($sformatf("CMD_ALLOC tag %0d for key %h before its CMD_OCCASION", tag, occ_key[occ]));
       if (tag_owner[tag] >= 0) begin
         fail($sformatf("tag %0d given to key %h while still held by key %h", tag, occ_key[occ],
                        occ_key[tag_owner[tag]]));
@@ -1204,6 +1208,9 @@ module prach_control_tb;
           admitted += int'(root_occ[root] == occ && !root_reject[root]);
         end
         completes += int'(!occ_expect_miss[occ] && admitted > 0);
+        if (admitted > 0 && !occ_announced[occ]) begin
+          fail($sformatf("no CMD_OCCASION for key %h", occ_key[occ]));
+        end
       end
       if (count_rejected_seen != rejects || count_deadline_seen != misses || count_dropped_seen != drops
           || count_done_seen != completes) begin
