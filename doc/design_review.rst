@@ -607,7 +607,8 @@ The layouts of both products were built again from the mended RTL (run 11).
        ``EVT_DROP``: the summary had the deadline flag alone and ``OCCASIONS_DROPPED`` stayed 0.
      - medium
      - The scheduler sends ``CMD_OCCASION`` (tag, long, key) when it admits an occasion.
-     - ``+test=no_region``
+     - The decompressor unit bench (a section of an announced key with no armed region, then
+       one with its region, then after the release) and the control unit bench, ``no_region``
 
 The control unit bench's ``join_records`` uses a deadline 16 units ahead, not 12: its 36 short
 correlations take about 50,000 cycles in that bench, more than 12 units (49,152 cycles).

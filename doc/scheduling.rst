@@ -281,7 +281,8 @@ Verification
 
 The unit testbench in ``tests/unit/control`` (``run.sh``) drives the control with eight behavioural
 lanes, a combiner and a detector, and checks every command and ``det_start`` against the rules
-above. It runs three cases and a fourth that must fail:
+above. Its lanes keep their own tag tables and armed regions from the commands, and answer a
+section sent at a fixed time as a lane would. It runs six cases and a seventh that must fail:
 
 .. list-table::
    :header-rows: 1
@@ -299,5 +300,14 @@ above. It runs three cases and a fourth that must fail:
    * - ``throughput``
      - Twelve long roots of two repetitions with their tones in place, which measures the interval
        between correlations
+   * - ``join_tags``
+     - Nine occasions of two roots for eight tags, every root 0 presented before any root 1, all
+       of which must complete before their deadline
+   * - ``join_records``
+     - A ten-root and an eight-root occasion of two repetitions whose second occasion waits for
+       root records while the first one's later roots are presented, both of which must complete
+   * - ``no_region``
+     - A short occasion admitted while both slots are held by a long one, whose section finds no
+       armed region: its summary must have the dropped and deadline-missed flags
    * - ``corrupt``
      - ``mixed`` with one bit of u^-1 inverted where the testbench reads it, which must be caught
