@@ -225,14 +225,14 @@ tables here no longer match the synthesized netlists.
      - Area (um2)
    * - ingress FIFO
      - ``u_ingress_fifo``
-     - 1,177
+     - 1,171
      - 707
-     - 261.5
+     - 261.0
    * - decompressor
      - ``u_decompressor``
-     - 4,765
+     - 4,689
      - 1,097
-     - 730.0
+     - 727.0
    * - tone slots
      - ``u_tone_slots``
      - 1,422
@@ -240,44 +240,44 @@ tables here no longer match the synthesized netlists.
      - 275.1
    * - root generator with its cosine and sine tables
      - ``u_engine.u_root_gen``, ``u_engine.u_table``
-     - 1,447
+     - 1,419
      - 81
-     - 158.8
+     - 157.9
    * - complex multiplier (correlator and IFFT)
      - ``u_engine.u_cmul``
-     - 3,108
+     - 3,034
      - 354
-     - 448.7
+     - 440.9
    * - IFFT engine: butterfly, twiddles, control, tone and weight registers
      - ``u_engine``
-     - 3,414
+     - 3,370
      - 948
-     - 517.2
+     - 513.2
    * - power and scaling
      - ``u_engine.u_power``
-     - 2,382
+     - 2,330
      - 358
-     - 344.0
+     - 338.7
    * - lane control
      - ``u_control``
-     - 1,415
+     - 1,410
      - 585
-     - 257.4
+     - 256.9
    * - configuration and status registers
      - ``u_regs``
-     - 471
+     - 427
      - 129
-     - 67.9
+     - 67.3
    * - register bridge
      - ``u_reg_bridge``
-     - 464
+     - 463
      - 157
-     - 77.4
+     - 78.0
    * - ring node
      - ``u_ring_node``
-     - 210
-     - 67
-     - 34.1
+     - 170
+     - 57
+     - 28.6
    * - port registers and reset fan-out
      -
      - 165
@@ -285,14 +285,14 @@ tables here no longer match the synthesized netlists.
      - 24.2
    * - logic shared by several units
      -
-     - 53
+     - 59
      - 0
-     - 3.8
+     - 4.3
    * - Standard cells
      -
-     - 20,493
-     - 5,228
-     - 3,200.2
+     - 20,129
+     - 5,218
+     - 3,173.2
    * - SRAMs (2 x 256x64, 2 x 256x128)
      -
      - 4
@@ -310,24 +310,24 @@ tables here no longer match the synthesized netlists.
      - Area (um2)
    * - descriptor intake and occasion table
      - ``u_control.u_desc_intake``, ``u_control.u_occasion_table``
-     - 3,785
-     - 940
-     - 567.7
+     - 4,389
+     - 1,161
+     - 665.9
    * - scheduler, time base and event collection
      - ``u_control``
-     - 2,893
+     - 2,894
      - 471
-     - 419.6
+     - 420.9
    * - region allocation
      - ``u_control.u_region_alloc``
-     - 2,313
+     - 2,310
      - 416
-     - 319.6
+     - 318.9
    * - profile allocation and root records
      - ``u_control.u_profile_alloc``
-     - 3,282
+     - 3,299
      - 1,298
-     - 592.5
+     - 593.4
    * - lane ports: commands, events, landing registers (8)
      - ``u_port``
      - 1,208
@@ -335,24 +335,24 @@ tables here no longer match the synthesized netlists.
      - 260.2
    * - combiner adder trees
      - ``u_combiner``
-     - 1,599
+     - 1,620
      - 462
-     - 262.3
+     - 265.9
    * - accumulation loops (8)
      - ``u_accumulator``
-     - 8,099
+     - 8,113
      - 40
-     - 913.2
+     - 899.0
    * - detector
      - ``u_detector``
-     - 5,638
+     - 5,574
      - 928
-     - 796.8
+     - 789.6
    * - report queue
      - ``u_report_queue``
-     - 1,160
+     - 1,163
      - 587
-     - 235.4
+     - 236.1
    * - ingress slices (8)
      - ``u_slice``
      - 1,080
@@ -365,9 +365,9 @@ tables here no longer match the synthesized netlists.
      - 344.1
    * - top registers, ring node and register bridge
      - ``u_regs``
-     - 1,348
-     - 389
-     - 204.4
+     - 1,299
+     - 379
+     - 198.2
    * - clocks and resets
      - ``u_clock_reset``
      - 69
@@ -375,19 +375,19 @@ tables here no longer match the synthesized netlists.
      - 14.4
    * - command broadcast registers
      -
-     - 64
+     - 65
      - 38
      - 12.3
    * - logic shared by several units
      -
-     - 54
+     - 65
      - 0
-     - 4.5
+     - 5.0
    * - Standard cells
      -
-     - 34,644
-     - 7,981
-     - 5,125.7
+     - 35,200
+     - 8,192
+     - 5,202.5
    * - SRAMs (8 x 256x128)
      -
      - 8
@@ -419,74 +419,74 @@ derivative's names.
      - Area (um2)
    * - ingress FIFO
      - ``u_ingress_fifo``
-     - 1,170
+     - 1,168
      - 707
-     - 260.6
+     - 260.9
    * - decompressor
      - ``u_decompressor``
-     - 4,684
+     - 4,668
      - 1,097
-     - 724.6
+     - 725.0
    * - tone slots
      - ``u_tone_slots``
-     - 1,570
+     - 1,571
      - 687
      - 307.6
    * - root generator with its cosine and sine tables
      - ``u_engine.u_root_gen``, ``u_engine.u_table``
-     - 3,007
+     - 3,012
      - 164
-     - 331.6
+     - 331.8
    * - complex multiplier (correlator and IFFT)
      - ``u_engine.u_cmul``
-     - 6,724
+     - 6,764
      - 832
-     - 971.2
+     - 974.0
    * - IFFT engine: butterfly, twiddles, control, tone and weight registers
      - ``u_engine``
-     - 5,526
+     - 5,535
      - 1,449
-     - 835.7
+     - 838.0
    * - power and scaling
      - ``u_engine.u_power``
-     - 2,270
+     - 2,259
      - 358
      - 332.2
    * - lane control
      - ``u_control``
-     - 1,400
+     - 1,411
      - 588
-     - 258.1
+     - 258.6
    * - configuration and status registers
      - ``u_regs``
-     - 438
+     - 430
      - 129
-     - 66.8
+     - 67.4
    * - register bridge
      - ``u_reg_bridge``
-     - 460
+     - 468
      - 157
-     - 77.2
+     - 78.2
    * - ring node
      - ``u_ring_node``
-     - 200
-     - 67
-     - 33.6
+     - 173
+     - 57
+     - 28.7
    * - port registers and reset fan-out
      -
-     - 165
+     - 166
      - 58
-     - 24.2
+     - 24.4
    * - logic shared by several units
      -
-     - 61
+     - 51
      - 0
-     - 4.7
+     - 4.0
    * - Standard cells
      -
-     - 27,675
-     - 6,293
-     - 4,228.2
+     - 27,676
+     - 6,283
+     - 4,230.8
    * - SRAMs (2 x 256x64, 2 x 256x128)
      -
      - 4
@@ -504,24 +504,24 @@ derivative's names.
      - Area (um2)
    * - descriptor intake and occasion table
      - ``u_control.u_desc_intake``, ``u_control.u_occasion_table``
-     - 3,791
-     - 940
-     - 567.7
+     - 4,384
+     - 1,161
+     - 666.0
    * - scheduler, time base and event collection
      - ``u_control``
-     - 2,881
+     - 2,893
      - 471
-     - 418.8
+     - 420.8
    * - region allocation
      - ``u_control.u_region_alloc``
-     - 2,310
+     - 2,306
      - 416
-     - 319.7
+     - 319.2
    * - profile allocation and root records
      - ``u_control.u_profile_alloc``
-     - 3,287
+     - 3,305
      - 1,298
-     - 592.5
+     - 594.0
    * - lane ports: commands, events, landing registers (8)
      - ``u_port``
      - 1,208
@@ -529,24 +529,24 @@ derivative's names.
      - 260.2
    * - combiner adder trees
      - ``u_combiner``
-     - 1,607
+     - 1,565
      - 462
-     - 264.5
+     - 264.8
    * - accumulation loops (8)
      - ``u_accumulator``
-     - 7,897
+     - 8,036
      - 40
-     - 888.0
+     - 900.6
    * - detector
      - ``u_detector``
-     - 5,572
+     - 5,588
      - 928
-     - 789.2
+     - 789.8
    * - report queue
      - ``u_report_queue``
-     - 1,162
+     - 1,160
      - 587
-     - 235.9
+     - 235.5
    * - ingress slices (8)
      - ``u_slice``
      - 1,080
@@ -559,9 +559,9 @@ derivative's names.
      - 344.1
    * - top registers, ring node and register bridge
      - ``u_regs``
-     - 1,342
-     - 389
-     - 204.3
+     - 1,301
+     - 379
+     - 198.2
    * - clocks and resets
      - ``u_clock_reset``
      - 69
@@ -569,19 +569,19 @@ derivative's names.
      - 14.4
    * - command broadcast registers
      -
-     - 64
+     - 65
      - 38
      - 12.3
    * - logic shared by several units
      -
-     - 54
+     - 69
      - 0
-     - 4.5
+     - 5.3
    * - Standard cells
      -
-     - 34,376
-     - 7,981
-     - 5,094.6
+     - 35,081
+     - 8,192
+     - 5,203.9
    * - SRAMs (8 x 256x128)
      -
      - 8
