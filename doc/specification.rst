@@ -183,7 +183,7 @@ planned at 1. After the first synthesis it is set to whichever of 1 and 2 brings
 nearest 224,000 cells. Counted as placed cells, as the introduction counts them, 1 gives 244,778
 in release 1.2 (run 08) and 2 gives about 285,000 (the derivative's lane placed at 27,704 cells
 in run 09), so the constant stays 1. Counted as synthesized cells, 2 would come nearer (about
-230,000 against 195,987).
+230,000 against 196,232).
 
 Each product lists its own size package, ``rtl/common/prach_size_pkg.sv`` (1) or
 ``rtl/dual/prach_size_pkg.sv`` (2), from which ``prach_pkg`` takes the constant. The derivative
@@ -199,8 +199,8 @@ Sizes
 
 The lane holds four SRAMs and the top eight, 40 in all. The plan estimated the lane at about
 26,000 cells and the top at about 16,000 cells of its own, of which the pass-through, the ingress
-slices and the port buffers were to be about a third. Synthesis gives the lane 20,143 standard
-cells and the top 34,843, so eight lanes and the top hold 195,987 standard cells before layout,
+slices and the port buffers were to be about a third. Synthesis gives the lane 20,129 standard
+cells and the top 35,200, so eight lanes and the top hold 196,232 standard cells before layout,
 and these are now the planned sizes. The lane is 23% under its estimate and the top more than
 twice its estimate. Layout adds clock, repair and hold buffers to both levels.
 
