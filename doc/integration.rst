@@ -4,11 +4,12 @@ Integration notes
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
-draws 193 mW where release 1.1 drew 285 mW. Its power, IR drop, scheduled offsets and capture
-figures on this page come from run 08, and the other layout figures from run 05, the layouts
-built from the frozen RTL with fixed outlines and a dense M7 grid over each lane, which runs 06
-and 07 rebuilt bit for bit. Release 1.2 changes the layouts only around the SRAM clocks, and the
-README's target table gives its timing and clock figures. The README lists what stays open.
+draws 193 mW where release 1.1 drew 285 mW. The delivered layouts are those of run 11, built from
+the current RTL inside the same outlines and with the same pins and power grid, and the layout
+figures on this page come from run 11. Some come from older runs, each named where it is given:
+the top's power and IR drop and the capture margins (run 08), and the comparison of the timing
+views with flat timing (run 05). The README's target table gives release 1.2's timing and clock
+figures, and the README lists what stays open.
 
 Outline and floorplan
 ---------------------
@@ -41,7 +42,7 @@ edge.
 
 The lane is sized for 53% utilization at placement start, counted as the area of the standard
 cells, taps and SRAMs over the core. Its four SRAMs take 4,213 um2, 28% of the core of
-14,849 um2, and ``scripts/check_floorplan.py`` measures 52.7% (7,823 um2) on run 05. The top is
+14,849 um2, and ``scripts/check_floorplan.py`` measures 52.7% (7,822 um2) on run 11. The top is
 built around the lanes. Across, four lanes, three 10 um channels and two 6 um edge strips give
 4 x 138.294 + 3 x 10 + 2 x 6 = 595.176 um. Up, two lanes, a 100 um spine and two strips give
 2 x 111.240 + 100 + 2 x 6 = 334.480 um. The die is rounded up to the placement grid, and the lanes
@@ -58,7 +59,7 @@ Top pins
 
 Every signal pin is a 0.032 x 0.2 um shape on the die edge (0.2 x 0.032 um on the west and east
 edges). The table gives the centres of each group, measured from the south-west corner of the
-block (run 05 DEF).
+block (run 11 DEF).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +262,7 @@ at every port, for hold. In shift mode the functional ports hold still and get 3
 ``scan_clk`` each way. In functional mode the scan ports get 100 ps on the clock of their chain.
 
 The budgets start at the clock inside the block, so you need the block's insertion to place the
-chip's own launch and capture. The sign-off of run 05 counts each budget from the register nearest
+chip's own launch and capture. The sign-off of run 11 counts each budget from the register nearest
 the mean arrival of its clock, which the clock port reaches at these times:
 
 .. list-table::
@@ -272,31 +273,32 @@ the mean arrival of its clock, which the clock port reaches at these times:
      - SS
      - FF
    * - ``core_clk`` (``func``)
-     - 489.8 ps
-     - 305.3 ps
+     - 395.0 ps
+     - 253.5 ps
    * - ``fh_clk0`` (``func``)
-     - 327.8 ps
-     - 212.1 ps
+     - 369.3 ps
+     - 238.2 ps
    * - ``fh_clk1`` (``func``)
-     - 396.2 ps
-     - 260.3 ps
+     - 365.7 ps
+     - 236.1 ps
    * - ``ring_clk`` (``func``)
-     - 375.0 ps
-     - 239.5 ps
+     - 337.7 ps
+     - 218.4 ps
    * - ``scan_clk`` (``shift``)
-     - 795.4 ps
-     - 435.4 ps
+     - 591.2 ps
+     - 335.9 ps
 
 Slack at the ports
 ------------------
 
-The tables give the worst slack of each interface in run 05, from the sign-off command's timing
-of each mode and corner, with extracted parasitics and 5% OCV. At the top the lanes are their
-timing views, as in sign-off. For an output the sign-off gives the slack of each port, and for an
-input that of each register it reaches, grouped here by the port where the worst path starts.
-Setup at FF is larger than setup at SS at every interface.
+The tables give the worst slack of each interface in run 11, from ``make port-slack``, which runs
+``scripts/port_slack.tcl`` on the routed databases and times each mode and corner as the sign-off
+does, with extracted parasitics and 5% OCV. At the top the lanes are their timing views, as in
+sign-off. For an input the figure is that of the worst path from the interface's ports, and for an
+output that of the worst path to them. Setup at FF is larger than setup at SS at every interface
+except the top's resets, whose setup is bounded by one ``core_clk`` period at both corners.
 
-.. list-table:: Top (run 05, ps)
+.. list-table:: Top (run 11, ps)
    :header-rows: 1
    :widths: 24 8 12 11 11 12 11 11
 
@@ -310,110 +312,110 @@ Setup at FF is larger than setup at SS at every interface.
      - shift hold FF
    * - tone (``tone_*``)
      - in
-     - 760.9
-     - 26.1
-     - 11.1
-     - 5,945.0
-     - 67.5
-     - 33.9
+     - 760.5
+     - 139.4
+     - 61.7
+     - 6,190.3
+     - 12.1
+     - 8.1
    * - pass-through (``pt_in_*``)
      - in
-     - 7.8
-     - 84.1
-     - 24.2
-     - 6,301.8
-     - 38.0
-     - 3.1
+     - 20.5
+     - 82.7
+     - 29.5
+     - 6,317.6
+     - 67.9
+     - 24.3
    * - pass-through (``pt_out_*``)
      - out
-     - 94.1
-     - 140.0
-     - 61.6
-     - 6,407.9
-     - 148.1
-     - 66.9
+     - 113.0
+     - 69.5
+     - 31.4
+     - 6,442.0
+     - 64.6
+     - 30.3
    * - descriptors (``desc_data``, ``desc_valid``)
      - in
-     - 8.2
-     - 67.0
-     - 43.1
-     - 6,162.2
-     - 20.9
-     - 22.0
+     - 6.2
+     - 78.7
+     - 41.3
+     - 6,163.3
+     - 63.9
+     - 36.1
    * - descriptors (``desc_ready``)
      - out
-     - 157.8
-     - 218.3
-     - 117.3
-     - 6,421.6
-     - 226.3
-     - 122.5
+     - 107.5
+     - 213.6
+     - 118.3
+     - 6,376.2
+     - 198.4
+     - 110.5
    * - reports (``rpt_ready``)
      - in
-     - 8.4
-     - 87.5
-     - 39.4
-     - 6,162.4
-     - 41.5
-     - 18.3
+     - 7.1
+     - 95.2
+     - 50.9
+     - 6,164.2
+     - 80.4
+     - 45.7
    * - reports (``rpt_data``, ``rpt_valid``)
      - out
-     - 102.0
-     - 185.9
-     - 90.6
-     - 6,365.8
-     - 194.0
-     - 95.9
+     - 94.6
+     - 134.9
+     - 64.8
+     - 6,377.8
+     - 130.0
+     - 63.6
    * - ring (``ring_in_*``)
      - in
-     - 4,710.2
-     - 216.9 (a)
-     - 96.8 (a)
-     - 5,644.2
-     - 178.2 (a)
-     - 92.6 (a)
+     - 4,630.1
+     - 88.3
+     - 35.3
+     - 5,542.1
+     - 122.4
+     - 60.8
    * - ring (``ring_out_*``)
      - out
-     - 4,696.5
-     - 679.9
-     - 326.9
-     - 5,715.8
-     - 673.8
-     - 312.0
+     - 4,575.9
+     - 651.7
+     - 309.1
+     - 5,615.0
+     - 568.7
+     - 261.0
    * - frame strobe
      - in
-     - 159.5
-     - 165.9
-     - 69.5
-     - 6,273.5
-     - 119.8
-     - 48.4
+     - 213.6
+     - 135.0
+     - 61.9
+     - 6,330.7
+     - 120.2
+     - 56.6
    * - scan (``scan_in``)
      - in
-     - 237.5
-     - 159.3
-     - 62.5
-     - 6,068.8
-     - 113.2
-     - 41.4
+     - 254.3
+     - 172.8
+     - 74.2
+     - 6,111.1
+     - 159.4
+     - 69.0
    * - scan (``scan_out``)
      - out
-     - 201.1
-     - 400.4
-     - 202.1
-     - 5,900.5
-     - 408.5
-     - 207.3
+     - 58.8
+     - 360.3
+     - 175.9
+     - 5,801.5
+     - 355.4
+     - 174.7
    * - resets
      - in
-     - 892.3
+     - 905.2
      - not timed
      - not timed
-     - 892.3
+     - 905.2
      - not timed
      - not timed
 
-.. list-table:: Lane (run 05, ps)
+.. list-table:: Lane (run 11, ps)
    :header-rows: 1
    :widths: 24 8 12 11 11 12 11 11
 
@@ -427,95 +429,94 @@ Setup at FF is larger than setup at SS at every interface.
      - shift hold FF
    * - ingress (``ing_*``)
      - in
-     - 1,948.5
-     - 30.5
-     - 8.8
-     - 6,501.4
-     - 84.8
-     - 43.6
+     - 1,928.6
+     - 41.0
+     - 10.2
+     - 6,485.4
+     - 94.3
+     - 43.2
    * - commands (``cmd_*``, ``lane_id``)
      - in
-     - 221.9
-     - 56.5
-     - 23.4
-     - 6,495.1
-     - 45.8
-     - 18.9
+     - 226.6
+     - 70.5
+     - 26.8
+     - 6,482.0
+     - 61.1
+     - 21.5
    * - events (``evt_*``)
      - out
-     - 397.4
-     - 118.9
-     - 49.9
-     - 6,508.3
-     - 129.6
-     - 54.5
+     - 369.4
+     - 93.5
+     - 36.6
+     - 6,483.0
+     - 105.1
+     - 44.1
    * - profiles (``prof_*``)
      - out
-     - 407.6
-     - 121.4
-     - 50.6
-     - 6,518.6
-     - 132.1
-     - 55.2
+     - 377.6
+     - 95.9
+     - 37.2
+     - 6,491.2
+     - 107.5
+     - 44.8
    * - ring (``ring_in_*``)
      - in
-     - 8,140.0
-     - 32.1
-     - 9.9
-     - 6,037.2
-     - 120.2
-     - 65.8
+     - 8,097.6
+     - 33.2
+     - 10.6
+     - 6,005.6
+     - 111.6
+     - 58.9
    * - ring (``ring_out_*``)
      - out
-     - 8,360.2
-     - 249.8
-     - 108.9
-     - 6,462.9
-     - 161.7
-     - 55.3
+     - 8,378.3
+     - 246.4
+     - 108.3
+     - 6,447.5
+     - 145.2
+     - 47.0
    * - scan (``scan_in``)
      - in
-     - 183.9
-     - 35.5
-     - 7.0
-     - 6,467.8
-     - 59.6
-     - 20.9
+     - 191.8
+     - 42.4
+     - 9.7
+     - 6,476.3
+     - 52.3
+     - 12.9
    * - scan (``scan_out``)
      - out
-     - 174.2
-     - 142.8
-     - 59.0
-     - 6,435.1
-     - 148.7
-     - 52.0
+     - 157.6
+     - 116.9
+     - 43.8
+     - 6,427.1
+     - 121.7
+     - 38.8
    * - resets
      - in
-     - 301.4
-     - 35.5
-     - 11.1
-     - 6,486.7
-     - 46.6
-     - 22.3
+     - 265.9
+     - 37.6
+     - 13.3
+     - 6,493.1
+     - 78.1
+     - 30.2
 
-(a) Every register that ``ring_in_*`` reaches at the top has a worse hold path from inside the
-block, so the sign-off's records do not show the ring inputs' own hold. These four figures come
-from ``make port-slack``, which runs ``scripts/port_slack.tcl`` on the run 05 databases with the
-router's extracted wires and writes the worst setup and hold path of every interface, in both
-modes and at both corners, to ``build/checks/port_slack.csv``. At the inputs its figures lie
-within 2 ps of the sign-off's wherever less than 10 ps of setup is left, and within 25 ps
-elsewhere. At the outputs it reads 1 to 85 ps less slack than the sign-off, in setup and hold
-alike, and its least figure is 40.6 ps (``pt_out_*`` setup at SS in ``func``, against the
-sign-off's 94.1 ps). Every figure of both is positive, and the sign-off's is the one judged.
+``make port-slack`` writes the worst setup and hold path of every interface, in both modes and at
+both corners, to ``build/checks/port_slack.csv``. It reads the router's extracted wires, where the
+sign-off extracts its own. On run 05, where the two were compared at every interface, its figures
+lay within 2 ps of the sign-off's at the inputs wherever less than 10 ps of setup was left, and
+within 25 ps elsewhere. At the outputs it read 1 to 85 ps less slack than the sign-off, in setup
+and hold alike. On the lane of run 11 its worst output of each mode and corner reads 11 to 29 ps
+less than the sign-off's. Every figure in the tables is positive, and the sign-off's is the one
+judged.
 
 At the top the resets' hold is not timed, because they are asserted asynchronously and released
 through synchronizers. Their setup is the recovery of the synchronizers, bounded to one
 ``core_clk`` period.
 
-The pass-through, descriptor and ``rpt_ready`` inputs keep less than 10 ps of setup at SS, so
-their budgets are exact: a path outside the block that takes more than its budget fails. The
-least hold slack is 3.1 ps at ``pt_in_*`` in shift mode at FF, so the pass-through inputs need
-their 0 ps minimum in shift mode too.
+The descriptor, ``rpt_ready`` and pass-through inputs keep only 6.2, 7.1 and 20.5 ps of setup at
+SS, so their budgets are close to exact: a path outside the block that takes more than its budget
+can fail. The least hold slack is 8.1 ps at ``tone_*`` in shift mode at FF, so the tone inputs
+need their 0 ps minimum in shift mode too.
 
 Pass-through
 ------------
@@ -567,11 +568,11 @@ must be 0. Because the multiplexer is not glitch-free, change ``test_mode`` only
 ``scan_clk`` and the functional clocks are held low.
 
 The insertion and skew below are the nominal arrivals at the corner from
-``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 05 layouts (rising edge,
+``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 11 layouts (rising edge,
 without OCV). The top's figures count each lane's registers at the arrival of its pin plus their
 own arrival in the lane.
 
-.. list-table:: ``core_clk`` and the other clocks (run 05)
+.. list-table:: ``core_clk`` and the other clocks (run 11)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -580,32 +581,32 @@ own arrival in the lane.
      - FF
      - Limit
    * - ``core_clk``, top root to a lane's ``core_clk`` pin
-     - 302.8 to 314.5 ps
-     - 186.2 to 197.3 ps
+     - 221.7 to 235.9 ps
+     - 142.5 to 152.9 ps
      -
    * - ``core_clk`` insertion from a lane's clock port
-     - 207.8 ps
-     - 134.1 ps
+     - 187.7 ps
+     - 116.1 ps
      - 350 ps
    * - ``core_clk`` insertion from the top's root
-     - 522.4 ps
-     - 331.4 ps
+     - 423.5 ps
+     - 269.0 ps
      - 595 ps
-   * - Skew within a lane, ``core_clk`` (``fh_clk`` 3.1 ps and ``ring_clk`` 13.2 ps at SS)
-     - 42.4 ps
-     - 37.5 ps
+   * - Skew within a lane, ``core_clk`` (``fh_clk`` 6.0 ps and ``ring_clk`` 3.2 ps at SS)
+     - 23.2 ps
+     - 16.3 ps
      - 80 ps
    * - Skew across levels, ``core_clk``
-     - 54.2 ps
-     - 48.5 ps
+     - 42.4 ps
+     - 29.2 ps
      - 100 ps
    * - Skew across levels, ``fh_clk0``, ``fh_clk1``, ``ring_clk``
-     - 28.4, 46.5, 49.4 ps
-     - 16.0, 43.2, 49.9 ps
+     - 21.6, 29.0, 18.2 ps
+     - 13.0, 18.0, 13.3 ps
      - 100 ps
    * - Mean of the top's registers against a lane's, worst clock
-     - 18.3 ps
-     - 16.1 ps
+     - 16.2 ps
+     - 11.4 ps
      - 25 ps (working target)
 
 The 40 SRAM clock pins are scheduled sinks, excepted from the skew, and each is clocked early by
@@ -659,10 +660,10 @@ Every register is a scan flop except the two stages of each reset synchronizer. 
 twelve chains, and chain 6g + c starts with the top's own flops of its clock and then passes
 through chain c of lanes 4g to 4g + 3 in order. In shift mode every chain runs on ``scan_clk``,
 and the clock domain below is the functional clock of its flops. The lengths and polarities are
-traced through the run 05 netlists by ``scripts/scan_chains.py``. ASAP7's scan flop has only an
+traced through the run 11 netlists by ``scripts/scan_chains.py``. ASAP7's scan flop has only an
 inverted output, so a chain may invert.
 
-.. list-table:: Top chains (run 05)
+.. list-table:: Top chains (run 11)
    :header-rows: 1
    :widths: 18 20 14 20 14 14
 
@@ -674,28 +675,28 @@ inverted output, so a chain may invert.
      - Inverts
    * - 0
      - ``core_clk``
-     - 909
+     - 937
      - 0 of lanes 0-3
-     - 5,365
+     - 5,393
      - yes
    * - 1
      - ``core_clk``
-     - 911
+     - 938
      - 1 of lanes 0-3
-     - 5,383
-     - yes
+     - 5,410
+     - no
    * - 2
      - ``core_clk``
-     - 910
+     - 938
      - 2 of lanes 0-3
-     - 5,362
+     - 5,390
      - no
    * - 3
      - ``core_clk``
-     - 910
+     - 937
      - 3 of lanes 0-3
-     - 5,366
-     - no
+     - 5,393
+     - yes
    * - 4
      - ``fh_clk0``
      - 269
@@ -704,33 +705,33 @@ inverted output, so a chain may invert.
      - yes
    * - 5
      - ``ring_clk``
-     - 76
+     - 71
      - 5 of lanes 0-3
-     - 668
-     - no
+     - 623
+     - yes
    * - 6
      - ``core_clk``
-     - 909
+     - 937
      - 0 of lanes 4-7
-     - 5,365
+     - 5,393
      - yes
    * - 7
      - ``core_clk``
-     - 910
+     - 938
      - 1 of lanes 4-7
-     - 5,382
+     - 5,410
      - no
    * - 8
      - ``core_clk``
-     - 910
+     - 937
      - 2 of lanes 4-7
-     - 5,362
-     - no
+     - 5,389
+     - yes
    * - 9
      - ``core_clk``
-     - 910
+     - 938
      - 3 of lanes 4-7
-     - 5,366
+     - 5,394
      - no
    * - 10
      - ``fh_clk1``
@@ -740,15 +741,15 @@ inverted output, so a chain may invert.
      - yes
    * - 11
      - ``ring_clk``
-     - 78
+     - 73
      - 5 of lanes 4-7
-     - 670
-     - no
+     - 625
+     - yes
 
-The twelve chains hold 49,747 flops: 7,971 of the top's and 5,222 in each lane. The lane's chains
+The twelve chains hold 49,878 flops: 8,182 of the top's and 5,212 in each lane. The lane's chains
 0 to 3 (``core_clk``) hold 1,114, 1,118, 1,113 and 1,114 flops, chain 4 (``fh_clk``) 615 and
-chain 5 (``ring_clk``) 148, and chains 2 and 4 invert. At 100 MHz the longest chain loads in
-53.8 us. A shift leaves every register with scan data, so assert all four resets for their
+chain 5 (``ring_clk``) 138, and chains 2 and 4 invert. At 100 MHz the longest chain loads in
+54.1 us. A shift leaves every register with scan data, so assert all four resets for their
 minimum lengths before you return to functional mode.
 
 Capture
@@ -762,7 +763,9 @@ other domain's register like any other flop. The project's flat timing of the wh
 shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
 what a capture cycle loads. On the layouts of release 1.2 (run 08) every one of these inputs
 meets hold, by at least +16.5 ps at FF and +42.2 ps at SS, and setup has more than 8.8 ns to
-spare at the 100 MHz scan clock.
+spare at the 100 MHz scan clock. On run 11 the flat timing finds none that misses hold, by at
+least +22.4 ps at FF and +62.6 ps at SS, but it leaves the top's wires to the lanes' pins
+without their parasitics, so these two figures are not final.
 
 On the layouts of release 1.1 (run 07) four of them missed hold at FF, down to -13.1 ps: the first
 stages of the ingress FIFO's overflow synchronizer (``u_ingress_fifo.u_overflow_sync.stage1``) in
@@ -809,23 +812,23 @@ sign-off's figure at the typical corner (0.7 V) with the activity of the workloa
      - Figure
      - Run
    * - Each lane
-     - 18.00 mW, 11.80 mW of it in the four SRAMs (7.80 mW their fixed share)
-     - lane, run 08
+     - 18.09 mW, 11.80 mW of it in the four SRAMs (7.80 mW their fixed share)
+     - lane, run 11
    * - Block, the eight lanes included
      - 193.2 mW (276 mA at 0.7 V), each lane counted at the 18.00 mW of its own run, the top's own
        cells and SRAMs 49.3 mW
      - top, run 08
    * - Static drop inside a lane, from its M6 pins (limit 1.0%)
-     - 0.35% ``VDD`` (2.46 mV), 0.35% ``VSS`` (2.43 mV)
-     - lane, run 08
+     - 0.27% ``VDD`` (1.89 mV), 0.52% ``VSS`` (3.61 mV)
+     - lane, run 11
    * - Static drop at the top, from the bumps to the lanes' pins and the top's cells (limit 2.0%)
      - 1.36% ``VDD`` (9.54 mV) and 1.38% ``VSS`` (9.67 mV)
      - top, run 08
 
 Release 1.1 (run 07) drew 26.54 mW a lane and 285.0 mW for the block, with 1.68% ``VDD`` and
 1.54% ``VSS`` at the top, because every SRAM was clocked in every cycle. A cell in a lane sees
-both drops in series, at most 0.35% + 1.38% = 1.73% of the supply. Run 08 gives the power by
-class and by unit.
+both drops in series, at most 0.52% + 1.38% = 1.90% of the supply, with the top's figure from
+run 08. Run 08 gives the power by class and by unit.
 
 The power grid assumes bumps on a 70 um square array centred on the block, 9 columns by 5 rows
 (x = 17.594 + 70k um, y = 27.265 + 70k um), with ``VDD`` and ``VSS`` alternating and ``VDD`` at
