@@ -257,14 +257,19 @@ argument names the logic that masks the mutant.
        because the reset state is already decoded as idle from unknown values.
    * - lane 111
      - ``owner_tag`` loaded every cycle, not only at ``accept``
-     - argument (checker not run)
-     - Both designs hold the accepted section's tag while it is written. They differ only
-       between the end of a section and the next ``accept``, where a release of the next
-       header's tag flushes the pipeline and the write buffer in the mutant alone. After a
-       ready section nothing is pending, and after a cut section only that section's own
-       region, whose occasion is reported dropped, can lose its last writes. The checker was
-       not run, because the tone-slot SRAMs' write pins differ and it compares SRAMs at their
-       pins.
+     - argument (checker differs with free inputs)
+     - Both designs hold the accepted section's tag while it is written, because a lane enters
+       a key only from ``CMD_OCCASION`` or ``CMD_ALLOC`` of that tag's own occasion, and intake
+       opens no occasion on a key that is live or still being released. They differ only
+       between the end of a section and the next ``accept``. There a release of the tag that the
+       next header's lookup found (tag 0 for an unknown key) flushes the pipeline and the write
+       buffer in the mutant alone, and a release of the ended section's tag does so in the
+       original alone. After a ready section nothing is pending. After a cut section, whose
+       occasion is reported dropped, the mutant can lose that section's last writes, or let
+       them land in its released region. They then land before any later section is accepted,
+       because acceptance waits for every write credit, and a later section in that region
+       writes every word that is read. The checker, run on the decompressor alone with free
+       inputs, finds the two different at ``write_flush``.
    * - top 10
      - bit 7 of ``drop_tags`` reset to 1 in event collection
      - proof
@@ -612,3 +617,79 @@ The layouts of both products were built again from the mended RTL (run 11).
 
 The control unit bench's ``join_records`` uses a deadline 16 units ahead, not 12: its 36 short
 correlations take about 50,000 cycles in that bench, more than 12 units (49,152 cycles).
+
+Mutant survivors of run 11
+--------------------------
+
+The lane's draw of run 11 catches 28 of 30 and 15 of 20 in control, against bars of 26 and 14.
+Five of its seven survivors are statements answered above, and keep their answers. The RTL's
+changes since release 1.2 moved four of them to other draw numbers. On the current RTL the
+four-state run with the ``evt_valid`` patch still finds ``evt_*`` unknown in all eight lanes while
+the core reset holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 44 30
+
+   * - Run 11
+     - Release 1.2
+     - Mutant
+     - Answer
+   * - lane 7
+     - lane 7
+     - ``single_valid_2`` taken as 0 in the engine's ``pipeline_active``
+     - argument
+   * - lane 95
+     - lane 94
+     - ``pair_valid_3`` taken as 0 in ``pipeline_active``
+     - argument
+   * - lane 99
+     - lane 98
+     - ``evt_valid`` of the lane control without its reset
+     - ``make check-fourstate-mutants``
+   * - lane 103
+     - lane 102
+     - ``read_single`` of the engine sequencer without its reset
+     - argument
+   * - lane 110
+     - lane 111
+     - ``owner_tag`` loaded every cycle, not only at ``accept``
+     - argument, for the current RTL
+
+The other two are new, and the decompressor's unit bench catches both in both products, each run
+on a copy of the RTL with its patch from ``tests/mutants``. Neither timing arises in the sign-off
+bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Draw
+     - Mutant
+     - Answer
+     - Reason
+   * - lane 29
+     - ``taken_last`` held at 0 (``decompressor_taken_last.patch``)
+     - unit bench
+     - A release in the cycle that takes a section's last word sends the decompressor to skip
+       words up to the next ``tone_last``. The release sweep around a section's last word fails
+       at offset 10 of the long section (the body state) and at offset 9 of the short one (the
+       tail state). The decompressor does not go idle, and the next section is swallowed, so
+       it raises no ``EVT_READY``, is counted neither good nor dropped, and its region reads
+       back wrong (16 errors a product).
+   * - lane 111
+     - ``!accept`` taken as 1 in the clear of ``owner_valid``
+       (``decompressor_owner_valid_release.patch``)
+     - unit bench
+     - A release of the previous owner's tag in the cycle of an acceptance leaves the accepted
+       section without an owner, so a later release of its tag no longer stops it. In the
+       releases around an acceptance, the one at offset 1 falls in that cycle, and the section
+       of tag 3 is then written to its end after its release. The bench sees the events ready
+       1, released 1, released 3, ready 3 against the first three alone, and counts 36 good and
+       22 dropped sections against 35 and 23.
+
+The argument for 110 (release 1.2's 111) was worked through again for ``CMD_OCCASION`` and the
+mended release handling, and its row above now states it for the current RTL. The mend changes
+only the state that follows a cancel, and both designs cancel on the same releases while a
+section is written. The decompressor's unit bench, whose releases around an acceptance and around
+a section's last word catch 111 and 29, passes on this mutant in both products.
