@@ -119,14 +119,15 @@ check-bumps$(PRODUCT_TARGET): $(FLOW)/top$(PRODUCT)/3_pdn.odb
 	python3 scripts/bump_sources.py $(FLOW)/top$(PRODUCT)/3_pdn.def --out $(CHECKS$(PRODUCT))/prach_top$(PRODUCT)_power.toml
 	cmp $(CHECKS$(PRODUCT))/prach_top$(PRODUCT)_power.toml signoff/prach_top$(PRODUCT)_power.toml
 
-# Flat timing runs in OpenROAD, whose Tcl annotates a lane instance by its path
+# Flat timing runs in OpenSTA, which annotates a lane instance by its path and times the nets on
+# the lanes' pins with both levels' wires
 check-flat$(PRODUCT_TARGET): $(CHECK_TOP_NETLIST$(PRODUCT)) $(CHECK_LANE_NETLIST$(PRODUCT))
 	@mkdir -p $(CHECKS$(PRODUCT))/flat
 	status=0; for mode in func shift; do for corner in ss ff; do \
 	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(if $(PRODUCT),CHECK_LEVEL=top$(PRODUCT) )CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST$(PRODUCT)) \
 	  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST$(PRODUCT)) CHECK_TOP_SPEF=$(call check_spef,top$(PRODUCT),$$corner) \
 	  CHECK_LANE_SPEF=$(call check_spef,lane$(PRODUCT),$$corner) \
-	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
+	  $(STA) -no_splash -exit -threads $(FLOW_THREADS) scripts/flat_timing.tcl \
 	  > $(CHECKS$(PRODUCT))/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(flat|CHECK)' $(CHECKS$(PRODUCT))/flat/$${mode}_$$corner.log | grep -v 'worst'; \
 	done; done; exit $$status

@@ -40,7 +40,7 @@ input is missing or can't be read, so a check that can't run never passes.
    * - ``scripts/flat_timing.tcl``
      - Setup and hold of the whole design with the lanes' netlists and parasitics, and the worst
        paths through the lanes' pins
-     - no negative slack (setup at SS, hold at SS and FF)
+     - every driver with a net annotated, no negative slack (setup at SS, hold at SS and FF)
      - both levels' netlists and SPEF, the top's SDC of one mode
    * - ``tools/fourstate.sh``
      - Control outputs of the top in the four-state simulator after every reset is released, and
@@ -221,11 +221,16 @@ of the lanes' reset synchronizers are dropped. The synchronizers are outside the
 script first traces their outputs and fails unless every endpoint is a scan flop's data input,
 a clock gate's enable or another synchronizer, none of which shift mode selects.
 
-The router's Tcl can't annotate a lane instance by its path, so this script runs in OpenROAD.
-OpenROAD reports about 1,300 drivers without parasitics and about 1,000 with only part of
-theirs, of some 250,000, which the figures leave as estimated by the timer. A SPEF named
-``none`` leaves that level unannotated and keeps the clocks ideal, which is only a trial of the
-script.
+Both scripts time the design in OpenSTA. With the hierarchy kept, OpenROAD files the top's
+parasitics of a net that reaches a lane's pin under another net than the one it times, so every
+such net, on the clock, data and scan pins of the lanes alike, would be timed without its wires.
+The router's Tcl finds no lane instance by its path, whose name holds brackets and dots.
+
+Once the SPEF are read, both scripts fail when a driver has no parasitics or only part of them,
+and list each such driver with the loads that it reaches without a wire. A driver without a net
+or without a load has no wire to annotate and is only listed (the unused carry and sum outputs of
+the adders). A SPEF named ``none`` leaves that level unannotated, skips this test and keeps the
+clocks ideal, which is only a trial of the flat timing script.
 
 Simulations
 -----------

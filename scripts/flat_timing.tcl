@@ -26,12 +26,8 @@ foreach file [list $top_netlist $lane_netlist $sdc_file $top_spef $lane_spef] {
   }
 }
 
-# Read the corner's libraries and the cell views
+# Read the corner's libraries
 set corner_name [dict get {ss SS ff FF} $corner]
-foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
-    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef] {
-  read_lef $platform/lef/$lef
-}
 foreach vt {LVT RVT SLVT} {
   foreach library [list AO_${vt}_${corner_name}_nldm_211120.lib.gz INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz \
       OA_${vt}_${corner_name}_nldm_211120.lib.gz SIMPLE_${vt}_${corner_name}_nldm_211120.lib.gz \
@@ -42,13 +38,13 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 
-# Link the lane's netlist into the top's, keeping the hierarchy for the lanes' parasitics
+# Link the lane's netlist into the top's. The timer keeps the hierarchy, so each lane instance
+# can take the lane's parasitics by its path.
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design -hier prach_$level
+link_design prach_$level
 
-# Annotate the top, then each lane instance with the lane's own parasitics. Linking keeps
-# the hierarchy and gives each lane instance a module name of its own.
+# Annotate the top, then each lane instance with the lane's own parasitics
 set lanes [get_cells -filter "ref_name =~ prach_$lane_level*" *]
 puts "$name: [llength $lanes] lanes"
 if {[llength $lanes] != 8} {
@@ -69,7 +65,50 @@ if {$lane_spef eq "none"} {
     read_spef -path [get_full_name $lane] $lane_spef
   }
 }
-report_parasitic_annotation
+
+# Fail on a driver left without its wires, or with only part of them. A driver without a net
+# or without a load, such as an adder's unused carry, has no wire and is only listed. Its fan-out
+# can hold the other outputs of its own cell, which are no loads.
+if {$top_spef ne "none" && $lane_spef ne "none"} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unconnected 0
+  set unloaded 0
+  set unannotated 0
+  set partial 0
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match "Found * partially unannotated drivers." $line]} {
+      set section partial
+    } elseif {[string match "Found * unannotated drivers." $line]} {
+      set section whole
+    } elseif {[regexp {^  (\S+)$} $line - load]} {
+      puts "    without a wire to $load"
+    } elseif {[regexp {^ (\S+)$} $line - driver]} {
+      set pin [get_pins -quiet $driver]
+      set reason unannotated
+      if {$section eq "partial"} {
+        set reason partial
+      } elseif {[llength $pin] && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+        set reason unconnected
+      } elseif {[llength $pin]} {
+        set reason unloaded
+        set instance [file dirname [get_full_name $pin]]
+        foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+          if {[string first $instance/ [get_full_name $load]] != 0} {
+            set reason unannotated
+          }
+        }
+      }
+      puts "  [dict get {partial "partly annotated" unconnected "no net on" unloaded "no load on" unannotated unannotated} $reason] $driver"
+      incr $reason
+    }
+  }
+  puts "$name: parasitics missing on $unannotated drivers and in part on $partial, none needed on $unconnected drivers without a net and $unloaded without a load"
+  if {$unannotated || $partial} {
+    puts "CHECK $name FAIL unannotated -"
+    exit 1
+  }
+}
 
 # Read the constraints once the wires are annotated. On the built trees the port budgets
 # follow the mean register arrival, as they do in sign-off, so the clocks are propagated

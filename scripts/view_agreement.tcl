@@ -153,7 +153,48 @@ if {$style eq "flat"} {
     read_spef -path [get_full_name $lane] $inputs/lane/prach_lane_$corner.spef
   }
 }
-report_parasitic_annotation
+
+# Fail on a driver left without its wires, or with only part of them. A driver without a net
+# or without a load, such as an adder's unused carry, has no wire and is only listed. Its fan-out
+# can hold the other outputs of its own cell, which are no loads.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unconnected 0
+set unloaded 0
+set unannotated 0
+set partial 0
+foreach line [split [sta::redirect_string_end] \n] {
+  if {[string match "Found * partially unannotated drivers." $line]} {
+    set section partial
+  } elseif {[string match "Found * unannotated drivers." $line]} {
+    set section whole
+  } elseif {[regexp {^  (\S+)$} $line - load]} {
+    puts "    without a wire to $load"
+  } elseif {[regexp {^ (\S+)$} $line - driver]} {
+    set pin [get_pins -quiet $driver]
+    set reason unannotated
+    if {$section eq "partial"} {
+      set reason partial
+    } elseif {[llength $pin] && [get_nets -quiet -of_objects $pin] eq "NULL"} {
+      set reason unconnected
+    } elseif {[llength $pin]} {
+      set reason unloaded
+      set instance [file dirname [get_full_name $pin]]
+      foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+        if {[string first $instance/ [get_full_name $load]] != 0} {
+          set reason unannotated
+        }
+      }
+    }
+    puts "  [dict get {partial "partly annotated" unconnected "no net on" unloaded "no load on" unannotated unannotated} $reason] $driver"
+    incr $reason
+  }
+}
+puts "$name: parasitics missing on $unannotated drivers and in part on $partial, none needed on $unconnected drivers without a net and $unloaded without a load"
+if {$unannotated || $partial} {
+  puts "CHECK $name FAIL unannotated -"
+  exit 1
+}
 
 # Read the constraints on the built trees, so that the port budgets follow them
 set ::clock_tree_built 1
