@@ -693,3 +693,11 @@ mended release handling, and its row above now states it for the current RTL. Th
 only the state that follows a cancel, and both designs cancel on the same releases while a
 section is written. The decompressor's unit bench, whose releases around an acceptance and around
 a section's last word catch 111 and 29, passes on this mutant in both products.
+
+The top's draw of run 11 catches 26 of 30 and 20 of 20 in control, as in release 1.2. Its four
+survivors are release 1.2's four, under new draw numbers, and keep their answers above: bit 7 of
+``drop_tags`` reset to 1 in event collection (12; 10 in release 1.2, proved equal by
+``make check-mutant-proofs``), lane 6's ``write_valid`` taken as 1 in the tone slots'
+``entry_load`` (16; 14, argument), bit 10 of the multiplier's ``rr - ii`` held at 0 in lane 2
+(20; 19, proved) and bit 11 of the shift list's ``d_third`` sum held at 1 (21; 20, argument with
+``shift_list_b3.py``).
