@@ -239,3 +239,43 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,194
      - :doc:`10_fused_pass`
+   * - 11a
+     - lane
+     - sign-off, port faults mended
+     - +49.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,804
+     - :doc:`11_port_faults`
+   * - 11b
+     - top
+     - TOP_STAGE
+     - TOP_WNS
+     - 0
+     - TOP_HOLD
+     - 0
+     - 0
+     - TOP_AREA
+     - :doc:`11_port_faults`
+   * - 11c
+     - lane_dual
+     - detailed route and ECO, port faults mended
+     - +34.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - n/a
+     - :doc:`11_port_faults`
+   * - 11d
+     - top_dual
+     - detailed route and ECO, port faults mended
+     - +5.9
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - n/a
+     - :doc:`11_port_faults`
