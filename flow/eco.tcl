@@ -277,6 +277,46 @@ for {set round 1} {$round <= $sram_eco_rounds} {incr round} {
   time_extracted_wires $rules
 }
 
+# Give a buffer back to each input that meets logic directly. Setup repair before the tree can
+# take a port buffer out of a tight input path, and every port needs a buffer between it and its
+# logic. The new buffer stands at the pin and is kept through the repair rounds below.
+set block [ord::get_db_block]
+set port_fixes {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend port_fixes $bterm
+      break
+    }
+  }
+}
+if {[llength $port_fixes]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach bterm $port_fixes {
+    set name [regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer \
+      -buffer_name ${name}_eco_port_buffer -net_name ${name}_eco_buffered
+    set inst [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set box [$bterm getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    puts "eco: buffered input port [$bterm getName]"
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  time_extracted_wires $rules
+}
+
 # Repair what is left in rounds of sizing and buffering, each routed and extracted again.
 # The hold cells stay free, and hold keeps half its margin in hand for sign-off's own
 # extraction.
