@@ -4,12 +4,12 @@ Integration notes
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
-draws 193 mW where release 1.1 drew 285 mW. The delivered layouts are those of run 11, built from
-the current RTL inside the same outlines and with the same pins and power grid, and the layout
-figures on this page come from run 11. Some come from older runs, each named where it is given:
-the top's power and IR drop and the capture margins (run 08), and the comparison of the timing
-views with flat timing (run 05). The README's target table gives release 1.2's timing and clock
-figures, and the README lists what stays open.
+draws 193 mW where release 1.1 drew 285 mW. The layouts are those of run 11, built from the current RTL inside the same outlines and with
+the same pins and power grid, and the layout figures on this page come from its first layout.
+The ECO stage then gave four descriptor inputs of the top their port buffers back, which the
+figures here don't include. Some figures come from older runs, each named where it is given: the
+top's power and IR drop (run 08), and the comparison of the timing views with flat timing
+(run 05). The README's target table and its list of what stays open give the current state.
 
 Outline and floorplan
 ---------------------
@@ -761,11 +761,9 @@ shift, every clock root carries ``scan_clk``, so a path between two functional c
 becomes a path of one clock through two trees, and each synchronizer's first stage captures the
 other domain's register like any other flop. The project's flat timing of the whole block in
 shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
-what a capture cycle loads. On the layouts of release 1.2 (run 08) every one of these inputs
-meets hold, by at least +16.5 ps at FF and +42.2 ps at SS, and setup has more than 8.8 ns to
-spare at the 100 MHz scan clock. On run 11 the flat timing finds none that misses hold, by at
-least +22.4 ps at FF and +62.6 ps at SS, but it leaves the top's wires to the lanes' pins
-without their parasitics, so these two figures are not final.
+what a capture cycle loads. On the layouts of release 1.3 (run 11) every one of these inputs
+meets hold, by at least +22.4 ps at FF and +62.6 ps at SS, and setup has more than 8.9 ns to
+spare at the 100 MHz scan clock.
 
 On the layouts of release 1.1 (run 07) four of them missed hold at FF, down to -13.1 ps: the first
 stages of the ingress FIFO's overflow synchronizer (``u_ingress_fifo.u_overflow_sync.stage1``) in

@@ -251,13 +251,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - :doc:`11_port_faults`
    * - 11b
      - top
-     - TOP_STAGE
-     - TOP_WNS
+     - sign-off in part: electrical failed (four port buffers), mended by the ECO stage
+     - +6.8 (router)
      - 0
-     - TOP_HOLD
+     - +7.4 (router)
      - 0
      - 0
-     - TOP_AREA
+     - n/a
      - :doc:`11_port_faults`
    * - 11c
      - lane_dual

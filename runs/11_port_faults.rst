@@ -1,0 +1,222 @@
+Run 11: five faults at the ports mended, both products laid out again
+======================================================================
+
+Verifying the block from its documents found five faults in release 1.2's RTL, in both products:
+a fetch right behind a read showed valid with torn data, a read abandoned by a core reset left an
+older read's data valid, a release that met a section's last word made the lane lose its next
+section, descriptors that joined live occasions waited behind a new occasion that waited for a
+tag or root records, and a section of a live occasion that came before any of its regions was
+armed was dropped without ``EVT_DROP``. Each is a row in the design review (section Faults at the
+ports after release 1.2), with the test that fails on release 1.2's RTL and passes now. This run
+lays out both levels of both products again from the mended RTL (``bd801c4`` to ``4d3e358``),
+with the flow, scripts and settings of run 10 and 8 threads, and signs off the planned lane and
+top.
+
+Mends
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Fault
+     - Mend
+     - Test
+   * - Fetch right behind a read
+     - The ring node hands a request to the bridge in its status byte's cycle, so an accepted
+       read clears valid at that edge (11 fewer flops a node, a read completes a ``ring_clk``
+       cycle sooner)
+     - Ring unit bench, fetches 0 to 9 idle bytes behind a read
+   * - Read abandoned by a core reset
+     - The same change, since the bridge now accepts on the busy flag that the status byte
+       reports
+     - Ring unit bench, a core reset in each of 80 core cycles around the handshake
+   * - Release meeting a section's last word
+     - The decompressor goes idle when the word taken with the release is the section's last
+     - Decompressor unit bench, release swept over 24 cycles, both products
+   * - Descriptors behind a waiting new occasion
+     - A new occasion that must wait is set aside in intake, and descriptors that join live
+       occasions are served past it (213 flops)
+     - Control unit bench, ``join_tags`` and ``join_records``
+   * - Section before its occasion's first region
+     - New command ``CMD_OCCASION`` (op 5: tag, long, key) at admission, so every lane knows
+       each live key
+     - Decompressor unit bench (announced key, no region) and control unit bench ``no_region``
+
+A block-testbench case was written first for the last fault, but the testbench is locked and
+takes no new case name (the sign-off lock check failed on the changed ``tb/prach_tb.sv``), so it
+was reverted and the test moved to the unit benches. The control bench's ``join_records`` uses a
+deadline 16 units ahead: with 12, as first tried, its 36 short correlations take longer than the
+deadline in that bench. The intake sets aside one new occasion at a time. A second new occasion
+that must wait stays in intake and holds the descriptors behind it, so ten occasions for eight
+tags, presented root 0 first, still wait until deadlines; the scheduling page (Admission) tells
+the user to present the roots that complete live occasions first.
+
+Layout
+~~~~~~
+
+Synthesis, the layout stages and the views of all four levels ran from the mended RTL in one
+build. The outlines are as frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells (release 1.2 or run 10)
+     - Routed setup / hold (router)
+     - Overflow, DRC
+     - Flow time
+   * - ``prach_lane``
+     - 20,129 (20,493)
+     - +39.2 / +9.7 ps
+     - 0, 0
+     - 2 min 48 s
+   * - ``prach_top``
+     - 35,216 (34,644)
+     - +6.8 / +7.4 ps
+     - 0, 0
+     - 12 min
+   * - ``prach_lane_dual``
+     - 27,680 (27,675)
+     - +34.2 / +9.7 ps
+     - 0, 0
+     -
+   * - ``prach_top_dual``
+     - 35,097 (34,376)
+     - +5.9 / +5.9 ps
+     - 0, 0
+     -
+
+The top's routed database read -90.0 ps and 203 slew and capacitance misses on extracted wires
+before the ECO stage, whose repair rounds brought it to +6.8 ps. The lane has 364 fewer synthesized
+cells (the ring node's request registers among them) and the top 572 more (213 flops in intake). The derivative's levels come
+from the same tree and are not signed off in this run.
+
+.. image:: ../doc/images/lane_layout.png
+
+.. image:: ../doc/images/top_congestion.png
+
+Sign-off
+~~~~~~~~
+
+Lane. ``signoff run signoff/prach_lane.toml --release`` at ``114ada7`` (the RTL of the layouts,
+later commits change tests and documents only) passed every check, and its record check held
+every figure within 2% of ``runs/signoff.csv``, so the record was not rewritten::
+
+   PASS  slack        45 of 45 items passed, 1194 s
+   PASS  mutants      2 of 2 items passed, 4217 s
+   PASS  faults       1 of 1 items passed, 256 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   slack setup/func/SS  0.049155 ns, u_engine.weight_im[0][11] to u_engine.g_multiplier[0].u_cmul.ri_high[22]
+   slack hold/func/FF   0.009753 ns
+   ir drop/VDD          0.27043 % (at most 1), 1.89 mV at clkbuf_leaf_2_core_clk
+   ir drop/VSS          0.51586 % (at most 1), 3.61 mV at _27591_
+   power total          18.09 mW on the run test=workload, mode func, corner TT
+
+Top. ``signoff run signoff/prach_top.toml --release`` on the same build (started at
+``4dd6feb``; the first start, at ``114ada7``, was killed by the kernel's out-of-memory killer
+after 25 minutes, while flat-timing diagnostics ran beside it) passed every check it reached but
+one::
+
+   PASS  bench        18 of 18 items passed, 165 s
+   PASS  mutants      2 of 2 items passed, 1286 s
+   PASS  lvs          7 of 7 items passed, 1719 s
+   PASS  power        7 of 7 items passed, 3958 s
+   FAIL  electrical   12 of 13 items passed, 4206 s
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: desc_data[42],
+           desc_data[49], desc_data[53], desc_data[83]
+   PASS  slack        45 of 45 items passed, 4211 s
+   PASS  drc          3 of 3 items passed, 4864 s
+   PASS  ir           2 of 2 items passed, 5071 s
+
+Lock, size, structure, design, equivalence, coverage, placement, crossings, gatesim, grid, rtl,
+macros, parasitics and corners passed as well. The timing audits behind the exceptions,
+constrained, clocks and sdc checks, and the routing, goals, levels and record checks, had not
+ended when the session's time ran out, so the run gave no verdict, and its figures (power, IR
+drop, slack) were not written out.
+
+The four descriptor inputs had lost their port buffers at the detail-place stage, whose setup
+repair took them out of the descriptor's input paths (``desc_data[42]`` reached an AO32 of the
+intake's landing register directly from that stage on). The ECO stage now buffers every input
+that has a load other than a buffer, at its pin, and keeps the buffer through its repair rounds
+(``62ff1ff``). On run 11's database it buffered exactly those four ports. The router then reads
++5.8 ps setup and +7.3 ps hold (+6.8 and +7.4 ps before), and the lane's final DEF is unchanged
+byte for byte, so its sign-off stands. A run of ``signoff run signoff/prach_top.toml --only
+electrical,slack,routing,lvs`` on the ECO's layout, from a folder whose ``build`` held that layout,
+passed::
+
+   PASS  lvs          7 of 7 items passed, 1176 s
+   PASS  electrical   13 of 13 items passed, 2283 s
+   PASS  slack        45 of 45 items passed, 2284 s
+
+Its timing tables give the worst setup +5.0 ps at SS (``u_report_queue.rpt_data[7]``) and
++205.3 ps at FF, hold +20.8 ps at SS and +8.3 ps at FF in the functional mode, and hold +8.3 ps
+at SS and +5.7 ps at FF in shift mode (``g_group[1].g_lane[5].u_slice.out_data[16]``). Its
+routing check had not ended when this record was written.
+
+A clean checkout of ``3974157`` rebuilt both levels with ``make handoff`` in 979 s and gave the
+first layout's netlists and final DEFs byte for byte (lane ``9818a789...``, top
+``9f2c32ff...``).
+
+Project checks
+~~~~~~~~~~~~~~
+
+``make checks`` targets on the final layouts, run one by one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lane
+     - Top
+   * - SLVT share of cells (at most 25%)
+     - 4.79%
+     - 21.98%
+   * - Hold buffers, share of cell area (at most 10%)
+     - 2.11%
+     - 5.78%
+   * - ``core_clk`` insertion / skew at SS
+     - 187.7 / 23.2 ps
+     - 423.5 / 42.4 ps
+   * - Balance of the top's registers to the lanes' (working target 25 ps)
+     -
+     - 16.2 ps
+   * - Scheduled SRAM offsets, worst miss at SS (at most 15 ps)
+     - 10.0 ps
+     - 8.0 ps
+   * - Four-state reset run (RTL and final netlists), scan shift through every chain
+     - pass
+     - pass
+   * - Floorplan, placed and routed; unit sizes against the specification; bumps
+     - pass
+     - pass
+   * - Every bench run in both simulators (22 runs), mutant proofs
+     - pass
+     - pass
+   * - Flat timing across the hierarchy, setup func SS / FF, shift SS / FF
+     -
+     - +6.8 / +257.9 ps, +8,963 / +9,282 ps setup; hold +21.3 / +7.3 ps (func), +24.5 / +7.3 ps (shift)
+
+The scheduled-offset page and the specification's unit tables were regenerated from this build.
+The flat timing check failed first, at -24.7 ps on bank 5's SRAM inputs at SS, where the top
+alone reads +7.9 ps. The capture clock's net from ``clkbuf_leaf_5__09846_``, which feeds lane 3's
+clock pin and the delay cell ahead of bank 5's SRAM clock gate, carried 1.9 fF in the check and
+25.5 fF in the top alone. OpenROAD's hierarchical link had filed the top's parasitics of every net
+on a lane pin under a twin of the net that it timed (1,207 drivers unannotated and 1,035 in part),
+so the check had timed those nets without their top-level wires, in release 1.2 too. The check now
+runs in OpenSTA, which annotates every such net (559 drivers need no wire: unused adder outputs,
+listed), and fails on any driver without its wires or with only part of them. A copy of the top's
+SPEF with that one clock net deleted fails it (``CHECK flat_func_ss FAIL unannotated``), and the
+real build passes with the figures above. The same guard was added to the view agreement
+script. In shift mode the functional inputs of the scan flops, which capture loads, meet hold by
++22.4 ps at FF and +62.6 ps at SS.
+
+Not run
+~~~~~~~
+
+The top's whole sign-off run on the ECO's layout, and with it the top's release figures, the
+project checks on that layout and ``make power-breakdown``, are the next step. The derivative's
+levels were laid out and not signed off. The view agreement ran on the first layout's views
+(``CHECK view_agreement PASS 0.5 2.0``).

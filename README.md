@@ -10,20 +10,27 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.2, signed off.** Release 1.2 gates the clock of every SRAM with its own
-enable, so the die draws 193.2 mW on the workload run where release 1.1 drew 285.0 mW. From a
-clean checkout of `b527b00`, moved to `1a0182b` (the recorded sign-off figures and pictures only)
-before the sign-off runs, `make signoff` rebuilt both levels and the sign-off command gave
-SIGNOFF PASS for each, in both modes at the SS, TT and FF corners, and `make checks` passed;
-`signoff run --release` passed on each level on those builds. This is run 08 in
-[runs/](runs/README.rst) ([record](runs/08_power.rst)), and the target table's figures come from
-it unless a row names another run. Later commits add the derivative below and leave the planned block's
-synthesized netlists and final DEFs as release 1.2 built them (rebuilt in run 09).
+**Status: release 1.2 is the signed-off product; release 1.3 is laid out, its lane is signed off
+and its top is not yet.** Release 1.3 mends five faults at the block's ports that release 1.2
+had: a fetch right behind a ring read showed valid with torn data, a read abandoned by a core
+reset left an older read valid, a release that met a section's last word lost the lane's next
+section, descriptors that joined live occasions waited behind a waiting new occasion, and a
+section that came before its occasion's first region raised no `EVT_DROP`. Both levels were laid
+out again from the mended RTL in run 11 ([record](runs/11_port_faults.rst)). The lane's
+`signoff run --release` (every check, with the release bars and the planted fault) gave SIGNOFF
+PASS with its record compared. The top's failed only its electrical check, on four descriptor
+inputs whose port buffers the placement stage's setup repair had taken out. The ECO stage now
+gives such ports their buffers back (`62ff1ff`), which changes the top's layout and leaves the
+lane's byte for byte. On the ECO's layout, `signoff run --only electrical,slack,routing,lvs` passed electrical (13 of 13), slack (45 of 45) and LVS; its routing check had not ended when this was written. The top's whole run on that layout is the next step, so the
+table below gives the lane's release 1.3 figures and the top's from run 11's first layout, or
+from the ECO's layout where a row says ECO. A clean checkout of `3974157` rebuilt both levels with `make handoff` (8 threads,
+16 minutes) and gave run 11's first netlists and final DEFs byte for byte (lane `9818a789…`, top
+`9f2c32ff…`).
 
 **The derivative with two multipliers a lane** (`prach_lane_dual`, `prach_top_dual`) builds from
-the same tree, with its own fused pass that meets its bench goal (run 10), and is not signed off
-yet. Its section below says what is
-closed and open for it. Release 1.2 stays the signed-off product.
+the same tree, with its own fused pass that meets its bench goal (run 10). Its levels were laid
+out again from the mended RTL in run 11 and are not signed off. Its section below says what is
+closed and open for it.
 
 ## Releases
 
@@ -37,11 +44,12 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 
 ## RTL freeze and outline
 
-The planned block's RTL was frozen at commit `af18d65` and changed once since, for release 1.2's
-SRAM clock gates (`58469fc`). Later commits name the products' modules and size packages and leave
-its synthesized netlists byte-identical. The outlines are fixed at their frozen sizes in the flow's
-settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.9% used at
-placement start in release 1.2 (52.7% at the freeze), and the top's die is 595.188 x 334.530 um
+The planned block's RTL was frozen at commit `af18d65` and changed twice since, for release 1.2's
+SRAM clock gates (`58469fc`) and for release 1.3's five faults at the ports (`bd801c4` to
+`4d3e358`, each with the test that failed before it). Other commits name the products' modules
+and size packages and leave its synthesized netlists byte-identical. The outlines are fixed at their frozen sizes in the flow's
+settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.7% used at
+placement start in release 1.3 (52.9% in release 1.2, 52.7% at the freeze), and the top's die is 595.188 x 334.530 um
 (1.78:1). An RTL change needs a reason from a report, a review finding or a failing test, named in
 its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as theirs.
 
@@ -49,42 +57,52 @@ its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup, functional mode, SS / FF | no negative slack | +39.6 / +316.8 ps | +10.4 / +198.1 ps | sign-off `slack`, run 08 |
-| Setup, shift mode, SS / FF | no negative slack | +6,048 / +6,374 ps | +840.4 / +871.4 ps | sign-off `slack`, run 08 |
-| Hold, functional mode, SS / FF | no negative slack | +28.6 / +10.5 ps | +13.1 / +6.6 ps | sign-off `slack`, run 08 |
-| Hold, shift mode, SS / FF | no negative slack | +21.1 / +7.4 ps | +10.1 / +6.6 ps | sign-off `slack`, run 08 |
-| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload`, run 08 |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,493 | 34,644 | sign-off `size`, run 08 |
-| Placed cells, whole block | about 224,000 | 22,619 a lane | 244,778 (eight lanes and the top's 63,826) | final DEFs, run 08 |
-| Utilization at placement start, outline | 53%, frozen outline | 52.9%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py`, run 08 |
-| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py`, run 08 |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.35% | 1.36% VDD, 1.38% VSS | sign-off `ir`, run 08 |
+| Setup, functional mode, SS / FF | no negative slack | +49.2 / +314.2 ps | +5.0 / +205.3 ps, ECO | sign-off `slack` |
+| Setup, shift mode, SS / FF | no negative slack | +6,012 / +6,349 ps | +5,558 / +6,133 ps, ECO | sign-off `slack` |
+| Hold, functional mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +20.8 / +8.3 ps, ECO | sign-off `slack` |
+| Hold, shift mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +8.3 / +5.7 ps, ECO | sign-off `slack` |
+| Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,129 | 35,200 | sign-off `size` |
+| Placed cells, whole block | about 224,000 | 22,612 a lane | pending, eight lanes and the top | final DEFs |
+| Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py` |
+| Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py` |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.27% VDD, 0.52% VSS | pass, first layout; figures pending | sign-off `ir` |
 | Power, typical corner, workload run, release 1.1 (run 07) | | 26.54 mW | 285.0 mW die, 72.7 mW the top's own | sign-off `power`, run 07 |
-| Power, typical corner, workload run, release 1.2 | die at most 256 mW (aim: 10% below release 1.1) | 18.00 mW | 193.2 mW die, 49.3 mW the top's own | sign-off `power`, `scripts/power_breakdown.py`, run 08 |
-| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs`, run 08 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical`, run 08 |
-| Registers on port paths | 5% of the period from their mean | pass | pass | sign-off `clocks`, run 08 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 26 of 30, 20 of 20 | sign-off `mutants`, run 08 |
-| Coverage, lines / branches | 90% | 99.9% / 99.6% | 99.3% / 98.7% | sign-off `coverage`, run 08 |
-| `core_clk` insertion at SS | 350 ps / 595 ps | 193.8 ps | 439.3 ps | `scripts/check_clock.py`, run 08 |
-| Skew at SS | 80 ps / 100 ps | 19.9 ps | 46.6 ps | `scripts/check_clock.py`, run 08 |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 22.3 ps | `scripts/check_clock.py`, run 08 |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 5.5 ps | 6.9 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst), run 08 |
-| SLVT share of cells | 25% | 3.8% | 22.0% | `scripts/check_slvt.py`, run 08 |
-| Hold buffers, share of cell area | 10% | 1.5% | 5.3% | `scripts/check_hold_buffers.py`, run 08 |
-| Flat timing across the hierarchy, between registers | no negative slack | setup +13.6 ps at SS; hold +7.8 ps (func FF), +9.7 ps (shift FF) | | `scripts/flat_timing.tcl`, run 08 |
-| Lane views against flat timing | view at most 2 ps optimistic | | 0.9 ps | `scripts/view_agreement.tcl`, on release 1.2 after run 08 |
-| Scan chains flushed, final netlists | every bit | 6 chains, 5,222 flops | 12 chains, 49,747 flops | `tools/scan_shift.sh`, run 08 |
-| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh`, run 08 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `make signoff`, run 08 |
+| Power, typical corner, workload run | die at most 256 mW (aim: 10% below release 1.1) | 18.09 mW | pending | sign-off `power`, `scripts/power_breakdown.py` |
+| DRC and LVS | clean | pass | pass, first layout; LVS also on the ECO's | sign-off `drc`, `lvs` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass, ECO (first layout: four ports without a buffer) | sign-off `electrical` |
+| Registers on port paths | 5% of the period from their mean | pass | pending | sign-off `clocks` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
+| Coverage, lines / branches | 90% | 99.9% / 99.5% | pass, first layout | sign-off `coverage` |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 187.7 ps | 423.5 ps | `scripts/check_clock.py` |
+| Skew at SS | 80 ps / 100 ps | 23.2 ps | 42.4 ps | `scripts/check_clock.py` |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 16.2 ps | `scripts/check_clock.py` |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 10.0 ps | 8.0 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
+| SLVT share of cells | 25% | 4.79% | 21.98% | `scripts/check_slvt.py` |
+| Hold buffers, share of cell area | 10% | 2.11% | 5.78% | `scripts/check_hold_buffers.py` |
+| Flat timing across the hierarchy, between registers | no negative slack | setup +6.8 ps at SS; hold +7.3 ps (func and shift FF) | | `scripts/flat_timing.tcl` |
+| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps, first layout | `scripts/view_agreement.tcl` |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,212 flops | 12 chains, 49,878 flops | `tools/scan_shift.sh` |
+| Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | not signed off: the first layout failed `electrical` (four port buffers), the whole run on the ECO's layout is pending | `signoff run --release` |
 
-The whole block holds 244,778 placed cells in release 1.2 against the plan's estimate of about
-224,000. As the specification gives it (section Units), the number of complex multipliers in each
+The whole block held 244,778 placed cells in release 1.2 against the plan's estimate of about
+224,000 (release 1.3's count waits for its top's sign-off). As the specification gives it (section Units), the number of complex multipliers in each
 lane is set to whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One gives
-244,778 and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
+244,778 (release 1.2) and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
 in run 10, 27,704 in run 09), so it stays 1.
 
 ## Closed and open
+
+Closed in run 11, for release 1.3 ([record](runs/11_port_faults.rst)): the five faults at the ports, each
+with a unit-bench test that fails on release 1.2's RTL (the ring, decompressor and control unit
+benches; the block's testbench is locked and takes no new case), the documents' gaps that a
+reader verifying the block from them had to guess at (interface, scheduling, registers and
+resets), the interface's wrong bound for a burst into the ingress FIFO, and a fault of the
+project's flat timing check, which timed every top net on a lane pin without its top-level wires
+(1,207 drivers unannotated and 1,035 in part, release 1.2's flat figures among them). It now runs
+in OpenSTA and fails on any driver without its wires. No ECO or metal-change script of an earlier
+release stands outside the flow: the ECO is the flow's own scripted stage.
 
 Closed in release 1.2 ([run 08](runs/08_power.rst)): the power breakdown asked for by the die's
 285 mW, by class and by unit (`make power-breakdown`), and its main cause, the SRAMs' clock pins,
@@ -115,29 +133,34 @@ hand-off views built by `make handoff` and compared with flat timing.
 Open, with their reasons:
 
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
-  (22.3 ps, 18.3 ps in release 1.1). The spread across both levels is 46.6 ps at the top and
-  19.9 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
+  (16.2 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
+  23.2 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
 - Hold in capture is not held by design. Capture is not timed by the sign-off, and the project's
-  flat timing in shift mode times every scan flop's functional input: on release 1.2 all meet
-  hold (+16.5 ps at FF), on release 1.1 four overflow-synchronizer first stages missed by up to
+  flat timing in shift mode times every scan flop's functional input: on release 1.3 all meet
+  hold (+22.4 ps at FF), on release 1.1 four overflow-synchronizer first stages missed by up to
   -13.1 ps, because the fronthaul trees are not balanced to `core_clk` at the lanes' pins. A
   later layout can miss again, and the [integration notes](doc/integration.rst) (section
   Capture) tell the test engineer to read each release's flat timing.
-- The die's power is 39 mW over the specification's estimate of 154 mW. Of its 193.2 mW,
+- The die's power is 39 mW (release 1.2; release 1.3's top figure is pending) over the specification's estimate of 154 mW. Of release 1.2's 193.2 mW,
   81.6 mW is the SRAMs' fixed share, 28.1 mW the SRAMs' clock pins in cycles with an access
   (the scratch banks, 56% of cycles), 18.9 mW the pass-through, whose data toggle whether valid
   or not, as its interface specifies, and 15.7 mW the clock trees, the top's sized by the balance
   above. None of these was changed in release 1.2.
 - `scripts/ir_breakdown.py` reads VSS up to 30% low against the sign-off IR step, over its own
   15% tolerance, so its VSS split is indicative only.
-- The mutant checks leave five survivors in the lane's draw and four in the top's, within the
-  bar. None is caught by the bench. Two are proved equal to the design by the equivalence
+- Descriptor intake sets aside one new occasion at a time. A second new occasion that must wait
+  for a tag, root records or profiles stays in intake and holds the descriptors behind it, so
+  ten occasions for eight tags presented root 0 first still wait until deadlines. The scheduling
+  page (Admission) tells you to present the roots that complete live occasions first.
+- The mutant checks leave seven survivors in the lane's draw and four in the top's, within the
+  bar (run 11). Two of the lane's, new with release 1.3's mends, are caught by the decompressor's
+  unit bench. None is caught by the sign-off bench. Two are proved equal to the design by the equivalence
   checker, one fails the four-state reset run, and six rest on written arguments in the
   [design review](doc/design_review.rst), because the checker gave no verdict, found a
   difference only outside the specified inputs, or can't compare the SRAM pins where they
   differ.
 - The four-state reset run can't show a lost reset of the engine sequencer's `read_single`
-  (lane draw 102), because the RTL decodes its idle state from unknown values.
+  (lane draw 103 of run 11), because the RTL decodes its idle state from unknown values.
 
 ## The derivative with two multipliers a lane
 
@@ -152,7 +175,12 @@ stage 1's halving (specification, section Throughput, Fused pass), so it keeps i
 IFFT control, multiplier, tone slots and lane control in `rtl/dual`, which its design files list
 in place of the planned ones. `make handoff-dual` builds its hand-off views, `make signoff-dual`
 its sign-off, and `make checks-dual` its project checks. Its figures below come from run 10
-([record](runs/10_fused_pass.rst)), layouts and sign-off runs of the RTL of `1542abd`.
+([record](runs/10_fused_pass.rst)), layouts and sign-off runs of the RTL of `1542abd`. Run 11
+laid both levels out again from the RTL with release 1.3's five mends, which the derivative
+shares (its lane control in `rtl/dual` included), in the same build as the planned block: the
+router gives the lane +34.2 ps setup and +9.7 ps hold, and the top +5.9 ps and +5.9 ps, with no
+overflow and no routing violation. Those layouts are not signed off, so the sign-off figures
+below are of run 10's layouts, without the mends.
 
 **RTL.** The derivative's RTL was frozen at `70cd136` (run 09) and changed once since, for the
 exact fused pass (`1542abd`), because the goals check of run 09 measured 5,632 cycles and the
@@ -236,8 +264,8 @@ through stitched placement with its equivalence proof, early sign-off of both it
 floorplan check of its placed lane, and its quick project checks (`make checks-dual-ci`). The
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
-output goes to `build/`. A fresh clone of `4a434ea` passed `.ci/run` with an empty HOME in 3,428 s (57 minutes), while
-other runs shared the machine; later commits change only documents. The aim of about 40 minutes
+output goes to `build/`. A fresh clone of `41c495f` passed `.ci/run` with an empty HOME in 3,236 s (54 minutes), while
+other runs shared the machine; later commits change documents, mutant patches and the flat timing check, none of which CI runs. The aim of about 40 minutes
 for both products is not shown.
 
 ## Documents
