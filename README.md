@@ -265,7 +265,7 @@ floorplan check of its placed lane, and its quick project checks (`make checks-d
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
 output goes to `build/`. A fresh clone of `41c495f` passed `.ci/run` with an empty HOME in 3,236 s (54 minutes), while
-other runs shared the machine; later commits change documents, mutant patches and the flat timing check, none of which CI runs. The aim of about 40 minutes
+other runs shared the machine; later commits change documents, mutant patches, the flat timing check and the ECO stage, none of which CI runs. The aim of about 40 minutes
 for both products is not shown.
 
 ## Documents
