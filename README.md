@@ -132,6 +132,11 @@ hand-off views built by `make handoff` and compared with flat timing.
 
 Open, with their reasons:
 
+- Release 1.3's top is not signed off. Its first layout failed only the electrical check of the
+  sign-off checks that ended (four descriptor inputs without a port buffer), the ECO stage now
+  restores those buffers, and on the ECO's layout the electrical, slack and LVS checks pass. Its
+  whole `--release` run, `make checks` and `make power-breakdown` on that layout are the next
+  step, and the release row, the top's power, IR drop and placed cells come from them.
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
   (16.2 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
   23.2 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
