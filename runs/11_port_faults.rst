@@ -150,11 +150,12 @@ passed::
    PASS  lvs          7 of 7 items passed, 1176 s
    PASS  electrical   13 of 13 items passed, 2283 s
    PASS  slack        45 of 45 items passed, 2284 s
+   PASS  routing      6 of 6 items passed, 2955 s
+   SIGNOFF PARTIAL prach_top (not signed off): 4 passed
 
 Its timing tables give the worst setup +5.0 ps at SS (``u_report_queue.rpt_data[7]``) and
 +205.3 ps at FF, hold +20.8 ps at SS and +8.3 ps at FF in the functional mode, and hold +8.3 ps
-at SS and +5.7 ps at FF in shift mode (``g_group[1].g_lane[5].u_slice.out_data[16]``). Its
-routing check had not ended when this record was written.
+at SS and +5.7 ps at FF in shift mode (``g_group[1].g_lane[5].u_slice.out_data[16]``).
 
 A clean checkout of ``3974157`` rebuilt both levels with ``make handoff`` in 979 s and gave the
 first layout's netlists and final DEFs byte for byte (lane ``9818a789...``, top

@@ -21,7 +21,7 @@ out again from the mended RTL in run 11 ([record](runs/11_port_faults.rst)). The
 PASS with its record compared. The top's failed only its electrical check, on four descriptor
 inputs whose port buffers the placement stage's setup repair had taken out. The ECO stage now
 gives such ports their buffers back (`62ff1ff`), which changes the top's layout and leaves the
-lane's byte for byte. On the ECO's layout, `signoff run --only electrical,slack,routing,lvs` passed electrical (13 of 13), slack (45 of 45) and LVS; its routing check had not ended when this was written. The top's whole run on that layout is the next step, so the
+lane's byte for byte. On the ECO's layout, `signoff run --only electrical,slack,routing,lvs` passed all four: electrical (13 of 13), slack (45 of 45), routing (6 of 6) and LVS. The top's whole run on that layout is the next step, so the
 table below gives the lane's release 1.3 figures and the top's from run 11's first layout, or
 from the ECO's layout where a row says ECO. A clean checkout of `3974157` rebuilt both levels with `make handoff` (8 threads,
 16 minutes) and gave run 11's first netlists and final DEFs byte for byte (lane `9818a789…`, top
@@ -134,7 +134,8 @@ Open, with their reasons:
 
 - Release 1.3's top is not signed off. Its first layout failed only the electrical check of the
   sign-off checks that ended (four descriptor inputs without a port buffer), the ECO stage now
-  restores those buffers, and on the ECO's layout the electrical, slack and LVS checks pass. Its
+  restores those buffers, and on the ECO's layout the electrical, slack, routing and LVS checks
+  pass. Its
   whole `--release` run, `make checks` and `make power-breakdown` on that layout are the next
   step, and the release row, the top's power, IR drop and placed cells come from them.
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
