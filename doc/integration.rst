@@ -4,12 +4,13 @@ Integration notes
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
-draws 193 mW where release 1.1 drew 285 mW. The layouts are those of run 11, built from the current RTL inside the same outlines and with
-the same pins and power grid, and the layout figures on this page come from its first layout.
-The ECO stage then gave four descriptor inputs of the top their port buffers back, which the
-figures here don't include. Some figures come from older runs, each named where it is given: the
-top's power and IR drop (run 08), and the comparison of the timing views with flat timing
-(run 05). The README's target table and its list of what stays open give the current state.
+draws 193 mW where release 1.1 drew 285 mW. The layouts are those of release 1.3 (run 11), built
+from the current RTL inside the same outlines and with the same pins and power grid. Most layout
+figures on this page come from run 11's first layout; the ECO stage then gave four descriptor
+inputs of the top their port buffers back, and the top's power and IR drop below come from the
+release run on that ECO layout, and the comparison of the timing views with flat timing from
+that layout too. Where a figure comes from an older run, it names that run. The README's target
+table and its list of what stays open give the current state.
 
 Outline and floorplan
 ---------------------
@@ -813,20 +814,24 @@ sign-off's figure at the typical corner (0.7 V) with the activity of the workloa
      - 18.09 mW, 11.80 mW of it in the four SRAMs (7.80 mW their fixed share)
      - lane, run 11
    * - Block, the eight lanes included
-     - 193.2 mW (276 mA at 0.7 V), each lane counted at the 18.00 mW of its own run, the top's own
-       cells and SRAMs 49.3 mW
-     - top, run 08
+     - 193.8 mW (277 mA at 0.7 V), each lane counted at the 18.09 mW of its own run, the top's own
+       cells and SRAMs 49.1 mW
+     - top, run 11
    * - Static drop inside a lane, from its M6 pins (limit 1.0%)
      - 0.27% ``VDD`` (1.89 mV), 0.52% ``VSS`` (3.61 mV)
      - lane, run 11
    * - Static drop at the top, from the bumps to the lanes' pins and the top's cells (limit 2.0%)
-     - 1.36% ``VDD`` (9.54 mV) and 1.38% ``VSS`` (9.67 mV)
-     - top, run 08
+     - 1.31% ``VDD`` (9.16 mV) and 1.64% ``VSS`` (11.5 mV)
+     - top, run 11
 
 Release 1.1 (run 07) drew 26.54 mW a lane and 285.0 mW for the block, with 1.68% ``VDD`` and
 1.54% ``VSS`` at the top, because every SRAM was clocked in every cycle. A cell in a lane sees
-both drops in series, at most 0.52% + 1.38% = 1.90% of the supply, with the top's figure from
-run 08. Run 08 gives the power by class and by unit.
+both drops in series, at most 0.52% + 1.64% = 2.16% of the supply in release 1.3 (run 11).
+Release 1.2 drew 193.2 mW with 1.36% ``VDD`` and 1.38% ``VSS`` at the top (run 08). ``make
+power-breakdown`` splits each level's figure by class and by unit: in release 1.3 the SRAMs'
+fixed share is 81.6 mW of the die's 193.8 mW, their clock pins 28.1 mW, the clock trees 16.9 mW
+(5.27 mW the top's, 1.46 mW a lane's) and the top's repeaters on long nets, most of them on the
+pass-through, 14.7 mW.
 
 The power grid assumes bumps on a 70 um square array centred on the block, 9 columns by 5 rows
 (x = 17.594 + 70k um, y = 27.265 + 70k um), with ``VDD`` and ``VSS`` alternating and ``VDD`` at
@@ -956,10 +961,12 @@ The scheduled SRAM clocks, with each path, reason and arrival at both corners, a
 :doc:`scheduled_offsets`.
 
 ``make view-agreement`` compares the top timed flat (the lane's netlist and SPEF under each lane)
-with the top timed on the lane's timing view, on the run 05 layouts, at SS and FF in both modes.
-Paths between the top and a lane agree within 3.7 ps, and the view is never more than 0.5 ps more
-optimistic than flat (limit 2 ps). Port paths differ by 7 to 14 ps either way, because the port
+with the top timed on the lane's timing view, on the release 1.3 layouts (run 11, the ECO's top,
+from a clean checkout of ``365df1e``), at SS and FF in both modes. In the functional mode, paths
+between the top and a lane agree within 1.2 ps, and the view is never more than 0.5 ps more
+optimistic than flat (limit 2 ps). Port paths differ by up to 8.6 ps either way, because the port
 budgets refer to the mean register arrival, which in the flat design includes the lanes'
-registers (477.1 against 490.4 ps at SS in ``func``). Lane-to-lane hold in shift mode is 33 ps
-more pessimistic on the view, because a clock gate with ``scan_en`` at 1 leaves a register
-untimed when flat. TT was not compared.
+registers. In shift mode, lane-to-lane hold is 22 to 26 ps more pessimistic on the view, because
+a clock gate with ``scan_en`` at 1 leaves a register untimed when flat, and top-to-lane setup is
+up to 28 ps more pessimistic on the view, with over 9 ns to spare (its cause was not studied).
+TT was not compared.

@@ -180,8 +180,8 @@ The number of complex multipliers in each lane is the package constant ``CMUL_PE
 hardened lane needs no parameter override. With one multiplier the correlator and the IFFT share
 it. With two, the correlate pass takes two tones a cycle (see Throughput). The constant is
 planned at 1. After the first synthesis it is set to whichever of 1 and 2 brings the whole design
-nearest 224,000 cells. Counted as placed cells, as the introduction counts them, 1 gives 244,778
-in release 1.2 (run 08) and 2 gives about 285,000 (the derivative's lane placed at 27,704 cells
+nearest 224,000 cells. Counted as placed cells, as the introduction counts them, 1 gives 245,828
+in release 1.3 (run 11; 244,778 in release 1.2) and 2 gives about 285,000 (the derivative's lane placed at 27,704 cells
 in run 09), so the constant stays 1. Counted as synthesized cells, 2 would come nearer (about
 230,000 against 196,232).
 

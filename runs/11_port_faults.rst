@@ -161,44 +161,110 @@ A clean checkout of ``3974157`` rebuilt both levels with ``make handoff`` in 979
 first layout's netlists and final DEFs byte for byte (lane ``9818a789...``, top
 ``9f2c32ff...``).
 
+Top, the ECO's layout, whole runs. ``make handoff-lane handoff-top`` at ``c908d02`` (8 threads)
+gave the lane's final DEF unchanged (``9818a789...``) and the ECO's top (``d4efa44f...``). A
+whole ``signoff run signoff/prach_top.toml --release -j 10`` on it, with the project's clock,
+SLVT, offset, floorplan, scan and four-state checks run beside it, passed every check but the
+record::
+
+   PASS  lvs          7 of 7 items passed, 4536 s
+   PASS  electrical   13 of 13 items passed, 3690 s
+   PASS  slack        45 of 45 items passed, 3694 s
+   PASS  drc          3 of 3 items passed, 7991 s
+   PASS  routing      6 of 6 items passed, 8722 s
+   FAIL  record       15 of 16 items passed, 0 s
+           fail timed_endpoints: 38926, recorded as 38030 (within 761)
+   SIGNOFF FAIL prach_top (not signed off): 29 passed; failed: record
+
+The timed endpoints rose by 896 (2.4%), the intake's 213 new flops and their fan-in among them:
+a change that the record is meant to show, not a fault. ``signoff run signoff/prach_top.toml
+--only constrained --record`` renewed that figure alone in ``runs/signoff.csv`` (``6d5a74c``); the
+other fifteen were within 2% of release 1.2's and were left as they stand. The release run was
+then started again on the same build at ``6d5a74c``; its result is not part of this record yet.
+
+During the first of these runs, ``make check-flat FLOW_THREADS=4`` was started beside it in the
+same checkout. The flow's stamps record the thread count, so make ran every stage of both levels
+again at 4 threads into the same build, from synthesis to the views. Every netlist, final DEF,
+SPEF and timing view came out byte for byte as the 8-thread build's, and the GDS stage, whose
+input was unchanged, did not run (lane ``9818a789...``,
+top ``d4efa44f...``). The sign-off run had exported its own copy of the layout at its start and
+read it from there.
+
+A clean checkout of ``365df1e`` rebuilt both levels with ``make handoff`` (8 threads) in 952 s and
+gave the ECO's layout: netlists, final DEFs, GDS and every hand-off file byte for byte (lane
+``9818a789...``, top ``d4efa44f...``). The pictures of the top (``doc/images/top_layout.png``,
+``prach_top_floorplan.png``) were drawn again from that build by ``make images``; the lane's are
+unchanged.
+
 Project checks
 ~~~~~~~~~~~~~~
 
-``make checks`` targets on the final layouts, run one by one:
+``make checks`` targets, run one by one on the first layout and again on the ECO's layout (the
+lane's layout is the same in both):
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Lane
-     - Top
+     - Top, first layout
+     - Top, ECO's layout
    * - SLVT share of cells (at most 25%)
      - 4.79%
      - 21.98%
+     - 21.99%
    * - Hold buffers, share of cell area (at most 10%)
      - 2.11%
+     - 5.78%
      - 5.78%
    * - ``core_clk`` insertion / skew at SS
      - 187.7 / 23.2 ps
      - 423.5 / 42.4 ps
+     - 423.5 / 42.4 ps
    * - Balance of the top's registers to the lanes' (working target 25 ps)
      -
      - 16.2 ps
+     - 16.1 ps
    * - Scheduled SRAM offsets, worst miss at SS (at most 15 ps)
      - 10.0 ps
      - 8.0 ps
+     - 8.0 ps, page regenerated
    * - Four-state reset run (RTL and final netlists), scan shift through every chain
+     - pass
      - pass
      - pass
    * - Floorplan, placed and routed; unit sizes against the specification; bumps
      - pass
      - pass
-   * - Every bench run in both simulators (22 runs), mutant proofs
+     - pass
+   * - Every bench run in both simulators (22 runs), bench lists, mutant proofs
+     - pass
      - pass
      - pass
    * - Flat timing across the hierarchy, setup func SS / FF, shift SS / FF
      -
-     - +6.8 / +257.9 ps, +8,963 / +9,282 ps setup; hold +21.3 / +7.3 ps (func), +24.5 / +7.3 ps (shift)
+     - +6.8 / +257.9 ps, +8,963 / +9,282 ps
+     - +5.9 / +258.9 ps, +8,963 / +9,282 ps
+   * - Flat timing, hold func SS / FF, shift SS / FF
+     -
+     - +21.3 / +7.3 ps, +24.5 / +7.3 ps
+     - +21.3 / +7.3 ps, +24.5 / +7.3 ps
+   * - Lane views against flat timing (at most 2 ps optimistic)
+     -
+     - 0.5 ps
+     - 0.5 ps, clean checkout of ``365df1e``
+
+On the ECO's layout the four port buffers moved the bank clocks' arrivals by up to 1.8 ps, so the
+scheduled-offset page differed from the layout and ``make check-offsets`` failed until the page
+was regenerated (``365df1e``). The flat timing check ran at 4 threads; the view agreement ran in
+the clean checkout of ``365df1e``, 41 minutes beside the record run.
+
+``make power-breakdown`` on the first whole run's report (the same layout) splits the die's
+193.78 mW: the SRAMs' fixed share 81.6 mW (7.80 mW a lane, 19.20 mW the top's banks), their
+clock pins 28.1 mW (3.43 mW a lane, 0.70 mW the top's), the clock trees 16.9 mW (1.46 mW a lane,
+5.27 mW the top's), the top's repeaters on long nets 14.70 mW and its port buffers 1.01 mW, and
+leakage 5.6 mW. Against release 1.2 (run 08) the SRAM shares are unchanged and the die draws
+0.5 mW more.
 
 The scheduled-offset page and the specification's unit tables were regenerated from this build.
 The flat timing check failed first, at -24.7 ps on bank 5's SRAM inputs at SS, where the top
@@ -217,7 +283,6 @@ script. In shift mode the functional inputs of the scan flops, which capture loa
 Not run
 ~~~~~~~
 
-The top's whole sign-off run on the ECO's layout, and with it the top's release figures, the
-project checks on that layout and ``make power-breakdown``, are the next step. The derivative's
-levels were laid out and not signed off. The view agreement ran on the first layout's views
-(``CHECK view_agreement PASS 0.5 2.0``).
+The top's release run after the record's renewal, at ``6d5a74c``, had not ended when this record
+was written. ``make checks`` ran as its targets one by one, and ``make power-breakdown`` as its
+script on the first whole run's report. The derivative's levels were laid out and not signed off.

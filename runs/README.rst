@@ -279,3 +279,13 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - n/a
      - :doc:`11_port_faults`
+   * - 11e
+     - top
+     - sign-off, ECO stage's port buffers (release 1.3)
+     - +5.0
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 8,411
+     - :doc:`11_port_faults`

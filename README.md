@@ -10,22 +10,25 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.2 is the signed-off product; release 1.3 is laid out, its lane is signed off
-and its top is not yet.** Release 1.3 mends five faults at the block's ports that release 1.2
-had: a fetch right behind a ring read showed valid with torn data, a read abandoned by a core
-reset left an older read valid, a release that met a section's last word lost the lane's next
-section, descriptors that joined live occasions waited behind a waiting new occasion, and a
-section that came before its occasion's first region raised no `EVT_DROP`. Both levels were laid
-out again from the mended RTL in run 11 ([record](runs/11_port_faults.rst)). The lane's
-`signoff run --release` (every check, with the release bars and the planted fault) gave SIGNOFF
-PASS with its record compared. The top's failed only its electrical check, on four descriptor
-inputs whose port buffers the placement stage's setup repair had taken out. The ECO stage now
-gives such ports their buffers back (`62ff1ff`), which changes the top's layout and leaves the
-lane's byte for byte. On the ECO's layout, `signoff run --only electrical,slack,routing,lvs` passed all four: electrical (13 of 13), slack (45 of 45), routing (6 of 6) and LVS. The top's whole run on that layout is the next step, so the
-table below gives the lane's release 1.3 figures and the top's from run 11's first layout, or
-from the ECO's layout where a row says ECO. A clean checkout of `3974157` rebuilt both levels with `make handoff` (8 threads,
-16 minutes) and gave run 11's first netlists and final DEFs byte for byte (lane `9818a789…`, top
-`9f2c32ff…`).
+**Status: release 1.2 is the signed-off product; release 1.3's lane is signed off, and its top
+has passed every check of a whole release run but the record, whose figure was then renewed.**
+Release 1.3 mends five faults at the block's ports that release 1.2 had: a fetch right behind a
+ring read showed valid with torn data, a read abandoned by a core reset left an older read valid,
+a release that met a section's last word lost the lane's next section, descriptors that joined
+live occasions waited behind a waiting new occasion, and a section that came before its
+occasion's first region raised no `EVT_DROP`. Both levels were laid out again from the mended RTL
+in run 11 ([record](runs/11_port_faults.rst)). The lane's `signoff run --release` (every check,
+with the release bars and the planted fault) at `114ada7` gave SIGNOFF PASS with its record
+compared. The top's first layout failed only its electrical check, on four descriptor inputs whose
+port buffers the placement stage's setup repair had taken out; the ECO stage now gives such ports
+their buffers back (`62ff1ff`), which changed the top's layout and left the lane's byte for byte.
+The top's whole `signoff run --release` on the ECO's layout (at `c908d02`) passed 29 checks and
+failed only `record`: its timed endpoints were 2.4% over release 1.2's (the bar is 2%), the
+intake's 213 new flops among them. `signoff run --only constrained --record` renewed that figure
+(`6d5a74c`), and the top's release run at `6d5a74c` is the step that remains; until it passes,
+release 1.3 is not signed off. A clean checkout of `365df1e` rebuilt both levels with `make
+handoff` (8 threads, 16 minutes) and gave the netlists, final DEFs, GDS and hand-off views of
+those runs byte for byte (lane `9818a789…`, top `d4efa44f…`). The figures below come from them.
 
 **The derivative with two multipliers a lane** (`prach_lane_dual`, `prach_top_dual`) builds from
 the same tree, with its own fused pass that meets its bench goal (run 10). Its levels were laid
@@ -57,39 +60,39 @@ its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup, functional mode, SS / FF | no negative slack | +49.2 / +314.2 ps | +5.0 / +205.3 ps, ECO | sign-off `slack` |
-| Setup, shift mode, SS / FF | no negative slack | +6,012 / +6,349 ps | +5,558 / +6,133 ps, ECO | sign-off `slack` |
-| Hold, functional mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +20.8 / +8.3 ps, ECO | sign-off `slack` |
-| Hold, shift mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +8.3 / +5.7 ps, ECO | sign-off `slack` |
+| Setup, functional mode, SS / FF | no negative slack | +49.2 / +314.2 ps | +5.0 / +205.3 ps | sign-off `slack` |
+| Setup, shift mode, SS / FF | no negative slack | +6,012 / +6,349 ps | +5,558 / +6,133 ps | sign-off `slack` |
+| Hold, functional mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +20.8 / +8.3 ps | sign-off `slack` |
+| Hold, shift mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +8.3 / +5.7 ps | sign-off `slack` |
 | Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
 | Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,129 | 35,200 | sign-off `size` |
-| Placed cells, whole block | about 224,000 | 22,612 a lane | pending, eight lanes and the top | final DEFs |
+| Placed cells, whole block | about 224,000 | 22,612 a lane | 245,828 (eight lanes and the top's 64,932) | sign-off `placement`, run 11 |
 | Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py` |
 | Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py` |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.27% VDD, 0.52% VSS | pass, first layout; figures pending | sign-off `ir` |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.27% VDD, 0.52% VSS | 1.31% VDD, 1.64% VSS | sign-off `ir` |
 | Power, typical corner, workload run, release 1.1 (run 07) | | 26.54 mW | 285.0 mW die, 72.7 mW the top's own | sign-off `power`, run 07 |
-| Power, typical corner, workload run | die at most 256 mW (aim: 10% below release 1.1) | 18.09 mW | pending | sign-off `power`, `scripts/power_breakdown.py` |
-| DRC and LVS | clean | pass | pass, first layout; LVS also on the ECO's | sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass, ECO (first layout: four ports without a buffer) | sign-off `electrical` |
-| Registers on port paths | 5% of the period from their mean | pass | pending | sign-off `clocks` |
+| Power, typical corner, workload run | die at most 256 mW (aim: 10% below release 1.1) | 18.09 mW | 193.8 mW die, 49.1 mW the top's own | sign-off `power`, `scripts/power_breakdown.py` |
+| DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass (run 11's first layout: four ports without a buffer) | sign-off `electrical` |
+| Registers on port paths | 5% of the period from their mean | pass | pass, 18.8 ps at most (`core_clk`, SS) | sign-off `clocks` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
-| Coverage, lines / branches | 90% | 99.9% / 99.5% | pass, first layout | sign-off `coverage` |
+| Coverage, lines / branches | 90% | 99.9% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
 | `core_clk` insertion at SS | 350 ps / 595 ps | 187.7 ps | 423.5 ps | `scripts/check_clock.py` |
 | Skew at SS | 80 ps / 100 ps | 23.2 ps | 42.4 ps | `scripts/check_clock.py` |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 16.2 ps | `scripts/check_clock.py` |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 16.1 ps | `scripts/check_clock.py` |
 | Scheduled SRAM clocks, worst miss at SS | 15 ps | 10.0 ps | 8.0 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
-| SLVT share of cells | 25% | 4.79% | 21.98% | `scripts/check_slvt.py` |
+| SLVT share of cells | 25% | 4.79% | 21.99% | `scripts/check_slvt.py` |
 | Hold buffers, share of cell area | 10% | 2.11% | 5.78% | `scripts/check_hold_buffers.py` |
-| Flat timing across the hierarchy, between registers | no negative slack | setup +6.8 ps at SS; hold +7.3 ps (func and shift FF) | | `scripts/flat_timing.tcl` |
-| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps, first layout | `scripts/view_agreement.tcl` |
+| Flat timing across the hierarchy, between registers | no negative slack | | setup +5.9 ps at SS; hold +7.3 ps (func and shift FF) | `scripts/flat_timing.tcl` |
+| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl` |
 | Scan chains flushed, final netlists | every bit | 6 chains, 5,212 flops | 12 chains, 49,878 flops | `tools/scan_shift.sh` |
 | Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | not signed off: the first layout failed `electrical` (four port buffers), the whole run on the ECO's layout is pending | `signoff run --release` |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF FAIL at `c908d02`: 29 passed, `record` failed (timed endpoints, since renewed); the release run at `6d5a74c` is pending | `signoff run --release` |
 
-The whole block held 244,778 placed cells in release 1.2 against the plan's estimate of about
-224,000 (release 1.3's count waits for its top's sign-off). As the specification gives it (section Units), the number of complex multipliers in each
-lane is set to whichever of 1 and 2 brings the whole design nearest 224,000 placed cells. One gives
-244,778 (release 1.2) and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
+The whole block holds 245,828 placed cells in release 1.3 (244,778 in release 1.2) against the
+plan's estimate of about 224,000. As the specification gives it (section Units), the number of
+complex multipliers in each lane is set to whichever of 1 and 2 brings the whole design nearest
+224,000 placed cells. One gives 245,828 (release 1.3) and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
 in run 10, 27,704 in run 09), so it stays 1.
 
 ## Closed and open
@@ -101,8 +104,11 @@ reader verifying the block from them had to guess at (interface, scheduling, reg
 resets), the interface's wrong bound for a burst into the ingress FIFO, and a fault of the
 project's flat timing check, which timed every top net on a lane pin without its top-level wires
 (1,207 drivers unannotated and 1,035 in part, release 1.2's flat figures among them). It now runs
-in OpenSTA and fails on any driver without its wires. No ECO or metal-change script of an earlier
-release stands outside the flow: the ECO is the flow's own scripted stage.
+in OpenSTA and fails on any driver without its wires. The top's first layout lost four port
+buffers to the placement stage's setup repair; the ECO stage now restores a buffer at every input
+that meets logic directly, and every check of the top's sign-off but the record passes on that
+layout. No ECO or metal-change
+script of an earlier release stands outside the flow: the ECO is the flow's own scripted stage.
 
 Closed in release 1.2 ([run 08](runs/08_power.rst)): the power breakdown asked for by the die's
 285 mW, by class and by unit (`make power-breakdown`), and its main cause, the SRAMs' clock pins,
@@ -132,14 +138,10 @@ hand-off views built by `make handoff` and compared with flat timing.
 
 Open, with their reasons:
 
-- Release 1.3's top is not signed off. Its first layout failed only the electrical check of the
-  sign-off checks that ended (four descriptor inputs without a port buffer), the ECO stage now
-  restores those buffers, and on the ECO's layout the electrical, slack, routing and LVS checks
-  pass. Its
-  whole `--release` run, `make checks` and `make power-breakdown` on that layout are the next
-  step, and the release row, the top's power, IR drop and placed cells come from them.
+- Release 1.3's top is not signed off until its release run at `6d5a74c`, after the renewed
+  record, gives SIGNOFF PASS.
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
-  (16.2 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
+  (16.1 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
   23.2 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
 - Hold in capture is not held by design. Capture is not timed by the sign-off, and the project's
   flat timing in shift mode times every scan flop's functional input: on release 1.3 all meet
@@ -147,7 +149,8 @@ Open, with their reasons:
   -13.1 ps, because the fronthaul trees are not balanced to `core_clk` at the lanes' pins. A
   later layout can miss again, and the [integration notes](doc/integration.rst) (section
   Capture) tell the test engineer to read each release's flat timing.
-- The die's power is 39 mW (release 1.2; release 1.3's top figure is pending) over the specification's estimate of 154 mW. Of release 1.2's 193.2 mW,
+- The die's power, 193.8 mW in release 1.3 (193.2 mW in release 1.2), is 40 mW over the
+  specification's estimate of 154 mW. Of release 1.2's 193.2 mW,
   81.6 mW is the SRAMs' fixed share, 28.1 mW the SRAMs' clock pins in cycles with an access
   (the scratch banks, 56% of cycles), 18.9 mW the pass-through, whose data toggle whether valid
   or not, as its interface specifies, and 15.7 mW the clock trees, the top's sized by the balance
