@@ -5,12 +5,12 @@ The PRACH detector is delivered as one hard block, ``prach_top``, which contains
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
 draws 193 mW where release 1.1 drew 285 mW. The layouts are those of release 1.3 (run 11), built
-from the current RTL inside the same outlines and with the same pins and power grid. Most layout
-figures on this page come from run 11's first layout; the ECO stage then gave four descriptor
-inputs of the top their port buffers back, and the top's power and IR drop below come from the
-release run on that ECO layout, and the comparison of the timing views with flat timing from
-that layout too. Where a figure comes from an older run, it names that run. The README's target
-table and its list of what stays open give the current state.
+from the current RTL inside the same outlines and with the same pins and power grid. The top's
+first layout of run 11 lost four descriptor inputs' port buffers; the ECO stage gave them back,
+and that ECO layout is the one delivered. The lane's layout is the same in both.
+The figures on this page come from these layouts; where a figure comes from an older run, it
+names that run. The README's target table and its list of what stays open give the current
+state.
 
 Outline and floorplan
 ---------------------
@@ -292,14 +292,15 @@ the mean arrival of its clock, which the clock port reaches at these times:
 Slack at the ports
 ------------------
 
-The tables give the worst slack of each interface in run 11, from ``make port-slack``, which runs
+The tables give the worst slack of each interface in run 11, the top's on the ECO's layout (from a
+clean checkout of ``365df1e``), from ``make port-slack``, which runs
 ``scripts/port_slack.tcl`` on the routed databases and times each mode and corner as the sign-off
 does, with extracted parasitics and 5% OCV. At the top the lanes are their timing views, as in
 sign-off. For an input the figure is that of the worst path from the interface's ports, and for an
 output that of the worst path to them. Setup at FF is larger than setup at SS at every interface
 except the top's resets, whose setup is bounded by one ``core_clk`` period at both corners.
 
-.. list-table:: Top (run 11, ps)
+.. list-table:: Top (run 11, the ECO's layout, ps)
    :header-rows: 1
    :widths: 24 8 12 11 11 12 11 11
 
@@ -314,99 +315,99 @@ except the top's resets, whose setup is bounded by one ``core_clk`` period at bo
    * - tone (``tone_*``)
      - in
      - 760.5
-     - 139.4
+     - 139.3
      - 61.7
-     - 6,190.3
-     - 12.1
-     - 8.1
+     - 6,189.7
+     - 11.6
+     - 8.3
    * - pass-through (``pt_in_*``)
      - in
-     - 20.5
-     - 82.7
-     - 29.5
-     - 6,317.6
-     - 67.9
-     - 24.3
+     - 20.1
+     - 82.3
+     - 29.7
+     - 6,317.1
+     - 67.4
+     - 24.5
    * - pass-through (``pt_out_*``)
      - out
-     - 113.0
-     - 69.5
-     - 31.4
-     - 6,442.0
-     - 64.6
-     - 30.3
+     - 112.6
+     - 69.1
+     - 31.6
+     - 6,441.5
+     - 64.1
+     - 30.5
    * - descriptors (``desc_data``, ``desc_valid``)
      - in
-     - 6.2
-     - 78.7
+     - 5.8
+     - 78.0
      - 41.3
-     - 6,163.3
-     - 63.9
+     - 6,162.8
+     - 63.1
      - 36.1
    * - descriptors (``desc_ready``)
      - out
-     - 107.5
-     - 213.6
-     - 118.3
-     - 6,376.2
-     - 198.4
-     - 110.5
+     - 107.0
+     - 213.2
+     - 118.5
+     - 6,392.0
+     - 214.2
+     - 103.9
    * - reports (``rpt_ready``)
      - in
      - 7.1
-     - 95.2
-     - 50.9
-     - 6,164.2
-     - 80.4
-     - 45.7
+     - 96.0
+     - 51.8
+     - 6,164.1
+     - 81.1
+     - 46.6
    * - reports (``rpt_data``, ``rpt_valid``)
      - out
-     - 94.6
-     - 134.9
-     - 64.8
-     - 6,377.8
-     - 130.0
-     - 63.6
+     - 95.6
+     - 133.8
+     - 64.5
+     - 6,374.5
+     - 128.8
+     - 63.4
    * - ring (``ring_in_*``)
      - in
-     - 4,630.1
-     - 88.3
-     - 35.3
-     - 5,542.1
-     - 122.4
-     - 60.8
+     - 4,630.5
+     - 88.6
+     - 35.5
+     - 5,542.0
+     - 122.2
+     - 61.2
    * - ring (``ring_out_*``)
      - out
-     - 4,575.9
-     - 651.7
-     - 309.1
-     - 5,615.0
-     - 568.7
-     - 261.0
+     - 4,583.9
+     - 650.4
+     - 308.2
+     - 5,622.4
+     - 567.0
+     - 260.3
    * - frame strobe
      - in
-     - 213.6
-     - 135.0
-     - 61.9
-     - 6,330.7
-     - 120.2
-     - 56.6
+     - 213.3
+     - 134.4
+     - 62.0
+     - 6,330.3
+     - 119.5
+     - 56.8
    * - scan (``scan_in``)
      - in
-     - 254.3
+     - 254.1
      - 172.8
-     - 74.2
-     - 6,111.1
-     - 159.4
-     - 69.0
+     - 74.4
+     - 6,110.6
+     - 159.0
+     - 69.2
    * - scan (``scan_out``)
      - out
      - 58.8
-     - 360.3
-     - 175.9
-     - 5,801.5
-     - 355.4
-     - 174.7
+     - 359.9
+     - 176.0
+     - 5,801.4
+     - 354.9
+     - 174.9
    * - resets
      - in
      - 905.2
@@ -514,9 +515,9 @@ At the top the resets' hold is not timed, because they are asserted asynchronous
 through synchronizers. Their setup is the recovery of the synchronizers, bounded to one
 ``core_clk`` period.
 
-The descriptor, ``rpt_ready`` and pass-through inputs keep only 6.2, 7.1 and 20.5 ps of setup at
+The descriptor, ``rpt_ready`` and pass-through inputs keep only 5.8, 7.1 and 20.1 ps of setup at
 SS, so their budgets are close to exact: a path outside the block that takes more than its budget
-can fail. The least hold slack is 8.1 ps at ``tone_*`` in shift mode at FF, so the tone inputs
+can fail. The least hold slack is 8.3 ps at ``tone_*`` in shift mode at FF, so the tone inputs
 need their 0 ps minimum in shift mode too.
 
 Pass-through
@@ -569,7 +570,8 @@ must be 0. Because the multiplexer is not glitch-free, change ``test_mode`` only
 ``scan_clk`` and the functional clocks are held low.
 
 The insertion and skew below are the nominal arrivals at the corner from
-``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 11 layouts (rising edge,
+``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 11 layouts, the top's
+after the ECO stage (rising edge,
 without OCV). The top's figures count each lane's registers at the arrival of its pin plus their
 own arrival in the lane.
 
@@ -599,15 +601,15 @@ own arrival in the lane.
      - 80 ps
    * - Skew across levels, ``core_clk``
      - 42.4 ps
-     - 29.2 ps
+     - 29.3 ps
      - 100 ps
    * - Skew across levels, ``fh_clk0``, ``fh_clk1``, ``ring_clk``
-     - 21.6, 29.0, 18.2 ps
+     - 21.6, 28.9, 18.2 ps
      - 13.0, 18.0, 13.3 ps
      - 100 ps
    * - Mean of the top's registers against a lane's, worst clock
-     - 16.2 ps
-     - 11.4 ps
+     - 16.1 ps
+     - 11.3 ps
      - 25 ps (working target)
 
 The 40 SRAM clock pins are scheduled sinks, excepted from the skew, and each is clocked early by
