@@ -180,7 +180,27 @@ The timed endpoints rose by 896 (2.4%), the intake's 213 new flops and their fan
 a change that the record is meant to show, not a fault. ``signoff run signoff/prach_top.toml
 --only constrained --record`` renewed that figure alone in ``runs/signoff.csv`` (``6d5a74c``); the
 other fifteen were within 2% of release 1.2's and were left as they stand. The release run was
-then started again on the same build at ``6d5a74c``; its result is not part of this record yet.
+then made again on the same build at ``6d5a74c``, with nothing else running beside it, and passed
+with its record compared::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1155 s
+   PASS  lvs          7 of 7 items passed, 1818 s
+   PASS  electrical   13 of 13 items passed, 4306 s
+   PASS  slack        45 of 45 items passed, 4311 s
+   PASS  power        7 of 7 items passed, 4599 s
+   PASS  drc          3 of 3 items passed, 4602 s
+   PASS  ir           2 of 2 items passed, 7975 s
+   PASS  routing      6 of 6 items passed, 8508 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS prach_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   slack setup/func/SS  0.005022 ns, rpt_ready to u_report_queue.rpt_data[7]
+   slack hold/shift/FF  0.005714 ns, tone_data[336] to g_group[1].g_lane[5].u_slice.out_data[16]
+   ir drop/VDD          1.3089 % (at most 2)
+   ir drop/VSS          1.6386 % (at most 2)
+   power total          193.8 mW on the run test=workload, mode func, corner TT
+
 
 During the first of these runs, ``make check-flat FLOW_THREADS=4`` was started beside it in the
 same checkout. The flow's stamps record the thread count, so make ran every stage of both levels
@@ -188,7 +208,7 @@ again at 4 threads into the same build, from synthesis to the views. Every netli
 SPEF and timing view came out byte for byte as the 8-thread build's, and the GDS stage, whose
 input was unchanged, did not run (lane ``9818a789...``,
 top ``d4efa44f...``). The sign-off run had exported its own copy of the layout at its start and
-read it from there.
+read it from there; the release run at ``6d5a74c`` ran with nothing rebuilt beside it.
 
 A clean checkout of ``365df1e`` rebuilt both levels with ``make handoff`` (8 threads) in 952 s and
 gave the ECO's layout: netlists, final DEFs, GDS and every hand-off file byte for byte (lane
@@ -283,6 +303,6 @@ script. In shift mode the functional inputs of the scan flops, which capture loa
 Not run
 ~~~~~~~
 
-The top's release run after the record's renewal, at ``6d5a74c``, had not ended when this record
-was written. ``make checks`` ran as its targets one by one, and ``make power-breakdown`` as its
-script on the first whole run's report. The derivative's levels were laid out and not signed off.
+``make checks`` ran as its targets one by one, and ``make power-breakdown`` as its script on the
+first whole run's report of the same layout. The derivative's levels were laid out and not signed
+off.
