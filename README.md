@@ -10,25 +10,22 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.2 is the signed-off product; release 1.3's lane is signed off, and its top
-has passed every check of a whole release run but the record, whose figure was then renewed.**
-Release 1.3 mends five faults at the block's ports that release 1.2 had: a fetch right behind a
-ring read showed valid with torn data, a read abandoned by a core reset left an older read valid,
-a release that met a section's last word lost the lane's next section, descriptors that joined
-live occasions waited behind a waiting new occasion, and a section that came before its
-occasion's first region raised no `EVT_DROP`. Both levels were laid out again from the mended RTL
-in run 11 ([record](runs/11_port_faults.rst)). The lane's `signoff run --release` (every check,
-with the release bars and the planted fault) at `114ada7` gave SIGNOFF PASS with its record
-compared. The top's first layout failed only its electrical check, on four descriptor inputs whose
-port buffers the placement stage's setup repair had taken out; the ECO stage now gives such ports
-their buffers back (`62ff1ff`), which changed the top's layout and left the lane's byte for byte.
-The top's whole `signoff run --release` on the ECO's layout (at `c908d02`) passed 29 checks and
-failed only `record`: its timed endpoints were 2.4% over release 1.2's (the bar is 2%), the
-intake's 213 new flops among them. `signoff run --only constrained --record` renewed that figure
-(`6d5a74c`), and the top's release run at `6d5a74c` is the step that remains; until it passes,
-release 1.3 is not signed off. A clean checkout of `365df1e` rebuilt both levels with `make
-handoff` (8 threads, 16 minutes) and gave the netlists, final DEFs, GDS and hand-off views of
-those runs byte for byte (lane `9818a789…`, top `d4efa44f…`). The figures below come from them.
+**Status: release 1.3 is the signed-off product.** It mends five faults at the block's ports
+that release 1.2 had: a fetch right behind a ring read showed valid with torn data, a read
+abandoned by a core reset left an older read valid, a release that met a section's last word lost
+the lane's next section, descriptors that joined live occasions waited behind a waiting new
+occasion, and a section that came before its occasion's first region raised no `EVT_DROP`. Both
+levels were laid out again from the mended RTL in run 11 ([record](runs/11_port_faults.rst)).
+The lane's `signoff run --release` (every check, with the release bars and the planted fault) at
+`114ada7` and the top's at `6d5a74c` gave SIGNOFF PASS, each with its record compared. The top's
+first layout had failed only its electrical check, on four descriptor inputs whose port buffers
+the placement stage's setup repair had taken out; the ECO stage now gives such ports their
+buffers back (`62ff1ff`), which changed the top's layout and left the lane's byte for byte. The
+top's first whole run on that layout failed only `record`, since its timed endpoints had risen
+2.4% with the intake's new flops; `signoff run --only constrained --record` renewed that figure
+(`6d5a74c`). A clean checkout of `365df1e` rebuilt both levels with `make handoff` (8 threads,
+16 minutes) and gave the signed-off netlists, final DEFs, GDS and hand-off views byte for byte
+(lane `9818a789…`, top `d4efa44f…`). The figures below come from those runs.
 
 **The derivative with two multipliers a lane** (`prach_lane_dual`, `prach_top_dual`) builds from
 the same tree, with its own fused pass that meets its bench goal (run 10). Its levels were laid
@@ -44,6 +41,7 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 | 1.0 | `af18d65` | `f9f032e` | `1d69a3a` | [06](runs/06_release.rst) |
 | 1.1 | `af18d65` | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
 | 1.2 | `58469fc` (SRAM clock gates) | `1a0182b`, built from `b527b00` | `c86682a` | [08](runs/08_power.rst) |
+| 1.3 | `bd801c4` to `4d3e358` (five faults at the ports) | lane `114ada7`; top `6d5a74c`, built from `c908d02` | `e92dc5e` | [11](runs/11_port_faults.rst) |
 
 ## RTL freeze and outline
 
@@ -87,7 +85,7 @@ its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as
 | Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl` |
 | Scan chains flushed, final netlists | every bit | 6 chains, 5,212 flops | 12 chains, 49,878 flops | `tools/scan_shift.sh` |
 | Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
-| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF FAIL at `c908d02`: 29 passed, `record` failed (timed endpoints, since renewed); the release run at `6d5a74c` is pending | `signoff run --release` |
+| Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | `signoff run --release` |
 
 The whole block holds 245,828 placed cells in release 1.3 (244,778 in release 1.2) against the
 plan's estimate of about 224,000. As the specification gives it (section Units), the number of
@@ -97,7 +95,7 @@ in run 10, 27,704 in run 09), so it stays 1.
 
 ## Closed and open
 
-Closed in run 11, for release 1.3 ([record](runs/11_port_faults.rst)): the five faults at the ports, each
+Closed in release 1.3 ([run 11](runs/11_port_faults.rst)): the five faults at the ports, each
 with a unit-bench test that fails on release 1.2's RTL (the ring, decompressor and control unit
 benches; the block's testbench is locked and takes no new case), the documents' gaps that a
 reader verifying the block from them had to guess at (interface, scheduling, registers and
@@ -106,8 +104,7 @@ project's flat timing check, which timed every top net on a lane pin without its
 (1,207 drivers unannotated and 1,035 in part, release 1.2's flat figures among them). It now runs
 in OpenSTA and fails on any driver without its wires. The top's first layout lost four port
 buffers to the placement stage's setup repair; the ECO stage now restores a buffer at every input
-that meets logic directly, and every check of the top's sign-off but the record passes on that
-layout. No ECO or metal-change
+that meets logic directly, and the top's sign-off passes on that layout. No ECO or metal-change
 script of an earlier release stands outside the flow: the ECO is the flow's own scripted stage.
 
 Closed in release 1.2 ([run 08](runs/08_power.rst)): the power breakdown asked for by the die's
@@ -138,8 +135,6 @@ hand-off views built by `make handoff` and compared with flat timing.
 
 Open, with their reasons:
 
-- Release 1.3's top is not signed off until its release run at `6d5a74c`, after the renewed
-  record, gives SIGNOFF PASS.
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
   (16.1 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
   23.2 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
@@ -274,7 +269,7 @@ floorplan check of its placed lane, and its quick project checks (`make checks-d
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
 output goes to `build/`. A fresh clone of `41c495f` passed `.ci/run` with an empty HOME in 3,236 s (54 minutes), while
-other runs shared the machine; later commits change documents, mutant patches, the flat timing check and the ECO stage, none of which CI runs. The aim of about 40 minutes
+other runs shared the machine; later commits change documents, the record file, the scheduled-offset page, mutant patches, the flat timing check and the ECO stage, none of which CI runs. The aim of about 40 minutes
 for both products is not shown.
 
 ## Documents
