@@ -180,7 +180,8 @@ The timed endpoints rose by 896 (2.4%), the intake's 213 new flops and their fan
 a change that the record is meant to show, not a fault. ``signoff run signoff/prach_top.toml
 --only constrained --record`` renewed that figure alone in ``runs/signoff.csv`` (``6d5a74c``); the
 other fifteen were within 2% of release 1.2's and were left as they stand. The release run was
-then made again on the same build at ``6d5a74c``, with nothing else running beside it, and passed
+then made again on the same build at ``6d5a74c``, with only a 32-second ``make port-slack`` in
+another checkout beside it, and passed
 with its record compared::
 
    PASS  lock         3 of 3 items passed, 1 s
