@@ -12,6 +12,7 @@ module prach_control_tb;
   localparam int READOUT_START = 8;
   localparam int MAX_OCCASIONS = 64;
   localparam int MAX_ROOTS = 512;
+  localparam int TAKE_CYCLES = 300;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -69,6 +70,7 @@ module prach_control_tb;
   bit      verbose = 0;
   longint  cycle = 0;
   longint  strobe_cycle = -1;
+  longint  admit_cycle = -1;
 
   // occasions seen by the bench
   int          occ_count = 0;
@@ -91,6 +93,7 @@ module prach_control_tb;
   bit          occ_without_sections [MAX_OCCASIONS];
   bit          occ_fixed_arrival [MAX_OCCASIONS];
   bit          occ_announced [MAX_OCCASIONS];
+  longint      occ_announce_at [MAX_OCCASIONS];
 
   // roots, one a descriptor
   int          root_count = 0;
@@ -107,6 +110,10 @@ module prach_control_tb;
   bit          root_reported [MAX_ROOTS];
   bit          root_discarded [MAX_ROOTS];
   longint      root_release_at [MAX_ROOTS];
+  longint      root_taken_at [MAX_ROOTS];
+  longint      root_take_limit [MAX_ROOTS];
+  longint      root_report_at [MAX_ROOTS];
+  int          root_reject_ahead_of [MAX_ROOTS];
 
   // descriptor queue
   int          desc_queue [$];
@@ -260,6 +267,7 @@ module prach_control_tb;
     occ_without_sections[occ] = 0;
     occ_fixed_arrival[occ] = 0;
     occ_announced[occ] = 0;
+    occ_announce_at[occ] = -1;
     for (int rep = 0; rep < 16; rep++) begin
       occ_corr[occ][rep] = 0;
     end
@@ -306,6 +314,10 @@ module prach_control_tb;
     root_reported[root] = 0;
     root_discarded[root] = 0;
     root_release_at[root] = -1;
+    root_taken_at[root] = -1;
+    root_take_limit[root] = -1;
+    root_report_at[root] = -1;
+    root_reject_ahead_of[root] = -1;
     if (reject) begin
       occ_expected_roots[occ]--;
     end
@@ -323,6 +335,23 @@ module prach_control_tb;
     end
     root_reject[root] = 1;
     root_inverse[root] = -1;
+  endfunction
+
+  // The last descriptor queued arrives while a new occasion waits and a live one still lacks a
+  // root. It is rejected before the waiting occasion is admitted and counts as no root.
+  function automatic void reject_while_waiting(int waiting);
+    int root;
+    root = root_count - 1;
+    root_reject[root] = 1;
+    root_inverse[root] = -1;
+    root_du[root] = 0;
+    root_reject_ahead_of[root] = waiting;
+  endfunction
+
+  // The last descriptor queued joins a live occasion and must be taken at intake's own rate,
+  // TAKE_CYCLES for it and for every descriptor ahead of it (a short root's u^-1 and lookup).
+  function automatic void take_in_time();
+    root_take_limit[root_count - 1] = longint'(TAKE_CYCLES) * root_count;
   endfunction
 
   // scenarios
@@ -441,6 +470,48 @@ module prach_control_tb;
     end
   endfunction
 
+  // Ten short occasions of two roots and one repetition: every root 0, then every root 1. The
+  // ninth waits for a tag. The tenth's root 0 comes while the eight live occasions lack their
+  // roots 1, so it is rejected. Its root 1 opens the tenth occasion later, which then ends at its
+  // deadline without root 0.
+  function automatic void build_hold_new();
+    int occ [10];
+    for (int index = 0; index < 10; index++) begin
+      occ[index] = add_occasion(22'(32'h0b0001 + index), 0, 1, 2, 12, 3000, 0);
+    end
+    occ_expect_miss[occ[9]] = 1;
+    for (int index = 0; index < 10; index++) begin
+      add_root(occ[index], 1 + 2 * index, 0, 10, 0, 13, 0, 40, 0, 0);
+    end
+    reject_while_waiting(occ[8]);
+    for (int index = 0; index < 10; index++) begin
+      add_root(occ[index], 2 + 2 * index, 1, 10, 0, 13, 13, 40, 0, 0);
+      if (index < 8) begin
+        take_in_time();
+      end
+    end
+  endfunction
+
+  // Nine such occasions: every root 0, the ninth's root 1, then the roots 1 of the other eight.
+  // The ninth waits for a tag, and its root 1 comes while the live occasions lack their roots 1,
+  // so it is rejected. The ninth occasion then ends at its deadline without root 1.
+  function automatic void build_hold_waiting();
+    int occ [9];
+    for (int index = 0; index < 9; index++) begin
+      occ[index] = add_occasion(22'(32'h0c0001 + index), 0, 1, 2, 12, 3000, 0);
+    end
+    occ_expect_miss[occ[8]] = 1;
+    for (int index = 0; index < 9; index++) begin
+      add_root(occ[index], 1 + 2 * index, 0, 10, 0, 13, 0, 40, 0, 0);
+    end
+    add_root(occ[8], 18, 1, 10, 0, 13, 13, 40, 0, 0);
+    reject_while_waiting(occ[8]);
+    for (int index = 0; index < 8; index++) begin
+      add_root(occ[index], 2 + 2 * index, 1, 10, 0, 13, 13, 40, 0, 0);
+      take_in_time();
+    end
+  endfunction
+
   // A long occasion of two repetitions whose sections never come holds both slots until its
   // deadline. A short occasion is admitted behind it, and its section reaches every lane while no
   // short region can be armed, so the lanes drop it with EVT_DROP.
@@ -460,7 +531,17 @@ module prach_control_tb;
   // present descriptors in order
   always @(posedge clk) begin
     if (rst_n) begin
+      // fail a joining descriptor held past intake's rate, once
+      for (int root = 0; root < root_count; root++) begin
+        if (root_take_limit[root] >= 0 && root_taken_at[root] < 0 && admit_cycle >= 0
+            && cycle == admit_cycle + root_take_limit[root] + 1) begin
+          fail($sformatf("key %h root %0d not taken %0d cycles into admission (deadline at cycle %0d)",
+                         occ_key[root_occ[root]], root_u[root], root_take_limit[root],
+                         longint'(occ_deadline[root_occ[root]]) * UNIT_CYCLES));
+        end
+      end
       if (desc_valid && desc_ready) begin
+        root_taken_at[desc_queue[0]] = cycle;
         void'(desc_queue.pop_front());
         void'(desc_not_before.pop_front());
         desc_valid <= 1'b0;
@@ -506,6 +587,7 @@ module prach_control_tb;
     end
     occ_tag[occ] = tag;
     occ_announced[occ] = 1;
+    occ_announce_at[occ] = cycle;
     tag_owner[tag] = occ;
     reuses += int'(tag_used[tag]);
     tag_used[tag] = 1;
@@ -817,6 +899,7 @@ module prach_control_tb;
         fail("rejection without det_skip");
       end
       root_reported[root] = 1;
+      root_report_at[root] = cycle;
       rejections++;
       det_done_root.push_back(-1);
       det_done_due.push_back(cycle + longint'($urandom_range(30, 4)));
@@ -837,6 +920,7 @@ module prach_control_tb;
       fail($sformatf("root %0d of key %h reported twice", det_root, det_key));
     end
     root_reported[root] = 1;
+    root_report_at[root] = cycle;
     if (int'(det_du) != root_du[root]) begin
       fail($sformatf("det_du %0d, expected %0d for u = %0d", det_du, root_du[root], root_u[root]));
     end
@@ -1128,6 +1212,14 @@ module prach_control_tb;
         build_no_region();
         limit = 40000;
       end
+      "hold_new": begin
+        build_hold_new();
+        limit = 100000;
+      end
+      "hold_waiting": begin
+        build_hold_waiting();
+        limit = 100000;
+      end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -1141,6 +1233,7 @@ module prach_control_tb;
     end
     repeat (3) @(posedge clk);
     admit_enable <= 1'b1;
+    admit_cycle = cycle;
     if (test_name == "deadline") begin
       repeat (20) @(posedge clk);
       frame_strobe <= 1'b1;
@@ -1185,6 +1278,35 @@ module prach_control_tb;
     for (int quarter = 0; quarter < 32; quarter++) begin
       if (quarter_owner[quarter] >= 0) begin
         fail($sformatf("profile quarter %0d never freed", quarter));
+      end
+    end
+
+    // report how soon the timed descriptors were taken
+    begin
+      longint latest;
+      int     timed;
+      latest = -1;
+      timed = 0;
+      for (int root = 0; root < root_count; root++) begin
+        if (root_take_limit[root] >= 0 && root_taken_at[root] >= 0) begin
+          timed++;
+          latest = root_taken_at[root] - admit_cycle > latest ? root_taken_at[root] - admit_cycle : latest;
+        end
+      end
+      if (timed > 0) begin
+        $display("timed descriptors taken: %0d, the last %0d cycles into admission", timed, latest);
+      end
+    end
+
+    // rejections come before the waiting occasion is admitted
+    for (int root = 0; root < root_count; root++) begin
+      int waiting;
+      waiting = root_reject_ahead_of[root];
+      if (waiting >= 0 && root_reported[root]
+          && (occ_announce_at[waiting] >= 0 && root_report_at[root] > occ_announce_at[waiting])) begin
+        fail($sformatf("key %h root %0d rejected at cycle %0d, after key %h was admitted at cycle %0d",
+                       occ_key[root_occ[root]], root_u[root], root_report_at[root], occ_key[waiting],
+                       occ_announce_at[waiting]));
       end
     end
     begin

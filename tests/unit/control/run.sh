@@ -26,10 +26,10 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 status=0
 
 # run each scenario, which must pass
-for test in mixed deadline throughput join_tags join_records no_region; do
+for test in mixed deadline throughput join_tags join_records no_region hold_new hold_waiting; do
   echo "running $test"
   "$build/obj/control_tb" +test=$test +verilator+seed+7 > "$build/$test.log" 2>&1 || true
-  grep -E "ERROR|FIGURE|BENCH|allocations|rejections|sections" "$build/$test.log" | head -20
+  grep -E "ERROR|FIGURE|BENCH|allocations|rejections|sections|timed" "$build/$test.log" | head -20
   if grep "BENCH" "$build/$test.log" | tail -1 | grep -q "BENCH PASS"; then
     echo "$test passed"
   else
