@@ -95,6 +95,7 @@ module prach_control
   logic [7:0][21:0]  tag_key;
   logic [7:0]        tag_dropped;
   logic [7:0][4:0]   roots_needed;
+  logic              roots_missing;
 
   // events
   logic              ready_valid;
@@ -204,6 +205,7 @@ module prach_control
     .free_available   (free_available),
     .free_tag         (free_tag),
     .tag_live         (tag_live),
+    .roots_missing    (roots_missing),
     .create_valid     (create_valid),
     .join_valid       (join_valid),
     .reject_valid     (reject_valid),
@@ -274,7 +276,8 @@ module prach_control
     .count_done       (count_done),
     .count_deadline   (count_deadline),
     .count_dropped    (count_dropped),
-    .live_occasions   (live_occasions)
+    .live_occasions   (live_occasions),
+    .roots_missing    (roots_missing)
   );
 
   prach_event_collect u_event_collect (

@@ -32,6 +32,7 @@ module prach_desc_intake
   input  logic              free_available,
   input  logic [2:0]        free_tag,
   input  logic [7:0]        tag_live,
+  input  logic              roots_missing,
   output logic              create_valid,
   output logic              join_valid,
   output logic              reject_valid,
@@ -232,7 +233,9 @@ module prach_desc_intake
   end
 
   // Decide once the tables have settled. A new occasion that can't open yet, or whose key is
-  // still being released, waits aside, and descriptors that name no live occasion stay behind it.
+  // still being released, waits aside. A later descriptor of it, or of another new occasion,
+  // is rejected while a live occasion still lacks roots, because keeping it would hold those
+  // roots back until the deadlines. Otherwise it stays in intake until the waiting one opens.
   always_comb begin
     decide_reject = 1'b0;
     decide_reject_join = 1'b0;
@@ -246,7 +249,8 @@ module prach_desc_intake
       end else if (occasion_error) begin
         decide_reject = 1'b1;
       end else if (waiting_valid && same_key) begin
-        decide_block = 1'b1;
+        decide_reject = roots_missing;
+        decide_block = !roots_missing;
       end else if (hit && (!hit_consistent || hit_described)) begin
         decide_reject = 1'b1;
       end else if (root_error) begin
@@ -255,7 +259,8 @@ module prach_desc_intake
       end else if (hit && hit_live) begin
         decide_join = reps != '0 ? reserved_found : profile_found;
       end else if (waiting_valid) begin
-        decide_block = 1'b1;
+        decide_reject = roots_missing;
+        decide_block = !roots_missing;
       end else begin
         decide_create = new_fits;
         decide_park = !new_fits;

@@ -60,7 +60,8 @@ module prach_occasion_table
   output logic              count_done,
   output logic              count_deadline,
   output logic              count_dropped,
-  output logic [3:0]        live_occasions
+  output logic [3:0]        live_occasions,
+  output logic              roots_missing
 );
 
   typedef enum logic [2:0] {
@@ -95,6 +96,7 @@ module prach_occasion_table
   logic [7:0]             state_releasing;
   logic [15:0]            index_bit;
   logic [3:0]             live_count;
+  logic [7:0]             incomplete;
 
   // Flag ending tags a cycle late, which keeps them off the root table's long paths. No root
   // of a tag that is not live can start in between.
@@ -320,6 +322,21 @@ module prach_occasion_table
           end
         end
       end
+    end
+  end
+
+  // flag live occasions with roots still to be described
+  always_comb begin
+    for (int tag = 0; tag < 8; tag++) begin
+      incomplete[tag] = tag_live[tag] && described[tag] != 16'((17'd2 << roots[tag]) - 17'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      roots_missing <= 1'b0;
+    end else begin
+      roots_missing <= |incomplete;
     end
   end
 
