@@ -618,6 +618,32 @@ The layouts of both products were built again from the mended RTL (run 11).
 The control unit bench's ``join_records`` uses a deadline 16 units ahead, not 12: its 36 short
 correlations take about 50,000 cycles in that bench, more than 12 units (49,152 cycles).
 
+Fault after release 1.3
+-----------------------
+
+This fault was found after release 1.3 by verifying the block from its documents, and was in both
+products. Each test below fails on release 1.3's RTL and passes on the current RTL. The layouts of
+both products were built again from the mended RTL (run 12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Descriptors behind a descriptor kept in intake
+     - While a new occasion waited aside, a further descriptor of its key, or of another new
+       occasion, was kept in intake with ``desc_ready`` low, and the later roots of the live
+       occasions waited behind it until their deadlines: ten two-root occasions for eight tags
+       presented root 0 first, or nine with the waiting occasion's root 1 ahead of the others.
+     - high
+     - Such a descriptor is rejected while a live occasion lacks descriptors, and kept only while
+       every live occasion has all of its descriptors (scheduling, Admission).
+     - The control unit bench, ``hold_new`` and ``hold_waiting``
+
 Mutant survivors of run 11
 --------------------------
 

@@ -518,8 +518,9 @@ free where the table says so.
    * - A descriptor for a new occasion while all eight tags are live, or with no free profile
      - The descriptor waits aside until a tag and its root records and profiles are free, and is
        then admitted. Descriptors that join live occasions are admitted meanwhile. A further
-       descriptor of its key, or of another new occasion, holds ``desc_ready`` low until the
-       waiting one is admitted (:doc:`scheduling`, Admission).
+       descriptor of its key, or of another new occasion, is rejected while a live occasion
+       lacks descriptors, and otherwise holds ``desc_ready`` low until the waiting one is
+       admitted (:doc:`scheduling`, Admission).
    * - A descriptor whose occasion can never fit (more long roots than banks, with repetitions)
      - Rejected at once with a summary that has the rejected flag; it takes no resources.
    * - A section whose repetition has no armed region, or whose region is already claimed

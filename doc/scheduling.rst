@@ -81,19 +81,35 @@ descriptors that follow are served as below.
    * - Joins a live occasion
      - Admitted as usual. It waits only for a root record and profile of its own, if it needs them.
    * - Has the key of the waiting occasion
-     - Kept in intake until the waiting occasion is admitted, and then joins it or is rejected
+     - Rejected at once while a live occasion lacks descriptors. Otherwise kept in intake until
+       the waiting occasion is admitted, and then joins it or is rejected
    * - Opens another new occasion
-     - Kept in intake until the waiting occasion is admitted, and then served as a new occasion
+     - Rejected at once while a live occasion lacks descriptors. Otherwise kept in intake until
+       the waiting occasion is admitted, and then served as a new occasion
 
-A descriptor kept in intake holds ``desc_ready`` low, so the descriptors behind it wait too. When
-tags, records or profiles are short, you should therefore present the roots that complete the live
-occasions before a second descriptor of the waiting occasion or the first of another new one.
+A live occasion lacks descriptors while one of its root indices has been neither admitted nor
+rejected as one of its roots. A descriptor rejected because of it counts as a root of no occasion
+and takes no resources, so the descriptors behind it are taken and the live occasions complete.
+You can present it again, and once its occasion is live it joins it. If it is not presented again,
+its occasion lacks that root and is released at its deadline.
+
+A descriptor kept in intake holds ``desc_ready`` low, so the descriptors behind it wait too. It is
+kept only while every live occasion has all of its descriptors, and each of them then finishes or
+reaches its deadline, which frees what the waiting occasion needs.
+
+Take ten occasions of one repetition and two roots, presented root 0 of each first and then root 1
+of each. Occasions 1 to 8 take the eight tags, occasion 9 waits aside, and the first descriptor of
+occasion 10 is rejected. The roots 1 of occasions 1 to 8 join them, and those occasions complete.
+The root 1 of occasion 9 is then kept until a tag is free and joins occasion 9, and the root 1 of
+occasion 10 opens occasion 10, which lacks root 0 and is released at its deadline. If the root 1
+of occasion 9 comes before those of occasions 1 to 8 instead, it is rejected, and occasion 9 is
+admitted once a tag is free and is released at its deadline.
 
 Intake rejects a descriptor as soon as it has checked it, without waiting for resources. The
-exception is a descriptor with the key of the waiting occasion that is not rejected for its reserved
-bits, its root index or a root count that can never fit. It is judged once that occasion is
-admitted, so that a rejected root counts as one of its roots. The waiting descriptor itself is
-never rejected, so rejection summaries come in the order of their descriptors.
+exception is a descriptor that intake keeps with the key of the waiting occasion, if it is not
+rejected for its reserved bits, its root index or a root count that can never fit. It is judged
+once that occasion is admitted, so that a rejected root counts as one of its roots. The waiting
+descriptor itself is never rejected, so rejection summaries come in the order of their descriptors.
 
 Intake tries the waiting occasion again after every cycle in which ``desc_ready`` was high and no
 descriptor came, and at once while ``admit_enable`` is low. While an occasion waits and no
@@ -142,6 +158,9 @@ when:
      - yes
    * - First preamble + windows greater than 64
      - yes
+   * - Key of the waiting occasion, or of another new occasion, while a live occasion lacks
+       descriptors (see Admission)
+     - no
 
 A rejected root that counts as a root of its live occasion is treated as finished, so the
 occasion's regions are not held for it. It counts only for an occasion that is live when it is
@@ -282,7 +301,7 @@ Verification
 The unit testbench in ``tests/unit/control`` (``run.sh``) drives the control with eight behavioural
 lanes, a combiner and a detector, and checks every command and ``det_start`` against the rules
 above. Its lanes keep their own tag tables and armed regions from the commands, and answer a
-section sent at a fixed time as a lane would. It runs six cases and a seventh that must fail:
+section sent at a fixed time as a lane would. It runs eight cases and a ninth that must fail:
 
 .. list-table::
    :header-rows: 1
@@ -309,5 +328,12 @@ section sent at a fixed time as a lane would. It runs six cases and a seventh th
    * - ``no_region``
      - A short occasion admitted while both slots are held by a long one, whose section finds no
        armed region: its summary must have the dropped and deadline-missed flags
+   * - ``hold_new``
+     - Ten occasions of two roots for eight tags, every root 0 before any root 1. The tenth's root
+       0 must be rejected, the roots 1 of occasions 1 to 8 taken within 300 cycles for each descriptor up to them, and
+       occasions 1 to 9 completed before their deadline
+   * - ``hold_waiting``
+     - Nine such occasions, with the ninth's root 1 ahead of the others' roots 1. That descriptor
+       must be rejected, and occasions 1 to 8 completed before their deadline
    * - ``corrupt``
      - ``mixed`` with one bit of u^-1 inverted where the testbench reads it, which must be caught
