@@ -99,7 +99,7 @@ Closed in release 1.3 ([run 11](runs/11_port_faults.rst)): the five faults at th
 with a unit-bench test that fails on release 1.2's RTL (the ring, decompressor and control unit
 benches; the block's testbench is locked and takes no new case), the documents' gaps that a
 reader verifying the block from them had to guess at (interface, scheduling, registers and
-resets), the interface's wrong bound for a burst into the ingress FIFO, and a fault of the
+resets), the interface's fuller rule for a burst into the ingress FIFO, and a fault of the
 project's flat timing check, which timed every top net on a lane pin without its top-level wires
 (1,207 drivers unannotated and 1,035 in part, release 1.2's flat figures among them). It now runs
 in OpenSTA and fails on any driver without its wires. The top's first layout lost four port
