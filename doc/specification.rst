@@ -200,7 +200,7 @@ Sizes
 The lane holds four SRAMs and the top eight, 40 in all. The plan estimated the lane at about
 26,000 cells and the top at about 16,000 cells of its own, of which the pass-through, the ingress
 slices and the port buffers were to be about a third. Synthesis gives the lane 20,129 standard
-cells and the top 35,200, so eight lanes and the top hold 196,232 standard cells before layout,
+cells and the top 35,382, so eight lanes and the top hold 196,414 standard cells before layout,
 and these are now the planned sizes. The lane is 23% under its estimate and the top more than
 twice its estimate. Layout adds clock, repair and hold buffers to both levels.
 
@@ -310,24 +310,24 @@ tables here no longer match the synthesized netlists.
      - Area (um2)
    * - descriptor intake and occasion table
      - ``u_control.u_desc_intake``, ``u_control.u_occasion_table``
-     - 4,389
-     - 1,161
-     - 665.9
+     - 4,527
+     - 1,162
+     - 691.1
    * - scheduler, time base and event collection
      - ``u_control``
-     - 2,894
+     - 2,912
      - 471
-     - 420.9
+     - 421.5
    * - region allocation
      - ``u_control.u_region_alloc``
-     - 2,310
+     - 2,347
      - 416
-     - 318.9
+     - 319.2
    * - profile allocation and root records
      - ``u_control.u_profile_alloc``
-     - 3,299
+     - 3,226
      - 1,298
-     - 593.4
+     - 589.3
    * - lane ports: commands, events, landing registers (8)
      - ``u_port``
      - 1,208
@@ -335,24 +335,24 @@ tables here no longer match the synthesized netlists.
      - 260.2
    * - combiner adder trees
      - ``u_combiner``
-     - 1,620
+     - 1,619
      - 462
-     - 265.9
+     - 267.5
    * - accumulation loops (8)
      - ``u_accumulator``
-     - 8,113
+     - 8,074
      - 40
-     - 899.0
+     - 898.5
    * - detector
      - ``u_detector``
-     - 5,574
+     - 5,670
      - 928
-     - 789.6
+     - 796.0
    * - report queue
      - ``u_report_queue``
-     - 1,163
+     - 1,161
      - 587
-     - 236.1
+     - 235.6
    * - ingress slices (8)
      - ``u_slice``
      - 1,080
@@ -365,9 +365,9 @@ tables here no longer match the synthesized netlists.
      - 344.1
    * - top registers, ring node and register bridge
      - ``u_regs``
-     - 1,299
+     - 1,308
      - 379
-     - 198.2
+     - 198.4
    * - clocks and resets
      - ``u_clock_reset``
      - 69
@@ -375,7 +375,7 @@ tables here no longer match the synthesized netlists.
      - 14.4
    * - command broadcast registers
      -
-     - 65
+     - 64
      - 38
      - 12.3
    * - logic shared by several units
@@ -385,9 +385,9 @@ tables here no longer match the synthesized netlists.
      - 5.0
    * - Standard cells
      -
-     - 35,200
-     - 8,192
-     - 5,202.5
+     - 35,382
+     - 8,193
+     - 5,231.8
    * - SRAMs (8 x 256x128)
      -
      - 8
