@@ -504,24 +504,24 @@ derivative's names.
      - Area (um2)
    * - descriptor intake and occasion table
      - ``u_control.u_desc_intake``, ``u_control.u_occasion_table``
-     - 4,384
-     - 1,161
-     - 666.0
+     - 4,529
+     - 1,162
+     - 691.3
    * - scheduler, time base and event collection
      - ``u_control``
-     - 2,893
+     - 2,896
      - 471
-     - 420.8
+     - 421.1
    * - region allocation
      - ``u_control.u_region_alloc``
-     - 2,306
+     - 2,347
      - 416
      - 319.2
    * - profile allocation and root records
      - ``u_control.u_profile_alloc``
-     - 3,305
+     - 3,288
      - 1,298
-     - 594.0
+     - 594.1
    * - lane ports: commands, events, landing registers (8)
      - ``u_port``
      - 1,208
@@ -529,24 +529,24 @@ derivative's names.
      - 260.2
    * - combiner adder trees
      - ``u_combiner``
-     - 1,565
+     - 1,570
      - 462
-     - 264.8
+     - 263.4
    * - accumulation loops (8)
      - ``u_accumulator``
-     - 8,036
+     - 8,051
      - 40
-     - 900.6
+     - 906.9
    * - detector
      - ``u_detector``
-     - 5,588
+     - 5,611
      - 928
-     - 789.8
+     - 791.5
    * - report queue
      - ``u_report_queue``
-     - 1,160
+     - 1,161
      - 587
-     - 235.5
+     - 235.6
    * - ingress slices (8)
      - ``u_slice``
      - 1,080
@@ -559,9 +559,9 @@ derivative's names.
      - 344.1
    * - top registers, ring node and register bridge
      - ``u_regs``
-     - 1,301
+     - 1,304
      - 379
-     - 198.2
+     - 198.4
    * - clocks and resets
      - ``u_clock_reset``
      - 69
@@ -569,7 +569,7 @@ derivative's names.
      - 14.4
    * - command broadcast registers
      -
-     - 65
+     - 64
      - 38
      - 12.3
    * - logic shared by several units
@@ -579,9 +579,9 @@ derivative's names.
      - 5.3
    * - Standard cells
      -
-     - 35,081
-     - 8,192
-     - 5,203.9
+     - 35,299
+     - 8,193
+     - 5,236.4
    * - SRAMs (8 x 256x128)
      -
      - 8
