@@ -727,3 +727,18 @@ survivors are release 1.2's four, under new draw numbers, and keep their answers
 ``entry_load`` (16; 14, argument), bit 10 of the multiplier's ``rr - ii`` held at 0 in lane 2
 (20; 19, proved) and bit 11 of the shift list's ``d_third`` sum held at 1 (21; 20, argument with
 ``shift_list_b3.py``).
+
+Mutant survivors of run 12
+--------------------------
+
+The lane's draw of run 12 is run 11's: 28 of 30 and 15 of 20 in control, with the same seven
+survivors under the same numbers, which keep their answers above.
+
+The top's draw of run 12 catches 26 of 30 and 19 of 20 in control. Its four survivors of the
+whole draw are run 11's four under the same numbers (12, 16, 20 and 21) and keep their answers
+above. The control draw's one survivor is new with the mended intake: the constant 0 of
+``decide_create`` inverted in the branch for a descriptor with the waiting occasion's key (106),
+so that intake opens a new occasion for it on a tag that may be live. The block testbench never
+presents a descriptor of a waiting occasion's key. With ``tests/mutants/desc_intake_waiting_create.patch``
+applied to a copy of ``rtl/``, the control unit bench fails six of its eight cases, ``join_tags``
+first (tag 0 given to key 080009 while still held by key 080001).
