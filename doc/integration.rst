@@ -4,13 +4,12 @@ Integration notes
 The PRACH detector is delivered as one hard block, ``prach_top``, which contains eight placements
 of the hardened lane ``prach_lane``. You place it as a macro, connect its ports on the edges given
 below and feed its power from bumps above it. Release 1.2 (run 08) gates each SRAM's clock and
-draws 193 mW where release 1.1 drew 285 mW. The layouts are those of release 1.3 (run 11), built
-from the current RTL inside the same outlines and with the same pins and power grid. The top's
-first layout of run 11 lost four descriptor inputs' port buffers; the ECO stage gave them back,
-and that ECO layout is the one delivered. The lane's layout is the same in both.
-The figures on this page come from these layouts; where a figure comes from an older run, it
-names that run. The README's target table and its list of what stays open give the current
-state.
+draws 193 mW where release 1.1 drew 285 mW. The layouts are those of release 1.4 (run 12), built
+from ``82da455`` inside the same outlines and with the same pins and power grid. The lane's
+layout is that of release 1.3 (run 11) byte for byte, and the top's is new. The figures on this
+page are measured on these layouts in a clean checkout of ``82da455``. Where a figure comes from
+an older run, it names that run. The README's target table and its list of what stays open give
+the current state.
 
 Outline and floorplan
 ---------------------
@@ -60,7 +59,7 @@ Top pins
 
 Every signal pin is a 0.032 x 0.2 um shape on the die edge (0.2 x 0.032 um on the west and east
 edges). The table gives the centres of each group, measured from the south-west corner of the
-block (run 11 DEF).
+block (run 12 DEF).
 
 .. list-table::
    :header-rows: 1
@@ -292,15 +291,15 @@ the mean arrival of its clock, which the clock port reaches at these times:
 Slack at the ports
 ------------------
 
-The tables give the worst slack of each interface in run 11, the top's on the ECO's layout (from a
-clean checkout of ``365df1e``), from ``make port-slack``, which runs
-``scripts/port_slack.tcl`` on the routed databases and times each mode and corner as the sign-off
-does, with extracted parasitics and 5% OCV. At the top the lanes are their timing views, as in
-sign-off. For an input the figure is that of the worst path from the interface's ports, and for an
-output that of the worst path to them. Setup at FF is larger than setup at SS at every interface
-except the top's resets, whose setup is bounded by one ``core_clk`` period at both corners.
+The tables give the worst slack of each interface in run 12, from ``make port-slack``, which
+runs ``scripts/port_slack.tcl`` on the routed databases and times each mode and corner as the
+sign-off does, with extracted parasitics and 5% OCV. At the top the lanes are their timing views,
+as in sign-off. For an input the figure is that of the worst path from the interface's ports, and
+for an output that of the worst path to them. Setup at FF is larger than setup at SS at every
+interface except the top's resets, whose setup is bounded by one ``core_clk`` period at both
+corners.
 
-.. list-table:: Top (run 11, the ECO's layout, ps)
+.. list-table:: Top (run 12, ps)
    :header-rows: 1
    :widths: 24 8 12 11 11 12 11 11
 
@@ -314,110 +313,110 @@ except the top's resets, whose setup is bounded by one ``core_clk`` period at bo
      - shift hold FF
    * - tone (``tone_*``)
      - in
-     - 760.5
-     - 139.3
-     - 61.7
-     - 6,189.7
-     - 11.6
-     - 8.3
+     - 782.6
+     - 31.4
+     - 10.8
+     - 6,059.9
+     - 57.0
+     - 36.8
    * - pass-through (``pt_in_*``)
      - in
-     - 20.1
-     - 82.3
-     - 29.7
-     - 6,317.1
-     - 67.4
-     - 24.5
+     - 20.0
+     - 85.3
+     - 34.2
+     - 6,322.9
+     - 57.2
+     - 21.6
    * - pass-through (``pt_out_*``)
      - out
-     - 112.6
-     - 69.1
-     - 31.6
-     - 6,441.5
-     - 64.1
-     - 30.5
+     - 68.6
+     - 92.2
+     - 42.2
+     - 6,389.1
+     - 98.0
+     - 46.6
    * - descriptors (``desc_data``, ``desc_valid``)
      - in
-     - 5.8
-     - 78.0
-     - 41.3
-     - 6,162.8
-     - 63.1
-     - 36.1
+     - 22.0
+     - 96.6
+     - 29.3
+     - 6,184.9
+     - 68.4
+     - 16.6
    * - descriptors (``desc_ready``)
      - out
-     - 107.0
-     - 213.2
-     - 118.5
-     - 6,392.0
-     - 214.2
-     - 103.9
+     - 116.1
+     - 205.5
+     - 111.3
+     - 6,386.7
+     - 211.3
+     - 110.4
    * - reports (``rpt_ready``)
      - in
-     - 7.1
-     - 96.0
-     - 51.8
-     - 6,164.1
-     - 81.1
-     - 46.6
+     - 6.7
+     - 101.8
+     - 48.3
+     - 6,169.6
+     - 73.7
+     - 35.7
    * - reports (``rpt_data``, ``rpt_valid``)
      - out
-     - 95.6
-     - 133.8
-     - 64.5
-     - 6,374.5
-     - 128.8
-     - 63.4
+     - 84.3
+     - 155.1
+     - 78.0
+     - 6,357.5
+     - 160.9
+     - 77.0
    * - ring (``ring_in_*``)
      - in
-     - 4,630.5
-     - 88.6
-     - 35.5
-     - 5,542.0
-     - 122.2
-     - 61.2
+     - 4,539.7
+     - 261.7
+     - 124.3
+     - 5,411.3
+     - 318.5
+     - 168.1
    * - ring (``ring_out_*``)
      - out
-     - 4,583.9
-     - 650.4
-     - 308.2
-     - 5,622.4
-     - 567.0
-     - 260.3
+     - 4,660.7
+     - 689.3
+     - 327.2
+     - 5,733.5
+     - 576.9
+     - 256.3
    * - frame strobe
      - in
-     - 213.3
-     - 134.4
-     - 62.0
-     - 6,330.3
-     - 119.5
-     - 56.8
+     - 176.9
+     - 169.0
+     - 78.8
+     - 6,299.8
+     - 140.9
+     - 66.1
    * - scan (``scan_in``)
      - in
-     - 254.1
-     - 172.8
-     - 74.4
-     - 6,110.6
-     - 159.0
-     - 69.2
+     - 297.5
+     - 145.6
+     - 51.6
+     - 6,039.2
+     - 117.5
+     - 38.9
    * - scan (``scan_out``)
      - out
-     - 58.8
-     - 359.9
-     - 176.0
-     - 5,801.4
-     - 354.9
-     - 174.9
+     - 128.6
+     - 370.4
+     - 195.6
+     - 5,829.1
+     - 376.2
+     - 200.0
    * - resets
      - in
-     - 905.2
+     - 903.7
      - not timed
      - not timed
-     - 905.2
+     - 903.7
      - not timed
      - not timed
 
-.. list-table:: Lane (run 11, ps)
+.. list-table:: Lane (run 12, ps)
    :header-rows: 1
    :widths: 24 8 12 11 11 12 11 11
 
@@ -434,7 +433,7 @@ except the top's resets, whose setup is bounded by one ``core_clk`` period at bo
      - 1,928.6
      - 41.0
      - 10.2
-     - 6,485.4
+     - 6,485.5
      - 94.3
      - 43.2
    * - commands (``cmd_*``, ``lane_id``)
@@ -443,7 +442,7 @@ except the top's resets, whose setup is bounded by one ``core_clk`` period at bo
      - 70.5
      - 26.8
      - 6,482.0
-     - 61.1
+     - 61.2
      - 21.5
    * - events (``evt_*``)
      - out
@@ -452,7 +451,7 @@ except the top's resets, whose setup is bounded by one ``core_clk`` period at bo
      - 36.6
      - 6,483.0
      - 105.1
-     - 44.1
+     - 44.2
    * - profiles (``prof_*``)
      - out
      - 377.6
@@ -515,10 +514,10 @@ At the top the resets' hold is not timed, because they are asserted asynchronous
 through synchronizers. Their setup is the recovery of the synchronizers, bounded to one
 ``core_clk`` period.
 
-The descriptor, ``rpt_ready`` and pass-through inputs keep only 5.8, 7.1 and 20.1 ps of setup at
+The ``rpt_ready``, pass-through and descriptor inputs keep only 6.7, 20.0 and 22.0 ps of setup at
 SS, so their budgets are close to exact: a path outside the block that takes more than its budget
-can fail. The least hold slack is 8.3 ps at ``tone_*`` in shift mode at FF, so the tone inputs
-need their 0 ps minimum in shift mode too.
+can fail. The least hold slack is 10.8 ps at ``tone_*`` in functional mode at FF, so the tone
+inputs need their 0 ps minimum.
 
 Pass-through
 ------------
@@ -570,12 +569,11 @@ must be 0. Because the multiplexer is not glitch-free, change ``test_mode`` only
 ``scan_clk`` and the functional clocks are held low.
 
 The insertion and skew below are the nominal arrivals at the corner from
-``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 11 layouts, the top's
-after the ECO stage (rising edge,
+``scripts/clock_arrivals.tcl`` and ``scripts/check_clock.py`` on the run 12 layouts (rising edge,
 without OCV). The top's figures count each lane's registers at the arrival of its pin plus their
 own arrival in the lane.
 
-.. list-table:: ``core_clk`` and the other clocks (run 11)
+.. list-table:: ``core_clk`` and the other clocks (run 12)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -584,32 +582,32 @@ own arrival in the lane.
      - FF
      - Limit
    * - ``core_clk``, top root to a lane's ``core_clk`` pin
-     - 221.7 to 235.9 ps
-     - 142.5 to 152.9 ps
+     - 251.8 to 265.7 ps
+     - 162.4 to 173.2 ps
      -
    * - ``core_clk`` insertion from a lane's clock port
      - 187.7 ps
      - 116.1 ps
      - 350 ps
    * - ``core_clk`` insertion from the top's root
-     - 423.5 ps
-     - 269.0 ps
+     - 457.8 ps
+     - 294.4 ps
      - 595 ps
    * - Skew within a lane, ``core_clk`` (``fh_clk`` 6.0 ps and ``ring_clk`` 3.2 ps at SS)
      - 23.2 ps
      - 16.3 ps
      - 80 ps
    * - Skew across levels, ``core_clk``
-     - 42.4 ps
-     - 29.3 ps
+     - 45.9 ps
+     - 32.1 ps
      - 100 ps
    * - Skew across levels, ``fh_clk0``, ``fh_clk1``, ``ring_clk``
-     - 21.6, 28.9, 18.2 ps
-     - 13.0, 18.0, 13.3 ps
+     - 32.6, 24.4, 40.0 ps
+     - 29.9, 13.8, 39.1 ps
      - 100 ps
    * - Mean of the top's registers against a lane's, worst clock
-     - 16.1 ps
-     - 11.3 ps
+     - 20.4 ps
+     - 16.9 ps
      - 25 ps (working target)
 
 The 40 SRAM clock pins are scheduled sinks, excepted from the skew, and each is clocked early by
@@ -663,10 +661,10 @@ Every register is a scan flop except the two stages of each reset synchronizer. 
 twelve chains, and chain 6g + c starts with the top's own flops of its clock and then passes
 through chain c of lanes 4g to 4g + 3 in order. In shift mode every chain runs on ``scan_clk``,
 and the clock domain below is the functional clock of its flops. The lengths and polarities are
-traced through the run 11 netlists by ``scripts/scan_chains.py``. ASAP7's scan flop has only an
+traced through the run 12 netlists by ``scripts/scan_chains.py``. ASAP7's scan flop has only an
 inverted output, so a chain may invert.
 
-.. list-table:: Top chains (run 11)
+.. list-table:: Top chains (run 12)
    :header-rows: 1
    :widths: 18 20 14 20 14 14
 
@@ -684,22 +682,22 @@ inverted output, so a chain may invert.
      - yes
    * - 1
      - ``core_clk``
-     - 938
+     - 939
      - 1 of lanes 0-3
-     - 5,410
-     - no
+     - 5,411
+     - yes
    * - 2
      - ``core_clk``
-     - 938
+     - 937
      - 2 of lanes 0-3
-     - 5,390
-     - no
+     - 5,389
+     - yes
    * - 3
      - ``core_clk``
-     - 937
+     - 938
      - 3 of lanes 0-3
-     - 5,393
-     - yes
+     - 5,394
+     - no
    * - 4
      - ``fh_clk0``
      - 269
@@ -749,7 +747,7 @@ inverted output, so a chain may invert.
      - 625
      - yes
 
-The twelve chains hold 49,878 flops: 8,182 of the top's and 5,212 in each lane. The lane's chains
+The twelve chains hold 49,879 flops: 8,183 of the top's and 5,212 in each lane. The lane's chains
 0 to 3 (``core_clk``) hold 1,114, 1,118, 1,113 and 1,114 flops, chain 4 (``fh_clk``) 615 and
 chain 5 (``ring_clk``) 138, and chains 2 and 4 invert. At 100 MHz the longest chain loads in
 54.1 us. A shift leaves every register with scan data, so assert all four resets for their
@@ -764,9 +762,9 @@ shift, every clock root carries ``scan_clk``, so a path between two functional c
 becomes a path of one clock through two trees, and each synchronizer's first stage captures the
 other domain's register like any other flop. The project's flat timing of the whole block in
 shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
-what a capture cycle loads. On the layouts of release 1.3 (run 11) every one of these inputs
-meets hold, by at least +22.4 ps at FF and +62.6 ps at SS, and setup has more than 8.9 ns to
-spare at the 100 MHz scan clock.
+what a capture cycle loads. On the layouts of release 1.4 (run 12) every one of these inputs
+meets hold, by at least +21.9 ps at FF and +56.8 ps at SS, and no path of the shift mode at SS,
+these inputs included, has less than 903.7 ps of setup at the 100 MHz scan clock.
 
 On the layouts of release 1.1 (run 07) four of them missed hold at FF, down to -13.1 ps: the first
 stages of the ingress FIFO's overflow synchronizer (``u_ingress_fifo.u_overflow_sync.stage1``) in
@@ -778,7 +776,7 @@ any, to mask.
 
 For pattern generation:
 
-* No flop needs a mask for hold in capture on release 1.2. The block has no clock enable for a
+* No flop needs a mask for hold in capture on release 1.4. The block has no clock enable for a
   single domain in test, so you can't hold the fronthaul trees off while the core domain
   captures.
 * Hold ``core_rst_n``, ``fh_rst0_n``, ``fh_rst1_n`` and ``ring_rst_n`` high through shift and
@@ -963,12 +961,12 @@ The scheduled SRAM clocks, with each path, reason and arrival at both corners, a
 :doc:`scheduled_offsets`.
 
 ``make view-agreement`` compares the top timed flat (the lane's netlist and SPEF under each lane)
-with the top timed on the lane's timing view, on the release 1.3 layouts (run 11, the ECO's top,
-from a clean checkout of ``365df1e``), at SS and FF in both modes. In the functional mode, paths
-between the top and a lane agree within 1.2 ps, and the view is never more than 0.5 ps more
-optimistic than flat (limit 2 ps). Port paths differ by up to 8.6 ps either way, because the port
-budgets refer to the mean register arrival, which in the flat design includes the lanes'
-registers. In shift mode, lane-to-lane hold is 22 to 26 ps more pessimistic on the view, because
-a clock gate with ``scan_en`` at 1 leaves a register untimed when flat, and top-to-lane setup is
-up to 28 ps more pessimistic on the view, with over 9 ns to spare (its cause was not studied).
-TT was not compared.
+with the top timed on the lane's timing view, on the release 1.4 layouts (run 12, from a clean
+checkout of ``82da455``), at SS and FF in both modes. In the functional mode, paths between the
+top and a lane agree within 1.2 ps, and the view is never more than 0.7 ps more optimistic than
+flat (limit 2 ps). Port paths differ by up to 12.6 ps either way, because the port budgets refer
+to the mean register arrival, which in the flat design includes the lanes' registers. In shift
+mode, lane-to-lane hold at FF is 7.1 ps more pessimistic on the view, because a clock gate with
+``scan_en`` at 1 leaves a register untimed when flat, and setup across the lanes' pins is up to
+35.5 ps more pessimistic on the view, with over 8.1 ns to spare (its cause was not studied). TT
+was not compared.
