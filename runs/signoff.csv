@@ -38,6 +38,6 @@ prach_top,max_delays_ns,0.90422
 prach_top,period_ns,0.90422
 prach_top,power_mw,193.246
 prach_top,setup_slack_ns,0.010358
-prach_top,synth_cells,34644
+prach_top,synth_cells,35382
 prach_top,timed_endpoints,38926
 prach_top,wire_length_um,1.09536e+06
