@@ -289,3 +289,43 @@ the worst of both modes and all corners. Area is the standard-cell area without 
      - 0
      - 8,411
      - :doc:`11_port_faults`
+   * - 12a
+     - lane
+     - sign-off, intake mended (layout of run 11)
+     - +49.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,804
+     - :doc:`12_intake_hold`
+   * - 12b
+     - top
+     - sign-off, intake mended (release 1.4)
+     - +12.4
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 8,373
+     - :doc:`12_intake_hold`
+   * - 12c
+     - lane_dual
+     - detailed route and ECO, intake mended
+     - +34.2
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - n/a
+     - :doc:`12_intake_hold`
+   * - 12d
+     - top_dual
+     - detailed route and ECO, intake mended
+     - +5.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - n/a
+     - :doc:`12_intake_hold`
