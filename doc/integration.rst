@@ -262,8 +262,9 @@ at every port, for hold. In shift mode the functional ports hold still and get 3
 ``scan_clk`` each way. In functional mode the scan ports get 100 ps on the clock of their chain.
 
 The budgets start at the clock inside the block, so you need the block's insertion to place the
-chip's own launch and capture. The sign-off of run 11 counts each budget from the register nearest
-the mean arrival of its clock, which the clock port reaches at these times:
+chip's own launch and capture. The sign-off counts each budget from the register nearest the mean
+arrival of its clock. In its setup reports of run 12, which derate late clock paths by 5%, the
+clock port reaches that register at these times:
 
 .. list-table::
    :header-rows: 1
@@ -273,20 +274,20 @@ the mean arrival of its clock, which the clock port reaches at these times:
      - SS
      - FF
    * - ``core_clk`` (``func``)
-     - 395.0 ps
-     - 253.5 ps
+     - 459.5 ps
+     - 295.7 ps
    * - ``fh_clk0`` (``func``)
-     - 369.3 ps
-     - 238.2 ps
+     - 363.7 ps
+     - 230.1 ps
    * - ``fh_clk1`` (``func``)
-     - 365.7 ps
-     - 236.1 ps
+     - 379.2 ps
+     - 239.8 ps
    * - ``ring_clk`` (``func``)
-     - 337.7 ps
-     - 218.4 ps
+     - 334.2 ps
+     - 215.7 ps
    * - ``scan_clk`` (``shift``)
-     - 591.2 ps
-     - 335.9 ps
+     - 682.5 ps
+     - 387.2 ps
 
 Slack at the ports
 ------------------
@@ -763,8 +764,7 @@ becomes a path of one clock through two trees, and each synchronizer's first sta
 other domain's register like any other flop. The project's flat timing of the whole block in
 shift mode (``make check-flat``) also times the functional D input of every scan flop, which is
 what a capture cycle loads. On the layouts of release 1.4 (run 12) every one of these inputs
-meets hold, by at least +21.9 ps at FF and +56.8 ps at SS, and no path of the shift mode at SS,
-these inputs included, has less than 903.7 ps of setup at the 100 MHz scan clock.
+meets hold, by at least +21.9 ps at FF and +56.8 ps at SS. The check does not report their setup.
 
 On the layouts of release 1.1 (run 07) four of them missed hold at FF, down to -13.1 ps: the first
 stages of the ingress FIFO's overflow synchronizer (``u_ingress_fifo.u_overflow_sync.stage1``) in
@@ -812,25 +812,26 @@ sign-off's figure at the typical corner (0.7 V) with the activity of the workloa
      - Run
    * - Each lane
      - 18.09 mW, 11.80 mW of it in the four SRAMs (7.80 mW their fixed share)
-     - lane, run 11
+     - lane, run 12
    * - Block, the eight lanes included
      - 193.8 mW (277 mA at 0.7 V), each lane counted at the 18.09 mW of its own run, the top's own
        cells and SRAMs 49.1 mW
-     - top, run 11
+     - top, run 12
    * - Static drop inside a lane, from its M6 pins (limit 1.0%)
      - 0.27% ``VDD`` (1.89 mV), 0.52% ``VSS`` (3.61 mV)
-     - lane, run 11
+     - lane, run 12
    * - Static drop at the top, from the bumps to the lanes' pins and the top's cells (limit 2.0%)
-     - 1.31% ``VDD`` (9.16 mV) and 1.64% ``VSS`` (11.5 mV)
-     - top, run 11
+     - 1.54% ``VDD`` (10.8 mV) and 1.33% ``VSS`` (9.32 mV)
+     - top, run 12
 
 Release 1.1 (run 07) drew 26.54 mW a lane and 285.0 mW for the block, with 1.68% ``VDD`` and
 1.54% ``VSS`` at the top, because every SRAM was clocked in every cycle. A cell in a lane sees
-both drops in series, at most 0.52% + 1.64% = 2.16% of the supply in release 1.3 (run 11).
+both drops in series, at most 0.27% + 1.54% = 1.81% on ``VDD`` and 0.52% + 1.33% = 1.85% on
+``VSS`` in release 1.4 (run 12).
 Release 1.2 drew 193.2 mW with 1.36% ``VDD`` and 1.38% ``VSS`` at the top (run 08). ``make
-power-breakdown`` splits each level's figure by class and by unit: in release 1.3 the SRAMs'
+power-breakdown`` splits each level's figure by class and by unit: in release 1.4 the SRAMs'
 fixed share is 81.6 mW of the die's 193.8 mW, their clock pins 28.1 mW, the clock trees 16.9 mW
-(5.27 mW the top's, 1.46 mW a lane's) and the top's repeaters on long nets, most of them on the
+(5.20 mW the top's, 1.46 mW a lane's) and the top's repeaters on long nets, most of them on the
 pass-through, 14.7 mW.
 
 The power grid assumes bumps on a 70 um square array centred on the block, 9 columns by 5 rows

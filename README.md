@@ -10,26 +10,18 @@ combiner with eight accumulation banks, detector, report queue and the neighbor'
 
 ![The top's final layout: lanes 0-3 in the north row and 4-7 in the south row around the spine of eight accumulation banks, with the pass-through fences at its west and east ends. Drawn by scripts/draw_floorplan.py from the final DEF (make images).](doc/images/prach_top_floorplan.png)
 
-**Status: release 1.3 is the signed-off product.** It mends five faults at the block's ports
-that release 1.2 had: a fetch right behind a ring read showed valid with torn data, a read
-abandoned by a core reset left an older read valid, a release that met a section's last word lost
-the lane's next section, descriptors that joined live occasions waited behind a waiting new
-occasion, and a section that came before its occasion's first region raised no `EVT_DROP`. Both
-levels were laid out again from the mended RTL in run 11 ([record](runs/11_port_faults.rst)).
-The lane's `signoff run --release` (every check, with the release bars and the planted fault) at
-`114ada7` and the top's at `6d5a74c` gave SIGNOFF PASS, each with its record compared. The top's
-first layout had failed only its electrical check, on four descriptor inputs whose port buffers
-the placement stage's setup repair had taken out; the ECO stage now gives such ports their
-buffers back (`62ff1ff`), which changed the top's layout and left the lane's byte for byte. The
-top's first whole run on that layout failed only `record`, since its timed endpoints had risen
-2.4% with the intake's new flops; `signoff run --only constrained --record` renewed that figure
-(`6d5a74c`). A clean checkout of `365df1e` rebuilt both levels with `make handoff` (8 threads,
-16 minutes) and gave the signed-off netlists, final DEFs, GDS and hand-off views byte for byte
-(lane `9818a789…`, top `d4efa44f…`). The figures below come from those runs.
+**Status: release 1.4 is the signed-off product.** It is release 1.3 with one more mend in the
+descriptor intake: while a new occasion waits aside, a further descriptor of it or of another new
+occasion no longer holds the live occasions' descriptors behind it (scheduling, Admission). Both
+levels were laid out from its RTL in run 12 ([record](runs/12_intake_hold.rst)); the lane's
+layout is release 1.3's byte for byte. `signoff run --release` (every check, with the release
+bars and the planted fault) gave SIGNOFF PASS for the lane and the top at `aab5f06`, built from
+`82da455`, each with its record compared, and a clean checkout of `82da455` rebuilt both levels byte for
+byte (lane `9818a789…`, top `0afbf3bc…`). The figures below come from those runs.
 
 **The derivative with two multipliers a lane** (`prach_lane_dual`, `prach_top_dual`) builds from
 the same tree, with its own fused pass that meets its bench goal (run 10). Its levels were laid
-out again from the mended RTL in run 11 and are not signed off. Its section below says what is
+out again from release 1.4's RTL in run 12 and are not signed off. Its section below says what is
 closed and open for it.
 
 ## Releases
@@ -42,15 +34,16 @@ A release is the commit of its sign-off run, rebuilt from a clean checkout, and 
 | 1.1 | `af18d65` | `8000edf`, release runs at `079d8de` | `2907ecb` | [07](runs/07_release.rst) |
 | 1.2 | `58469fc` (SRAM clock gates) | `1a0182b`, built from `b527b00` | `c86682a` | [08](runs/08_power.rst) |
 | 1.3 | `bd801c4` to `4d3e358` (five faults at the ports) | lane `114ada7`; top `6d5a74c`, built from `c908d02` | `e92dc5e` | [11](runs/11_port_faults.rst) |
+| 1.4 | `80c4fb4` (descriptors behind a kept descriptor) | `aab5f06`, built from `82da455` | `cc1b276` | [12](runs/12_intake_hold.rst) |
 
 ## RTL freeze and outline
 
-The planned block's RTL was frozen at commit `af18d65` and changed twice since, for release 1.2's
-SRAM clock gates (`58469fc`) and for release 1.3's five faults at the ports (`bd801c4` to
-`4d3e358`, each with the test that failed before it). Other commits name the products' modules
+The planned block's RTL was frozen at commit `af18d65` and changed three times since, for release
+1.2's SRAM clock gates (`58469fc`), for release 1.3's five faults at the ports (`bd801c4` to
+`4d3e358`) and for release 1.4's intake (`80c4fb4`), each with the test that failed before it. Other commits name the products' modules
 and size packages and leave its synthesized netlists byte-identical. The outlines are fixed at their frozen sizes in the flow's
 settings: the lane's die is 138.294 x 111.240 um around a core of 14,849 um2, 52.7% used at
-placement start in release 1.3 (52.9% in release 1.2, 52.7% at the freeze), and the top's die is 595.188 x 334.530 um
+placement start in releases 1.3 and 1.4 (52.9% in release 1.2, 52.7% at the freeze), and the top's die is 595.188 x 334.530 um
 (1.78:1). An RTL change needs a reason from a report, a review finding or a failing test, named in
 its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as theirs.
 
@@ -58,54 +51,56 @@ its commit; release 1.2's SRAM clock gates have the power breakdown of run 08 as
 
 | Target | Limit | Lane | Top | Source |
 |---|---|---|---|---|
-| Setup, functional mode, SS / FF | no negative slack | +49.2 / +314.2 ps | +5.0 / +205.3 ps | sign-off `slack` |
-| Setup, shift mode, SS / FF | no negative slack | +6,012 / +6,349 ps | +5,558 / +6,133 ps | sign-off `slack` |
-| Hold, functional mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +20.8 / +8.3 ps | sign-off `slack` |
-| Hold, shift mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +8.3 / +5.7 ps | sign-off `slack` |
+| Setup, functional mode, SS / FF | no negative slack | +49.2 / +314.2 ps | +12.4 / +202.6 ps | sign-off `slack` |
+| Setup, shift mode, SS / FF | no negative slack | +6,012 / +6,349 ps | +5,449 / +6,068 ps | sign-off `slack` |
+| Hold, functional mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +23.7 / +6.7 ps | sign-off `slack` |
+| Hold, shift mode, SS / FF | no negative slack | +27.3 / +9.8 ps | +23.7 / +6.7 ps | sign-off `slack` |
 | Correlation interval, 1,024 points | at most 6,400 cycles | 6,103 | 6,103 | bench `+test=workload` |
-| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,129 | 35,200 | sign-off `size` |
-| Placed cells, whole block | about 224,000 | 22,612 a lane | 245,828 (eight lanes and the top's 64,932) | sign-off `placement`, run 11 |
+| Synthesized cells | 1.5 x 52,000 / 1.5 x 32,000 | 20,129 | 35,382 | sign-off `size` |
+| Placed cells, whole block | about 224,000 | 22,612 a lane | 244,810 (eight lanes and the top's 63,914) | sign-off `placement`, run 12 |
 | Utilization at placement start, outline | 53%, frozen outline | 52.7%, 138.294 x 111.240 um | 595.188 x 334.530 um | `scripts/check_floorplan.py` |
 | Channels between lanes | at most 12 um | | 9.882 / 9.882 / 10.314 um | `scripts/check_floorplan.py` |
-| Static IR drop from the bumps | 1.0% / 2.0% | 0.27% VDD, 0.52% VSS | 1.31% VDD, 1.64% VSS | sign-off `ir` |
+| Static IR drop from the bumps | 1.0% / 2.0% | 0.27% VDD, 0.52% VSS | 1.54% VDD, 1.33% VSS | sign-off `ir` |
 | Power, typical corner, workload run, release 1.1 (run 07) | | 26.54 mW | 285.0 mW die, 72.7 mW the top's own | sign-off `power`, run 07 |
 | Power, typical corner, workload run | die at most 256 mW (aim: 10% below release 1.1) | 18.09 mW | 193.8 mW die, 49.1 mW the top's own | sign-off `power`, `scripts/power_breakdown.py` |
 | DRC and LVS | clean | pass | pass | sign-off `drc`, `lvs` |
-| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass (run 11's first layout: four ports without a buffer) | sign-off `electrical` |
-| Registers on port paths | 5% of the period from their mean | pass | pass, 18.8 ps at most (`core_clk`, SS) | sign-off `clocks` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
+| Slew, capacitance, port buffers | Liberty and SDC limits | pass | pass | sign-off `electrical` |
+| Registers on port paths | 5% of the period from their mean | pass | pass, 14.0 ps at most (`core_clk`, FF) | sign-off `clocks` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 26 of 30, 19 of 20 | sign-off `mutants` |
 | Coverage, lines / branches | 90% | 99.9% / 99.5% | 99.1% / 98.4% | sign-off `coverage` |
-| `core_clk` insertion at SS | 350 ps / 595 ps | 187.7 ps | 423.5 ps | `scripts/check_clock.py` |
-| Skew at SS | 80 ps / 100 ps | 23.2 ps | 42.4 ps | `scripts/check_clock.py` |
-| Balance of the top's registers to the lanes' | 25 ps (working target) | | 16.1 ps | `scripts/check_clock.py` |
-| Scheduled SRAM clocks, worst miss at SS | 15 ps | 10.0 ps | 8.0 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
-| SLVT share of cells | 25% | 4.79% | 21.99% | `scripts/check_slvt.py` |
-| Hold buffers, share of cell area | 10% | 2.11% | 5.78% | `scripts/check_hold_buffers.py` |
-| Flat timing across the hierarchy, between registers | no negative slack | | setup +5.9 ps at SS; hold +7.3 ps (func and shift FF) | `scripts/flat_timing.tcl` |
-| Lane views against flat timing | view at most 2 ps optimistic | | 0.5 ps | `scripts/view_agreement.tcl` |
-| Scan chains flushed, final netlists | every bit | 6 chains, 5,212 flops | 12 chains, 49,878 flops | `tools/scan_shift.sh` |
+| `core_clk` insertion at SS | 350 ps / 595 ps | 187.7 ps | 457.8 ps | `scripts/check_clock.py` |
+| Skew at SS | 80 ps / 100 ps | 23.2 ps | 45.9 ps | `scripts/check_clock.py` |
+| Balance of the top's registers to the lanes' | 25 ps (working target) | | 20.4 ps | `scripts/check_clock.py` |
+| Scheduled SRAM clocks, worst miss at SS | 15 ps | 10.0 ps | 4.5 ps | `scripts/check_offsets.py`, [table](doc/scheduled_offsets.rst) |
+| SLVT share of cells | 25% | 4.79% | 21.98% | `scripts/check_slvt.py` |
+| Hold buffers, share of cell area | 10% | 2.11% | 4.40% | `scripts/check_hold_buffers.py` |
+| Flat timing across the hierarchy, between registers | no negative slack | | setup +7.5 ps at SS; hold +6.7 ps (func FF), +10.0 ps (shift FF) | `scripts/flat_timing.tcl` |
+| Lane views against flat timing | view at most 2 ps optimistic | | 0.7 ps | `scripts/view_agreement.tcl` |
+| Scan chains flushed, final netlists | every bit | 6 chains, 5,212 flops | 12 chains, 49,879 flops | `tools/scan_shift.sh` |
 | Outputs known after reset, `scan_out` after a flush | none unknown | | RTL and final netlists | `tools/fourstate.sh` |
 | Sign-off verdict, `--release` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | `signoff run --release` |
 
-The whole block holds 245,828 placed cells in release 1.3 (244,778 in release 1.2) against the
+The whole block holds 244,810 placed cells in release 1.4 (245,828 in release 1.3) against the
 plan's estimate of about 224,000. As the specification gives it (section Units), the number of
 complex multipliers in each lane is set to whichever of 1 and 2 brings the whole design nearest
-224,000 placed cells. One gives 245,828 (release 1.3) and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
+224,000 placed cells. One gives 244,810 (release 1.4) and two about 311,000 (the derivative's lane placed at 31,075 cells with its fused pass
 in run 10, 27,704 in run 09), so it stays 1.
 
 ## Closed and open
 
+Closed in release 1.4 ([run 12](runs/12_intake_hold.rst)): descriptors held behind a descriptor
+kept in intake. While a live occasion lacks descriptors, intake rejects a further descriptor of
+the waiting occasion or of another new occasion at once, and keeps it only while every live
+occasion has all of its descriptors. The control unit bench's `hold_new` and `hold_waiting` fail
+on release 1.3's RTL and pass now. No ECO or metal-change script of an earlier layout stands
+outside the flow: the ECO is the flow's own scripted stage, which runs on every layout.
+
 Closed in release 1.3 ([run 11](runs/11_port_faults.rst)): the five faults at the ports, each
-with a unit-bench test that fails on release 1.2's RTL (the ring, decompressor and control unit
-benches; the block's testbench is locked and takes no new case), the documents' gaps that a
-reader verifying the block from them had to guess at (interface, scheduling, registers and
-resets), the interface's fuller rule for a burst into the ingress FIFO, and a fault of the
-project's flat timing check, which timed every top net on a lane pin without its top-level wires
-(1,207 drivers unannotated and 1,035 in part, release 1.2's flat figures among them). It now runs
-in OpenSTA and fails on any driver without its wires. The top's first layout lost four port
-buffers to the placement stage's setup repair; the ECO stage now restores a buffer at every input
-that meets logic directly, and the top's sign-off passes on that layout. No ECO or metal-change
-script of an earlier release stands outside the flow: the ECO is the flow's own scripted stage.
+with a unit-bench test that fails on release 1.2's RTL, the documents' gaps that a reader
+verifying the block from them had to guess at (interface, scheduling, registers and resets), the
+interface's fuller rule for a burst into the ingress FIFO, and the project's flat timing check,
+which now runs in OpenSTA and fails on any driver without its wires. The ECO stage gives a buffer
+back to every input port that meets logic directly.
 
 Closed in release 1.2 ([run 08](runs/08_power.rst)): the power breakdown asked for by the die's
 285 mW, by class and by unit (`make power-breakdown`), and its main cause, the SRAMs' clock pins,
@@ -136,15 +131,15 @@ hand-off views built by `make handoff` and compared with flat timing.
 Open, with their reasons:
 
 - The 25 ps working target of the clock plan is met only as a balance of mean arrivals
-  (16.1 ps, 22.3 ps in release 1.2). The spread across both levels is 42.4 ps at the top and
+  (20.4 ps, 16.1 ps in release 1.3). The spread across both levels is 45.9 ps at the top and
   23.2 ps in a lane. Three attempts ([run 04](runs/04_freeze.rst)) did not bring it to 25 ps.
 - Hold in capture is not held by design. Capture is not timed by the sign-off, and the project's
-  flat timing in shift mode times every scan flop's functional input: on release 1.3 all meet
-  hold (+22.4 ps at FF), on release 1.1 four overflow-synchronizer first stages missed by up to
+  flat timing in shift mode times every scan flop's functional input: on release 1.4 all meet
+  hold (+21.9 ps at FF), on release 1.1 four overflow-synchronizer first stages missed by up to
   -13.1 ps, because the fronthaul trees are not balanced to `core_clk` at the lanes' pins. A
   later layout can miss again, and the [integration notes](doc/integration.rst) (section
   Capture) tell the test engineer to read each release's flat timing.
-- The die's power, 193.8 mW in release 1.3 (193.2 mW in release 1.2), is 40 mW over the
+- The die's power, 193.8 mW in releases 1.3 and 1.4 (193.2 mW in release 1.2), is 40 mW over the
   specification's estimate of 154 mW. Of release 1.2's 193.2 mW,
   81.6 mW is the SRAMs' fixed share, 28.1 mW the SRAMs' clock pins in cycles with an access
   (the scratch banks, 56% of cycles), 18.9 mW the pass-through, whose data toggle whether valid
@@ -152,19 +147,16 @@ Open, with their reasons:
   above. None of these was changed in release 1.2.
 - `scripts/ir_breakdown.py` reads VSS up to 30% low against the sign-off IR step, over its own
   15% tolerance, so its VSS split is indicative only.
-- Descriptor intake sets aside one new occasion at a time. A second new occasion that must wait
-  for a tag, root records or profiles stays in intake and holds the descriptors behind it, so
-  ten occasions for eight tags presented root 0 first still wait until deadlines. The scheduling
-  page (Admission) tells you to present the roots that complete live occasions first.
-- The mutant checks leave seven survivors in the lane's draw and four in the top's, within the
-  bar (run 11). Two of the lane's, new with release 1.3's mends, are caught by the decompressor's
-  unit bench. None is caught by the sign-off bench. Two are proved equal to the design by the equivalence
-  checker, one fails the four-state reset run, and six rest on written arguments in the
+- The mutant checks leave seven survivors in the lane's draw and five in the top's, within the
+  bar (run 12). None is caught by the sign-off bench. Three are caught by unit benches (two of the
+  lane's by the decompressor's, the top's control survivor by the control unit bench), two are
+  proved equal to the design by the equivalence checker, one fails the four-state reset run, and
+  six rest on written arguments in the
   [design review](doc/design_review.rst), because the checker gave no verdict, found a
   difference only outside the specified inputs, or can't compare the SRAM pins where they
   differ.
 - The four-state reset run can't show a lost reset of the engine sequencer's `read_single`
-  (lane draw 103 of run 11), because the RTL decodes its idle state from unknown values.
+  (lane draw 103 of runs 11 and 12), because the RTL decodes its idle state from unknown values.
 
 ## The derivative with two multipliers a lane
 
@@ -179,11 +171,11 @@ stage 1's halving (specification, section Throughput, Fused pass), so it keeps i
 IFFT control, multiplier, tone slots and lane control in `rtl/dual`, which its design files list
 in place of the planned ones. `make handoff-dual` builds its hand-off views, `make signoff-dual`
 its sign-off, and `make checks-dual` its project checks. Its figures below come from run 10
-([record](runs/10_fused_pass.rst)), layouts and sign-off runs of the RTL of `1542abd`. Run 11
-laid both levels out again from the RTL with release 1.3's five mends, which the derivative
-shares (its lane control in `rtl/dual` included), in the same build as the planned block: the
-router gives the lane +34.2 ps setup and +9.7 ps hold, and the top +5.9 ps and +5.9 ps, with no
-overflow and no routing violation. Those layouts are not signed off, so the sign-off figures
+([record](runs/10_fused_pass.rst)), layouts and sign-off runs of the RTL of `1542abd`. Run 12
+laid both levels out again from release 1.4's RTL, which the derivative shares (its lane control in
+`rtl/dual` with release 1.3's mends included), in a clean checkout of `82da455`: the router gives
+the lane +34.2 ps setup and +9.7 ps hold, and the top +5.7 ps and +5.7 ps, with no overflow and
+no routing violation. Those layouts are not signed off, so the sign-off figures
 below are of run 10's layouts, without the mends.
 
 **RTL.** The derivative's RTL was frozen at `70cd136` (run 09) and changed once since, for the
@@ -268,8 +260,8 @@ through stitched placement with its equivalence proof, early sign-off of both it
 floorplan check of its placed lane, and its quick project checks (`make checks-dual-ci`). The
 floorplan check of its top needs a routed lane's abstract and runs in `make checks-dual`.
 `make signoff-dual` signs off both derivative levels and then runs `make checks-dual`. Build
-output goes to `build/`. A fresh clone of `41c495f` passed `.ci/run` with an empty HOME in 3,236 s (54 minutes), while
-other runs shared the machine; later commits change documents, the record file, the scheduled-offset page, mutant patches, the flat timing check and the ECO stage, none of which CI runs. The aim of about 40 minutes
+output goes to `build/`. A fresh clone of `4f72fd5` passed `.ci/run` with an empty HOME in 3,454 s (58 minutes), while
+other runs shared the machine; later commits change documents, pictures and the record file, none of which CI runs. The aim of about 40 minutes
 for both products is not shown.
 
 ## Documents
